@@ -1,0 +1,43 @@
+{
+  "top": "aldabra_usx",
+  "files": [
+    "rtl/usx_reset_sync.sv",
+    "rtl/usx_clock_gate.sv",
+    "rtl/usx_sram_256x32.sv",
+    "rtl/usx_frame_timer.sv",
+    "rtl/usx_capture.sv",
+    "rtl/usx_align_buffer.sv",
+    "rtl/usx_route_seq.sv",
+    "rtl/usx_crossbar.sv",
+    "rtl/usx_gain_lane.sv",
+    "rtl/usx_sector_sum.sv",
+    "rtl/usx_power_est.sv",
+    "rtl/usx_squelch.sv",
+    "rtl/usx_axil_slave.sv",
+    "rtl/usx_regs.sv",
+    "rtl/usx_downlink.sv",
+    "rtl/aldabra_usx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.2338, "target_ns": 7.2338},
+    {"port": "axi_aclk", "period_ns": 14.4676, "target_ns": 14.4676}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "axi_aresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "aldabra_usx_tb",
+    "files": ["tb/aldabra_usx_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/usx_model.py",
+  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,329 @@
+Aldabra-USX specification
+=========================
+
+Aldabra-USX is the uplink summing crossbar of one band of a DAS head-end. Eight
+remote units deliver complex samples at 15.36 Msps on the east edge. Each sample
+is scaled by its input's squelch factor and written into that input's alignment
+buffer. A route table then reads delayed samples out of the buffers, multiplies
+each by a complex gain in one of ``LANES`` gain lanes, and sums the products into
+four sectors, which leave on the west edge. A 160-bit downlink bus crosses the
+block from west to east through two pipeline stages. The chip carries four of
+these blocks, one per band.
+
+The block is one flat hardened level, ``aldabra_usx``, in IHP SG13G2. Its ports
+and registers are given in *Aldabra-USX interface*, and its placement in
+*Aldabra-USX floorplan and clocking*.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Instances
+   * - Input capture and squelch scaling
+     - ``usx_capture``
+     - 8
+   * - Alignment buffers with write pointer, fill counter and read address
+     - ``usx_align_buffer``, ``usx_sram_256x32``
+     - 8
+   * - Route sequencer with shadow and active tables, commit and conflict check
+     - ``usx_route_seq``
+     - 1
+   * - Read crossbar (AND-OR lane buses along the SRAM column)
+     - ``usx_crossbar``
+     - 1
+   * - Complex-gain lanes
+     - ``usx_gain_lane``
+     - ``LANES``
+   * - Sector summers
+     - ``usx_sector_sum``
+     - 4
+   * - Noise-power estimator and squelch loop
+     - ``usx_power_est``, ``usx_squelch``
+     - 1 each
+   * - AXI4-Lite slave (``axi_aclk``) and register file (``clk``)
+     - ``usx_axil_slave``, ``usx_regs``
+     - 1 each
+   * - Downlink pass-through
+     - ``usx_downlink``
+     - 1
+   * - Frame counter, reset synchronizers, clock gates
+     - ``usx_frame_timer``, ``usx_reset_sync``, ``usx_clock_gate``
+     - several
+
+``LANES`` may be 2, 3 or 4. The register map is sized for four lanes in every
+build, and entries of absent lanes read as zero. The delivered build uses the
+value recorded in the run table (runs/README.rst).
+
+Sample and gain formats
+-----------------------
+
+A sample is a complex pair of 16-bit two's complement numbers, I in bits 31:16
+and Q in bits 15:0, each in Q1.15 (full scale is -32768 to 32767).
+
+A squelch factor ``f`` is an unsigned integer from 0 to 256, where 256 is unity.
+The scaled sample is ``(I * f) >>> 8`` and ``(Q * f) >>> 8``, where ``>>>`` is an
+arithmetic shift, so the result is rounded toward minus infinity and a factor of
+256 passes the sample unchanged.
+
+A route gain is a complex pair of 12-bit two's complement numbers in Q2.10, so
+unity is 1024 and the range is -2.0 to 2.0 less one LSB. A lane forms the full
+precision product of a scaled sample ``x = xi + j*xq`` and a gain
+``g = gi + j*gq``:
+
+- ``pi = xi*gi - xq*gq``
+- ``pq = xi*gq + xq*gi``
+
+Both are 29-bit signed numbers, which are carried without rounding.
+
+Frames and the buffers
+----------------------
+
+A frame is nine ``clk`` cycles. ``ul_in_frame`` is high for one cycle in every
+frame. In that cycle ``ul_in_valid[i]`` qualifies input ``i`` of ``ul_in_data``.
+The cycle in which the strobe is sampled is phase 0 of the frame.
+
+Frame lock
+   After ``rst_n`` the frame counter is unlocked. Nothing is written to the
+   buffers and every ``ul_out_valid`` stays low. The first strobe locks the
+   counter without error, and buffer writes, fill counts and outputs start with
+   that strobe's frame.
+
+Locked operation
+   The counter then runs freely with a period of nine cycles, whether or not
+   strobes arrive. Each strobe writes one sample into every buffer. An input
+   whose valid is low in the strobe cycle is written as zero, so that the time
+   axes of all buffers stay aligned. ``ul_in_valid`` outside a strobe cycle has
+   no effect.
+
+Missing strobe
+   A frame whose phase 0 passes without a strobe writes nothing, reads nothing
+   and produces no sector output. It is not an error. Delays count samples
+   written, not frames.
+
+Early or late strobe
+   A strobe at any phase other than 0 realigns the counter to that strobe and
+   sets ``STATUS.REALIGN``. The realigning strobe's sample is written and its
+   frame proceeds normally.
+
+Dropped frames
+   A frame is output unless the next strobe comes fewer than nine cycles after
+   its own strobe. Such a frame loses read slots to the new frame and produces no
+   sector output on any sector. Every other frame, including the last one before
+   the strobes stop, is output on all four sectors.
+
+Each buffer holds the last 256 samples of its input. The write address starts at
+0 after ``rst_n`` and increases by one with each sample. A read at delay ``d``
+(0 to 255) returns the sample written ``d`` samples before the most recent one,
+so delay 0 returns the sample of the current frame. A read of a sample that has
+not been written since ``rst_n`` (``d`` not less than the number of samples
+written, counted up to 256) returns zero, so outputs never depend on the SRAMs'
+power-up contents.
+
+Routes
+------
+
+The route table has one entry for each read slot ``s`` (0 to 7) and lane ``l``.
+An enabled entry names an input, a delay, a sector and a gain. In read slot
+``s`` of a frame, lane ``l`` reads the entry's input at the entry's delay,
+multiplies the sample by the entry's gain and adds the product into the entry's
+sector. Disabled entries contribute nothing. Each lane therefore serves eight
+routes per sample, and three lanes serve 24.
+
+For each output frame ``n`` and sector ``k`` the accumulators hold
+
+``Ai = sum of pi`` and ``Aq = sum of pq`` over every enabled entry with sector
+``k``, where the products use the samples that the entries address in frame
+``n``.
+
+The accumulators are 36 bits wide, so they never overflow. The sector output is
+
+``yi = sat16(Ai >>> 10)`` and ``yq = sat16(Aq >>> 10)``
+
+where ``sat16`` clamps to -32768 and 32767. Revision A truncates (``>>>`` rounds
+toward minus infinity). Revision B rounds half to even, as described under ECO
+provisions. All four sectors emit the frame in the same cycle with
+``ul_out_valid[k]`` high for exactly one cycle. A sector that no entry names
+emits zero.
+
+Table commit
+   Software writes the shadow table and then writes ``COMMIT``. While the frame
+   counter is locked, the shadow table is checked and copied to the active table
+   at the next frame boundary (the write slot that precedes read slot 0), and the
+   commit write is answered then. The boundary comes within nine cycles because
+   the locked counter keeps running. While the counter is unlocked the check and
+   copy take place at once. Every frame's eight slots are read with one table,
+   because each slot's gain and sector travel down the pipeline with its sample.
+
+Conflict check
+   A commit in which two enabled entries of one slot name the same input is
+   refused. The active table stays, ``STATUS.COMMIT_REFUSED`` is set and the
+   commit write is answered with SLVERR. The check runs on exactly the data that
+   would be copied.
+
+Noise-power estimation and squelch
+----------------------------------
+
+Every idle remote adds its noise to the sectors that it feeds. The squelch loop
+ramps idle remotes down while a sector that they feed is above its noise
+target, and ramps them back up when they become active.
+
+Power of a sample
+   ``p = I*I + Q*Q``, a 32-bit unsigned number.
+
+Input estimate
+   For each strobe, the raw sample of input ``i`` (zero if its valid was low),
+   before squelch scaling, updates ``P_in[i] = P_in[i] - (P_in[i] >> 6) + (p >> 6)``.
+   The estimate is 32 bits, starts at zero after ``rst_n`` and averages over about
+   64 samples.
+
+Sector estimate
+   Each sector output sample updates ``P_sec[k]`` in the same way, from its
+   rounded and saturated value.
+
+Decision
+   Once in every locked frame, and only while ``CTRL.SQUELCH_EN`` is set, each
+   input ``i`` is judged from the current estimates:
+
+   - active: ``P_in[i] >= UNMUTE_THR[i]``
+   - idle: ``P_in[i] < MUTE_THR[i]``
+   - noisy: some sector ``k`` that an enabled entry of the active table routes
+     input ``i`` to has ``P_sec[k] > SEC_TARGET[k]``
+
+   The mute flag ``m[i]`` is cleared if the input is active, set if it is idle
+   and noisy, and kept otherwise. Then the factor moves by ``CTRL.RAMP_STEP``
+   toward 0 if ``m[i]`` is set and toward 256 if not, and stops at the end of
+   the range.
+
+Timing
+   With a strobe in every frame, the factor that scales sample ``n + 1`` comes
+   from the decision made in frame ``n``, which sees ``P_in`` including sample
+   ``n`` and ``P_sec`` including the sector outputs of frame ``n - 2``.
+
+Squelch disabled
+   While ``CTRL.SQUELCH_EN`` is clear, every factor is 256 and every mute flag is
+   clear. The estimators keep running.
+
+Because a muted input only returns when its own estimate reaches its unmute
+threshold, muting that brings a sector below its target does not bring the input
+back, and the loop cannot oscillate. An input that feeds several sectors is
+muted if any of them is above target. Choose ``UNMUTE_THR`` above ``MUTE_THR``
+for hysteresis. If a threshold pair overlaps, active wins.
+
+Latency
+-------
+
+The output of frame ``n`` is registered at edge E19 after the edge E0 that
+samples the frame's strobe, so a route with delay ``d`` brings a sample to
+``ul_out_data`` 20 cycles plus nine times ``d`` after its strobe is sampled,
+against a limit of 22 plus nine times ``d``.
+
+.. list-table:: Pipeline (edge after the strobe edge E0)
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - E0
+     - input capture register at the port
+   * - E1, E2
+     - squelch multiply, then write data register at the SRAM
+   * - E3
+     - SRAM write
+   * - E4+s
+     - SRAM read of slot s
+   * - E5+s
+     - read data register beside the SRAM's output pins
+   * - E6+s
+     - crossbar register (lane buses at the middle of the SRAM column)
+   * - E7+s, E8+s
+     - complex multiply
+   * - E9+s
+     - sector adder tree register
+   * - E10+s
+     - sector accumulator (one-cycle add, cleared in the write-slot bubble)
+   * - E18
+     - truncation and saturation register
+   * - E19
+     - output register, ``ul_out_valid`` high for one cycle
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 138.24 MHz (7.2338 ns), nine times the sample rate.
+``axi_aclk`` runs at 69.12 MHz. It is divided from ``clk`` outside the block and
+its rising edges coincide with every other ``clk`` edge. Paths between the two
+clocks are synchronous paths of one ``clk`` period. The integration notes give
+the skew allowed between the two clock ports.
+
+Each clock has its own active-low reset. In functional mode each reset is
+asserted and released at an edge of its own clock through a two-stage reset
+synchronizer, so that no flop of one domain clears in the middle of a transfer
+that the other domain is about to capture. Both clocks run during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - Clears every ``clk`` register: configuration, both route tables, status,
+       estimators, squelch state, buffer pointers, fill counts and frame lock.
+       Uplink inputs are ignored and ``ul_out_valid`` is low while it lasts.
+       An AXI4-Lite transfer that has been accepted and not answered is
+       answered with SLVERR, and no new transfer is accepted until it ends. The
+       downlink keeps flowing.
+   * - ``axi_aresetn``
+     - 4 ``axi_aclk`` cycles
+     - Clears the AXI4-Lite slave. ``BVALID`` and ``RVALID`` fall and no
+       transfer is accepted while it lasts. A request already passed to the
+       ``clk`` domain is carried out exactly once, and its response is
+       discarded. Registers and traffic are not affected.
+
+The minimum lengths cover the synchronizer depth, the crossing of a request
+and of its response between the clocks, and the one cycle after release in
+which request pulses are suppressed. An access may start in the first
+``axi_aclk`` cycle after the later of the two internal resets ends. The
+``clk`` copy of the request toggle has no reset and follows the toggle on every
+edge, so resetting either domain alone can neither create nor replay a request.
+
+Modes
+-----
+
+``func`` has ``test_mode`` and ``scan_en`` low. ``shift`` has both high, with
+``clk`` and ``axi_aclk`` both at 40 ns (25 MHz). In ``test_mode`` the reset
+synchronizers are bypassed, so the reset ports control every reset, and every
+clock gate is enabled by ``scan_en``. Every flop is a scan flop on one of eight
+chains, ``scan_in[k]`` to ``scan_out[k]``. The SRAMs are not scanned.
+
+Downlink
+--------
+
+``dl_out`` is ``dl_in`` delayed by two ``clk`` cycles. The two stages have no
+reset, so the downlink flows while the uplink logic is held in reset.
+
+ECO provisions
+--------------
+
+Revision A is the base design. Two changes are prepared for revision B.
+
+ECO A, round half to even
+   Each of the eight accumulators (I and Q of four sectors) loads half an output
+   LSB (512) at its clear in place of zero, and the saturation stage clears the
+   output LSB of an exact tie (the ten discarded bits all zero after the
+   preload) that is not saturated. Revision A keeps the clear value as a gate of
+   its own and at least 0.5 ns of setup slack on the clear path. Examples:
+   2.5 gives 2, 3.5 gives 4, 32767.5 gives 32767 and -32768.5 gives -32768.
+
+ECO B, fast return
+   An input whose instantaneous power ``p`` exceeds four times its
+   ``UNMUTE_THR`` (6 dB) while squelch is enabled returns at full scale on the
+   next sample: its mute flag clears, its factor becomes 256 for the next sample
+   and its bit in ``FASTRET_STATUS`` is set. The instantaneous power of each raw
+   input sample is computed in the power unit within four cycles of capture, so
+   the comparison is ready before the next sample is scaled. ``FASTRET_STATUS``
+   reads zero in revision A.
