@@ -1,0 +1,158 @@
+Aldabra-USX design review
+=========================
+
+The plan was read against the requirements in two rounds by reviewers who had
+no part in it. Each row gives the failing case that was shown, its severity,
+the change to the plan or the reason for none, and the testbench run or flow
+run that covers it. Runs named ``test=NAME`` are runs of the top-level
+testbench. Rows marked open are not yet covered by a passing run.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An asynchronous ``axi_aresetn`` or ``rst_n`` assertion 7.0 ns after an
+       AXI4-Lite launch clears part of the address and data before the ``clk``
+       capture edge, so a wrong value is written to a wrong address.
+     - serious
+     - Each reset is asserted and released at an edge of its own clock through
+       a two-stage synchronizer and reaches the flops over a timed tree. An
+       accepted transfer is answered with SLVERR when ``rst_n`` arrives. The
+       asynchronous path exists only in ``test_mode``.
+     - ``test=resets``
+   * - R2
+     - A table swap at a frame boundary lets slot 7 of frame n use the old
+       address with the new gain and sector.
+     - serious
+     - Gain and sector are read with the address and travel down the pipeline
+       with the sample.
+     - ``test=tables``
+   * - R3
+     - A shadow write lands before the boundary and is copied unchecked, or a
+       status read before the boundary shows a clean status for a commit that
+       will be refused.
+     - moderate
+     - The commit response is held until the boundary and is SLVERR if
+       refused. The slave holds one write at a time, so no shadow write is
+       accepted while a commit is pending. The check runs on the copied data.
+     - ``test=tables``
+   * - R4
+     - A request held in ``axi_aclk`` flops is seen by ``clk`` logic for two
+       cycles, so one commit write makes two commits.
+     - moderate
+     - Each accepted request reaches the ``clk`` domain as a single-cycle
+       pulse.
+     - ``test=tables``
+   * - R5
+     - The first strobe after reset comes at a phase unrelated to the release,
+       so in eight start-ups of nine it sets the sticky error and drops a
+       frame.
+     - moderate
+     - The counter is unlocked after reset, and the first strobe locks it
+       without error.
+     - ``test=lock``
+   * - R6
+     - Round half to even at E18 needs 320 to 440 cells and about 3 ns, against
+       about 60 gates and a 2 ns reserve.
+     - moderate
+     - ECO A preloads half an LSB at the accumulator clear and clears the LSB
+       of an exact unsaturated tie at E18. Revision A keeps the clear value as
+       a gate of its own and 0.5 ns of slack on the clear path.
+     - ECO A testbench (open), routed slack of the clear path (open)
+   * - R7
+     - The unit estimates reach 33,700 logic cells before clock, scan-enable,
+       tie and hold cells, about 39,000 placed instances at three lanes.
+     - serious
+     - ``LANES`` is set from the first synthesis and placement.
+     - first synthesis and placement records in runs/
+   * - R8
+     - An ``s_axi_wdata`` bit captured by a ``clk`` register has 0.51 ns, less
+       than a clock-to-output.
+     - serious
+     - Every ``s_axi_*`` input and output is registered on ``axi_aclk`` at the
+       boundary.
+     - port budgets in the placed timing run
+   * - R9
+     - A 90 um east strip is 66% full before the clock tree, and one squarer
+       pair leaves input 7's power one sample late.
+     - moderate
+     - The strip is about 130 um and the power unit has two squarer pairs.
+     - density of the first placement, ``test=model`` (powers of every input
+       and sector after each run), ECO B testbench (open)
+   * - R10
+     - The SRAM address hold is 1.02 ns slow and 0.43 ns fast, and the early
+       SRAM clock shrinks to 0.17 ns at the fast corner.
+     - minor
+     - Budgets of 1.05 ns and 0.45 ns, room for about 340 hold cells in the
+       channels.
+     - hold at both corners in the routed sign-off run (open)
+   * - IR
+     - A smaller IR-drop share was proposed because the chip's own drop adds to
+       the block's.
+     - not taken
+     - The block is one level with no partition and its target is 3% per rail.
+       The integration notes state the feed points and strap pitch, so that the
+       chip can budget its own share.
+     - IR drop in the sign-off run (open)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A commit written before the remotes start waits for a frame boundary that
+       never comes, so the processor's write stalls and the strobe is never
+       started.
+     - serious
+     - While the counter is unlocked the commit is checked, copied and answered
+       at once. A locked counter keeps running when strobes stop.
+     - ``test=tables``
+   * - S2
+     - Resetting one domain alone, after an odd number of requests, makes the
+       request toggle and its ``clk`` copy differ, so a request is replayed or
+       created.
+     - serious
+     - The ``clk`` copy of each toggle has no reset and follows the toggle on
+       every edge. Request pulses are suppressed while either reset is active
+       and for one cycle after.
+     - ``test=resets``
+   * - S3
+     - A skew of 0.3 ns between the ``clk`` and ``axi_aclk`` ports in the chip
+       breaks a crossing that signs off with 0.1 ns of hold slack.
+     - moderate
+     - The integration notes give a maximum skew between the two clock ports,
+       and the SDC adds it to the uncertainty between the clocks.
+     - timing in both modes in the sign-off run
+   * - S4
+     - The squelch loop had no rule for averaging, thresholds, ramp or an input
+       that feeds several sectors, so RTL and model could differ and the loop
+       could oscillate.
+     - moderate
+     - The specification defines the estimators, the mute and unmute
+       thresholds with hysteresis, the ramp, the update time and the rule for
+       several sectors. A muted input returns only on its own power.
+     - ``test=model`` (case ``squelch_ramp``)
+   * - S5
+     - An early strobe leaves two frames in progress, and sequencer and summer
+       could drop different ones or merge two sums.
+     - moderate
+     - Frame flags travel down the pipeline with the data. A frame is output
+       unless the next strobe comes fewer than nine cycles after its own.
+     - ``test=realign``

@@ -1,0 +1,198 @@
+# Reference model self-test
+
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import usx_model as usx
+from usx_model import UsxModel, join_sample, route_word, gain_word
+
+ALL_VALID = 0xFF
+
+
+def program(model, routes, ctrl=None):
+    # Write routes as (slot, lane, input, sector, delay, gain_i, gain_q), then commit
+    if ctrl is not None:
+        model.write(usx.ADDR_CTRL, ctrl)
+    for slot, lane, source, sector, delay, gain_i, gain_q in routes:
+        entry = usx.MAX_LANES * slot + lane
+        model.write(usx.ADDR_SHADOW + 8 * entry, route_word(source, sector, delay))
+        model.write(usx.ADDR_SHADOW + 8 * entry + 4, gain_word(gain_i, gain_q))
+    return model.write(usx.ADDR_COMMIT, 1)
+
+
+def samples_with(pairs):
+    samples = [0] * usx.INPUTS
+    for i, (i_part, q_part) in pairs.items():
+        samples[i] = join_sample(i_part, q_part)
+    return samples
+
+
+def test_unity_route():
+    model = UsxModel()
+    assert program(model, [(0, 0, 2, 1, 0, 1024, 0), (3, 1, 5, 3, 0, 0, 1024)]) == usx.OKAY
+    result = model.frame(ALL_VALID, samples_with({2: (1234, -5678), 5: (1234, -5678)}))
+    assert result.sectors == [(0, 0), (1234, -5678), (0, 0), (5678, 1234)]
+    assert result.out_word == (join_sample(1234, -5678) << 32) | (join_sample(5678, 1234) << 96)
+
+
+def test_delay_and_fill():
+    model = UsxModel()
+    program(model, [(4, 2, 7, 2, 3, 1024, 0)])
+    outputs = []
+    for n in range(6):
+        result = model.frame(ALL_VALID, samples_with({7: (100 * (n + 1), -(n + 1))}))
+        outputs.append(result.sectors[2])
+    assert outputs == [(0, 0), (0, 0), (0, 0), (100, -1), (200, -2), (300, -3)]
+
+
+def test_saturation():
+    model = UsxModel()
+    program(model, [(0, 0, 0, 0, 0, 1024, 0), (0, 1, 1, 0, 0, 1024, 0), (1, 0, 2, 1, 0, 2047, 0)])
+    result = model.frame(ALL_VALID, samples_with({0: (30000, -30000), 1: (30000, -30000),
+                                                  2: (32767, -32768)}))
+    assert result.sectors[0] == (32767, -32768)
+    assert result.sectors[1] == (32767, -32768)
+
+
+def test_truncation_toward_minus_infinity():
+    model = UsxModel()
+    program(model, [(0, 0, 0, 0, 0, 512, 0), (0, 1, 1, 1, 0, 1, 0)])
+    result = model.frame(ALL_VALID, samples_with({0: (-3, 3), 1: (-1, 1023)}))
+    assert result.sectors[0] == (-2, 1)
+    assert result.sectors[1] == (-1, 0)
+
+
+def test_round_half_even_option():
+    # Sector 0 holds 2.5 and 3.5, sector 1 holds 32767.5 and -32768.5 in I, -16383.0 in Q
+    routes = [(0, 0, 0, 0, 0, 512, 0), (1, 0, 1, 1, 0, 1536, 0), (2, 0, 2, 2, 0, 1024, 512)]
+    samples = samples_with({0: (5, 7), 1: (21845, 0), 2: (-32768, 1)})
+    expected = {False: [(2, 3), (32767, 0), (-32768, -16383)],
+                True: [(2, 4), (32767, 0), (-32768, -16383)]}
+    for revision_b in (False, True):
+        model = UsxModel(revision_b=revision_b)
+        program(model, routes)
+        result = model.frame(ALL_VALID, samples)
+        assert result.sectors[:3] == expected[revision_b]
+    assert usx.sector_value(2560, True) == 2
+    assert usx.sector_value(3584, True) == 4
+    assert usx.sector_value(33553920, True) == 32767
+    assert usx.sector_value(-33554944, True) == -32768
+    assert usx.sector_value(-2560, True) == -2
+    assert usx.sector_value(-3584, True) == -4
+
+
+def test_squelch_factor_scaling():
+    for value in (-32768, -1, 0, 1, 32767):
+        assert usx.scale(value, 256) == value
+    assert usx.scale(-3, 128) == -2
+    assert usx.scale(100, 248) == 96
+
+    model = UsxModel()
+    program(model, [(0, 0, 4, 0, 0, 1024, 0)], ctrl=0x801)
+    result = model.frame(ALL_VALID, samples_with({4: (-32768, 32767)}))
+    assert result.factors[4] == 256
+    assert result.sectors[0] == (-32768, 32767)
+
+
+def test_estimators():
+    model = UsxModel()
+    program(model, [(0, 0, 3, 0, 0, 1024, 0)])
+    first = model.frame(ALL_VALID, samples_with({3: (100, 200)}))
+    assert first.in_power[3] == 781
+    assert first.sec_power[0] == 781
+    model.frame(ALL_VALID, samples_with({3: (100, 200)}))
+    assert model.read(usx.ADDR_IN_POWER + 12) == 781 - 12 + 781
+    assert model.read(usx.ADDR_SEC_POWER) == 1550
+
+    # Count a sample without valid as zero power
+    model.frame(0, samples_with({3: (100, 200)}))
+    assert model.read(usx.ADDR_IN_POWER + 12) == 1550 - 24
+
+
+def test_squelch_decision_and_timing():
+    model = UsxModel()
+    model.write(usx.ADDR_SEC_TARGET, 0)
+    model.write(usx.ADDR_SEC_TARGET + 8, 1_000_000_000)
+    for i in (1, 2):
+        model.write(usx.ADDR_MUTE_THR + 4 * i, 1_000_000)
+        model.write(usx.ADDR_UNMUTE_THR + 4 * i, 2_000_000)
+
+    # Input 1 feeds sector 0 (above target) and sector 1 (below), input 2 feeds sector 2 only
+    program(model, [(0, 0, 0, 0, 0, 1024, 0), (0, 1, 1, 0, 0, 1024, 0),
+                    (1, 0, 1, 1, 0, 1024, 0), (1, 1, 2, 2, 0, 1024, 0)], ctrl=0x801)
+
+    factors = []
+    flags = []
+    sector1 = []
+    for n in range(8):
+        loud = n >= 6
+        samples = samples_with({0: (20000, 0), 1: (20000 if loud else 100, 0), 2: (100, 0)})
+        result = model.frame(ALL_VALID, samples)
+        factors.append(result.factors[1])
+        flags.append(result.muted[1])
+        sector1.append(result.sectors[1][0])
+        assert result.factors[0] == 256
+        assert result.factors[2] == 256
+
+    # Sample 3 is the first scaled by the decision that saw frame 0's sector output
+    assert factors == [256, 256, 256, 248, 240, 232, 224, 232]
+    assert flags == [False, False, False, True, True, True, True, False]
+    assert sector1[:6] == [100, 100, 100, 96, 93, 90]
+    assert model.read(usx.ADDR_SQ_FACTOR + 4) == 240
+
+    # Settle an active input at full scale once strobes stop
+    model.settle(40)
+    assert model.read(usx.ADDR_SQ_FACTOR + 4) == 256
+    assert model.read(usx.ADDR_SQ_FACTOR + 8) == 256
+
+
+def test_fast_return_option():
+    model = UsxModel(revision_b=True)
+    model.write(usx.ADDR_SEC_TARGET, 0)
+    model.write(usx.ADDR_MUTE_THR + 4, 1_000_000)
+    model.write(usx.ADDR_UNMUTE_THR + 4, 100_000_000)
+    program(model, [(0, 0, 0, 0, 0, 1024, 0), (0, 1, 1, 0, 0, 1024, 0)], ctrl=0x801)
+
+    # Ramp input 1 down, then send one sample above four times its unmute threshold
+    factors = []
+    for n in range(8):
+        loud = n == 5
+        samples = samples_with({0: (20000, 0), 1: (30000, 0) if loud else (100, 0)})
+        result = model.frame(ALL_VALID, samples)
+        factors.append(result.factors[1])
+    assert factors == [256, 256, 256, 248, 240, 232, 256, 256]
+    assert model.read(usx.ADDR_FASTRET_STATUS) & 0x02
+
+    # Clear the sticky bit and check that revision A never sets it
+    model.write(usx.ADDR_FASTRET_STATUS, 0xFF)
+    assert model.read(usx.ADDR_FASTRET_STATUS) & 0x02 == 0
+    assert UsxModel().read(usx.ADDR_FASTRET_STATUS) == 0
+
+
+def test_conflicting_commit_refused():
+    model = UsxModel()
+    assert program(model, [(2, 0, 6, 0, 0, 1024, 0)]) == usx.OKAY
+    assert program(model, [(2, 1, 6, 1, 0, 1024, 0)]) == usx.SLVERR
+    assert model.read(usx.ADDR_STATUS) & usx.STATUS_COMMIT_REFUSED
+    assert model.read(usx.ADDR_ACTIVE + 8 * 9) == 0
+
+
+def main():
+    tests = [(name, item) for name, item in globals().items()
+             if name.startswith("test_") and callable(item)]
+    failures = 0
+    for name, test in tests:
+        try:
+            test()
+            print(f"PASS {name}")
+        except AssertionError as error:
+            failures += 1
+            print(f"FAIL {name} {error}")
+    print(f"{len(tests) - failures} of {len(tests)} tests passed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
