@@ -90,7 +90,9 @@ Frame lock
    After ``rst_n`` the frame counter is unlocked. Nothing is written to the
    buffers and every ``ul_out_valid`` stays low. The first strobe locks the
    counter without error, and buffer writes, fill counts and outputs start with
-   that strobe's frame.
+   that strobe's frame. The first two ``clk`` edges that sample ``rst_n`` high
+   still hold the logic in reset, because of the synchronizer. A strobe is
+   accepted from the third such edge on.
 
 Locked operation
    The counter then runs freely with a period of nine cycles, whether or not
@@ -152,10 +154,12 @@ emits zero.
 Table commit
    Software writes the shadow table and then writes ``COMMIT``. While the frame
    counter is locked, the shadow table is checked and copied to the active table
-   at the next frame boundary (the write slot that precedes read slot 0), and the
-   commit write is answered then. The boundary comes within nine cycles because
-   the locked counter keeps running. While the counter is unlocked the check and
-   copy take place at once. Every frame's eight slots are read with one table,
+   at the next frame boundary, after the table is read for slot 7 of one frame
+   and before it is read for slot 0 of the next, and the commit write is
+   answered then. The boundary comes within nine cycles because the locked
+   counter keeps running when strobes stop. A realigning strobe restarts the
+   frame, so the boundary then comes within nine cycles of the last realigning
+   strobe. While the counter is unlocked the check and copy take place at once. Every frame's eight slots are read with one table,
    because each slot's gain and sector travel down the pipeline with its sample.
 
 Conflict check
@@ -320,9 +324,10 @@ ECO A, round half to even
    2.5 gives 2, 3.5 gives 4, 32767.5 gives 32767 and -32768.5 gives -32768.
 
 ECO B, fast return
-   An input whose instantaneous power ``p`` exceeds four times its
-   ``UNMUTE_THR`` (6 dB) while squelch is enabled returns at full scale on the
-   next sample: its mute flag clears, its factor becomes 256 for the next sample
+   An input that is muted or below full scale, and whose instantaneous power
+   ``p`` exceeds four times its ``UNMUTE_THR`` (6 dB, compared at 34 bits)
+   while squelch is enabled, returns at full scale on the next sample. This
+   overrides the decision of the same frame: its mute flag clears, its factor becomes 256 for the next sample
    and its bit in ``FASTRET_STATUS`` is set. The instantaneous power of each raw
    input sample is computed in the power unit within four cycles of capture, so
    the comparison is ready before the next sample is scaled. ``FASTRET_STATUS``
