@@ -182,7 +182,9 @@ Input estimate
    For each strobe, the raw sample of input ``i`` (zero if its valid was low),
    before squelch scaling, updates ``P_in[i] = P_in[i] - (P_in[i] >> 6) + (p >> 6)``.
    The estimate is 32 bits, starts at zero after ``rst_n`` and averages over about
-   64 samples.
+   64 samples. The inputs are taken in pairs in the four cycles after capture,
+   so a strobe that comes fewer than four cycles after the previous one leaves
+   the previous sample out of ``P_in`` for some inputs.
 
 Sector estimate
    Each sector output sample updates ``P_sec[k]`` in the same way, from its
