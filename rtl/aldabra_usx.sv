@@ -1,7 +1,7 @@
 // Aldabra-USX uplink summing crossbar
 
 module aldabra_usx #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

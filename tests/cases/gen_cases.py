@@ -12,7 +12,7 @@ sys.path.insert(0, str(HERE.parents[1] / "model"))
 import usx_model as usx
 from usx_model import UsxModel, join_sample, route_word, gain_word
 
-LANES = 3
+LANES = 2
 SETTLE_FRAMES = 300
 END_MARKER = "FFF00000000"
 
@@ -99,14 +99,14 @@ def squelch_ramp(rng):
     routes = [
         (0, 0, 0, 0, 2, 1024, 0),
         (0, 1, 1, 0, 0, 900, -200),
-        (0, 2, 5, 2, 1, 0, 1000),
+        (2, 1, 5, 2, 1, 0, 1000),
         (1, 0, 1, 1, 3, 1024, 0),
         (1, 1, 4, 2, 0, 800, 300),
         (2, 0, 2, 1, 5, 1000, 0),
-        (3, 2, 3, 1, 0, 1024, 0),
+        (3, 0, 3, 1, 0, 1024, 0),
         (4, 1, 4, 3, 7, 1024, 0),
         (5, 0, 6, 3, 2, -1024, 0),
-        (6, 2, 7, 2, 4, 700, 700),
+        (6, 0, 7, 2, 4, 700, 700),
         (7, 1, 3, 1, 12, 512, 0),
     ]
     config += route_writes(routes) + [(usx.ADDR_COMMIT, 1)]
@@ -175,7 +175,7 @@ def routes_mixed(rng):
     routes[4][4:] = [40, 2047, -2048]
     routes[9][4:] = [0, -2048, -2048]
     routes[14][4:] = [40, 2047, 2047]
-    routes[20][4:] = [1, 1024, 0]
+    routes[15][4:] = [1, 1024, 0]
     config += route_writes(routes) + [(usx.ADDR_COMMIT, 1)]
 
     # Mix full-scale, extreme and small frames
