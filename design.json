@@ -31,7 +31,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=cases", "+test=resets", "+test=lock", "+test=realign", "+test=tables",
+                 "+test=delays", "+test=registers", "+test=squelch"]
   },
   "spec": "doc/specification.rst",
   "model": "model/usx_model.py",

@@ -1,0 +1,119 @@
+# Common stage setup and checks
+
+set_thread_count 8
+
+# Timing views
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
+}
+
+set results $::env(FLOW_DIR)/db
+
+proc load_stage {name} {
+    global results
+    read_db $results/$name.odb
+    read_constraints $::env(SDC_FILE)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc save_stage {name} {
+    global results
+    file mkdir $results
+    write_db $results/$name.odb
+    puts "saved $results/$name.odb"
+}
+
+# Stop on a constraint that names nothing. OpenSTA only warns.
+proc read_constraints {sdc} {
+    utl::teeStringBegin
+    set failed [catch {read_sdc $sdc} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        error "reading $sdc: $message"
+    }
+    set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*(not found|no valid objects)} $log]
+    if {$unmatched} {
+        error "$sdc: $unmatched constraint objects match nothing"
+    }
+    puts "constraints: $sdc read, every object matched"
+}
+
+# Stop on an endpoint that no clock or delay reaches
+proc check_constrained {} {
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+    set log [utl::teeStringEnd]
+    set problems [regexp -all -inline -line {^Warning: There (?:is|are) \d+ .*$} $log]
+    if {[llength $problems]} {
+        error "check_setup: [join $problems { }]"
+    }
+    puts "constraints: every endpoint constrained"
+}
+
+# Stop on an SRAM that is unplaced, off grid, outside the core or overlapping another
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [expr {[[ord::get_db_tech] getManufacturingGrid]}]
+    set faults {}
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {![$inst isFixed]} {
+            lappend faults "$name is [$inst getPlacementStatus]"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        if {[$inst getOrient] ni {R0 MX MY R180}} {
+            lappend faults "$name is turned to [$inst getOrient]"
+        }
+        foreach other $macros {
+            if {[string compare [$other getName] $name] <= 0} continue
+            set box2 [$other getBBox]
+            if {[$box xMin] < [$box2 xMax] && [$box2 xMin] < [$box xMax]
+                && [$box yMin] < [$box2 yMax] && [$box2 yMin] < [$box yMax]} {
+                lappend faults "$name overlaps [$other getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "macros: [join $faults {; }]"
+    }
+    puts "macros: [llength $macros] placed legally, none overlapping"
+}
+
+# Stop on a supply pin left open or a broken grid. Before legal placement only the grid
+# itself is traced, since cells off their rows do not touch it.
+proc check_supplies {{stage placed}} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+                lappend open "[$inst getName]/[[$term getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "supplies: [llength $open] pins open, first [lrange $open 0 9]"
+    }
+    set options [expr {$stage eq "placed" ? {} : {-floorplanning}}]
+    foreach net {VDD VSS} {
+        check_power_grid -net $net {*}$options
+    }
+    puts "supplies: every supply pin connected, VDD and VSS grids whole"
+}

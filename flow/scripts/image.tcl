@@ -1,0 +1,4 @@
+# Placed design for the picture
+
+read_db $::env(IMAGE_ODB)
+write_def $::env(IMAGE_DEF)
