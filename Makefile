@@ -118,3 +118,30 @@ flow-image: $(DPLACE_ODB)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/orfs $(FLOW_DIR)/synth $(DB_DIR) $(LOG_DIR) $(HASH_DIR)
+
+# Tests: the model, the cases, sign-off of function and constraints, the flow through placement
+CI_DIR = build/ci
+SIGNOFF_CONFIG = signoff/aldabra_usx.toml
+
+.PHONY: test test-model test-function test-early
+
+test: test-model
+	$(MAKE) --no-print-directory test-function > $(CI_DIR)/function.log 2>&1 & function_job=$$!; \
+	$(MAKE) --no-print-directory ci-flow test-early; flow_status=$$?; \
+	wait $$function_job; function_status=$$?; \
+	cat $(CI_DIR)/function.log; \
+	echo "test: flow $$flow_status, function $$function_status"; \
+	test $$flow_status -eq 0 -a $$function_status -eq 0
+
+test-model:
+	mkdir -p $(CI_DIR)/cases
+	python3 model/test_model.py
+	python3 tests/cases/gen_cases.py --out $(CI_DIR)/cases
+	diff -r --exclude=gen_cases.py --exclude=__pycache__ tests/cases $(CI_DIR)/cases
+	@echo "test-model: committed cases equal the generator's"
+
+test-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+test-early: $(PLACE_ODB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out $(CI_DIR)/early

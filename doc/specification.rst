@@ -56,7 +56,7 @@ Units
 
 ``LANES`` may be 2, 3 or 4. The register map is sized for four lanes in every
 build, and entries of absent lanes read as zero. The delivered build uses the
-value recorded in the run table (runs/README.rst).
+value recorded in *Aldabra-USX runs*, which is 2.
 
 Sample and gain formats
 -----------------------

@@ -38,5 +38,5 @@ for layer in view.each_layer():
     layer.frame_color = color
     layer.dither_pattern = {"OUTLINE": 1, "PLACEMENT_BLK": 1}.get(name, 2)
 view.zoom_fit()
-view.save_image(picture, 1200, 1800)
+view.save_image(picture, 600, 900)
 print(f"image: {picture}")

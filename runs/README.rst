@@ -1,0 +1,58 @@
+Aldabra-USX runs
+================
+
+Every run that decided something has a record in this folder, failed runs
+too. Figures are at the slow corner (1.08 V, 125 C) with 5% derates and 0.22 ns
+of setup uncertainty, from the flow's own timing reports unless a record says
+otherwise. Only the layout picture and short report excerpts of a run are
+kept. Every result rebuilds from the commit that a row names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Instances
+   * - r01a, LANES 3, area script
+     - 8d4f00d
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,028,641
+     - 77,584 cells
+   * - r01b, LANES 2, Booth, area script
+     - 286428f
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 830,948
+     - 61,169 cells
+   * - r02, LANES 2
+     - 1becb5a
+     - detailed placement
+     - -0.337
+     - -3.389
+     - not repaired
+     - not routed
+     - not routed
+     - 1,348,040 (52%)
+     - 67,938
+
+Records
+-------
+
+- *r01, first synthesis and the choice of LANES*
+- *r02, first placement*
