@@ -1,0 +1,155 @@
+Aldabra-USX floorplan and clocking
+==================================
+
+The floorplan follows the data flow. Samples enter on the east edge, are
+written into a column of eight SRAMs near that edge, are read across the
+column onto narrow lane buses, and are multiplied and summed westward toward
+the sector outputs on the west edge. The downlink crosses the block in its own
+band along the south edge, so it never competes with the crossbar or the table
+broadcast for the SRAM channels or for Metal5. Every position is computed by
+the flow's scripts from the outline and found by query.
+
+Outline
+-------
+
+The synthesized logic at ``LANES = 2`` occupies 788,900 um2 once the ABC
+buffers are removed, and the eight SRAMs (416.64 by 118.78 um) take 395,908
+um2. At 46% utilization the core needs 2,575,700 um2. With the east and west
+edges 1.5 times the north and south edges, the core is 1310.40 by 1965.60 um,
+rounded to the site grid. A margin of about 7.6 um on each side gives a die of
+1325.76 by 1980.72 um. Scan replacement, repair buffers and the clock tree
+raise the utilization to 52% after placement.
+
+SRAM column
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Reason
+   * - east strip
+     - 130.08 um
+     - capture registers and squelch multipliers of each pair, about 83,000 um2
+       at 66% of a 90 um strip before the clock tree
+   * - channel between the two SRAMs of a pair
+     - 100 um
+     - address, write data and read data registers of two buffers, hold cells
+       and the lane bus taps
+   * - gap between pairs
+     - 15 um, blocked
+     - pinless edges face each other
+   * - pair pitch
+     - 352.56 um
+     - two SRAMs, one channel and one gap
+   * - column height
+     - 1395.24 um
+     - four pairs less one gap
+
+The lower SRAM of each pair is mirrored (``MX``) so that both pin edges face
+the shared channel. The column is centred vertically above the downlink band.
+Its west edge lies at x = 771.36 um, and the lower SRAMs stand at y = 336.42,
+688.98, 1041.54 and 1394.10 um.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+   * - east
+     - ``ul_in_*`` of each SRAM pair at that pair's channel height, ``dl_out``
+       in the downlink band
+     - Metal3, Metal5
+   * - west
+     - ``ul_out_*`` at mid-height, ``dl_in`` in the downlink band
+     - Metal3, Metal5
+   * - north
+     - ``s_axi_*``, clocks, resets, scan
+     - Metal2, Metal4
+
+Downlink band
+-------------
+
+The band is 90 um high along the south edge. Stage 1 is placed near one third
+of the width and stage 2 near two thirds, so each hop is about 440 um against
+a budget of 3.4, 7.0 and 4.1 ns for the three hops. A soft blockage keeps other
+logic out of the band.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Use
+   * - Metal1
+     - horizontal
+     - 0.44 um
+     - 3.78 um (rows)
+     - cell rails
+   * - Metal5
+     - horizontal
+     - 1.6 um
+     - 30.24 um
+     - core stripes
+   * - Metal5
+     - horizontal
+     - 2.0 um
+     - 15.12 um
+     - stripes over each SRAM, joined to its Metal4 ``VDD!``, ``VDDARRAY!`` and
+       ``VSS!`` pins
+   * - TopMetal1
+     - vertical
+     - 2.2 um
+     - 75.6 um
+     - block supply pins
+
+Nothing is drawn on TopMetal2, which belongs to the chip. The Metal5 stripes
+lie half a row off the rails, so that the via stacks from Metal1 to TopMetal1
+never meet them.
+
+Clocks
+------
+
+``clk`` and ``axi_aclk`` enter on the north edge and get trees of their own,
+with fanout 8 at most on every clock net. The SRAM clock pins are tapped from
+the ``clk`` tree about 0.4 ns ahead of the registers' mean arrival at the slow
+corner (about 0.17 ns at the fast corner), which adds to the read path's margin
+and to hold margin at the SRAM inputs. The port registers are kept near their
+clock's mean arrival, and the two trees' insertion delays are matched closely
+enough for their single-period crossing.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at the slow corner
+   * - SRAM read to read register
+     - 7.23 ns less 5.14 to 5.28 ns clock-to-output, about 1.2 ns with the
+       register within 30 um of the pin
+   * - register to SRAM inputs
+     - setup up to 0.85 ns, hold up to 1.05 ns (slow) and 0.45 ns (fast)
+   * - ``ul_in`` pin to capture register
+     - 4.1 ns
+   * - output register to ``ul_out`` pin
+     - 3.4 ns
+   * - ``dl_in`` to stage 1, stage 1 to stage 2, stage 2 to ``dl_out``
+     - 3.4, 7.0 and 4.1 ns
+   * - AXI4-Lite pin to ``axi_aclk`` register and back
+     - 7.7 ns
+   * - between ``axi_aclk`` and ``clk`` registers
+     - 7.0 ns less 0.1 ns of port skew
+   * - sector accumulator loop
+     - one 36-bit add and the clear mux in 7.0 ns less register overhead
