@@ -123,9 +123,9 @@ clean-flow:
 CI_DIR = build/ci
 SIGNOFF_CONFIG = signoff/aldabra_usx.toml
 
-.PHONY: test test-model test-function test-early
+.PHONY: test test-model test-xprop test-function test-early
 
-test: test-model
+test: test-model test-xprop
 	$(MAKE) --no-print-directory test-function > $(CI_DIR)/function.log 2>&1 & function_job=$$!; \
 	$(MAKE) --no-print-directory ci-flow test-early; flow_status=$$?; \
 	wait $$function_job; function_status=$$?; \
@@ -139,6 +139,10 @@ test-model:
 	python3 tests/cases/gen_cases.py --out $(CI_DIR)/cases
 	diff -r --exclude=gen_cases.py --exclude=__pycache__ tests/cases $(CI_DIR)/cases
 	@echo "test-model: committed cases equal the generator's"
+
+# Four-state check that no control output is unknown after reset
+test-xprop:
+	python3 scripts/check_xprop.py --out $(CI_DIR)/xprop
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function

@@ -86,7 +86,7 @@ First round
        pair leaves input 7's power one sample late.
      - moderate
      - The strip is about 130 um and the power unit has two squarer pairs.
-     - density of the first placement, ``test=model`` (powers of every input
+     - density of the first placement, ``test=cases`` (powers of every input
        and sector after each run), ECO B testbench (open)
    * - R10
      - The SRAM address hold is 1.02 ns slow and 0.43 ns fast, and the early
@@ -148,7 +148,7 @@ Second round
      - The specification defines the estimators, the mute and unmute
        thresholds with hysteresis, the ramp, the update time and the rule for
        several sectors. A muted input returns only on its own power.
-     - ``test=model`` (case ``squelch_ramp``)
+     - ``test=cases`` (case ``squelch_ramp``)
    * - S5
      - An early strobe leaves two frames in progress, and sequencer and summer
        could drop different ones or merge two sums.
