@@ -85,7 +85,8 @@ First round
      - A 90 um east strip is 66% full before the clock tree, and one squarer
        pair leaves input 7's power one sample late.
      - moderate
-     - The strip is about 130 um and the power unit has two squarer pairs.
+     - The strip is about 130 um and the power unit has two squarer pairs,
+       later three (row C1).
      - density of the first placement, ``test=cases`` (powers of every input
        and sector after each run), ECO B testbench (open)
    * - R10
@@ -156,3 +157,37 @@ Second round
      - Frame flags travel down the pipeline with the data. A frame is output
        unless the next strobe comes fewer than nine cycles after its own.
      - ``test=realign``
+
+Changes after the plan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - In the first placement the power unit's operand select crosses the die
+       to the capture registers and back through a squarer in one cycle (slack
+       -0.337 ns). Once the operand is registered, the first squaring is in
+       cycle 1 and the estimates must be written by E7 for the decision in
+       cycle 7, so two pairs give 10 squarings where a frame needs 12. Sector
+       outputs that wait behind input turns could also lose an update.
+     - moderate
+     - A third squarer pair serves the four sectors, and each pair registers
+       its operand and the estimate that it updates, with forwarding between
+       consecutive updates. The unit grows from 10,137 to 13,560 cells.
+     - placed timing of the next run, ``test=cases``, ``test=realign``
+   * - C2
+     - The squelch factor crosses the die from the squelch loop to the
+       multiplier in the east strip in the same cycle as the multiply (slack
+       -0.296 ns after repair in the power unit's trial placement).
+     - minor
+     - Each capture unit copies the factor beside its multiplier. The factor
+       changes at E8 and is used from the next strobe edge, so the copy is
+       never late.
+     - placed timing of the next run, ``test=cases``

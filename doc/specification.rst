@@ -182,9 +182,10 @@ Input estimate
    For each strobe, the raw sample of input ``i`` (zero if its valid was low),
    before squelch scaling, updates ``P_in[i] = P_in[i] - (P_in[i] >> 6) + (p >> 6)``.
    The estimate is 32 bits, starts at zero after ``rst_n`` and averages over about
-   64 samples. The inputs are taken in pairs in the four cycles after capture,
-   so a strobe that comes fewer than four cycles after the previous one leaves
-   the previous sample out of ``P_in`` for some inputs.
+   64 samples. A sample updates inputs ``2j`` and ``2j + 1`` (``j`` = 0 to 3)
+   if the next strobe comes more than ``j`` cycles after its own, and leaves
+   them out otherwise. With strobes four or more cycles apart every input is
+   updated.
 
 Sector estimate
    Each sector output sample updates ``P_sec[k]`` in the same way, from its
@@ -205,8 +206,9 @@ Decision
    the range.
 
 Timing
-   With a strobe in every frame, the factor that scales sample ``n + 1`` comes
-   from the decision made in frame ``n``, which sees ``P_in`` including sample
+   A sample is scaled by the factor in force at the edge that samples its
+   strobe. With a strobe in every frame, the factor that scales sample
+   ``n + 1`` comes from the decision made in frame ``n``, which sees ``P_in`` including sample
    ``n`` and ``P_sec`` including the sector outputs of frame ``n - 2``.
 
 Squelch disabled
@@ -329,8 +331,8 @@ ECO B, fast return
    An input that is muted or below full scale, and whose instantaneous power
    ``p`` exceeds four times its ``UNMUTE_THR`` (6 dB, compared at 34 bits)
    while squelch is enabled, returns at full scale on the next sample. This
-   overrides the decision of the same frame: its mute flag clears, its factor becomes 256 for the next sample
-   and its bit in ``FASTRET_STATUS`` is set. The instantaneous power of each raw
-   input sample is computed in the power unit within four cycles of capture, so
-   the comparison is ready before the next sample is scaled. ``FASTRET_STATUS``
-   reads zero in revision A.
+   overrides the decision of the same frame. Its mute flag clears, its factor
+   becomes 256 for the next sample and its bit in ``FASTRET_STATUS`` is set.
+   The instantaneous power of each raw input sample is registered in the power
+   unit by edge E6, so the comparison is ready for the decision in cycle 7.
+   ``FASTRET_STATUS`` reads zero in revision A.

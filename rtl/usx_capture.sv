@@ -13,6 +13,7 @@ module usx_capture (
 );
 
   logic               capture_clk;
+  logic [8:0]         factor;
   logic signed [24:0] scaled_i;
   logic signed [24:0] scaled_q;
   logic [31:0]        scaled_data;
@@ -33,10 +34,21 @@ module usx_capture (
     end
   end
 
+  // Copy the factor beside the multiplier. The squelch loop sits far west, so
+  // its wire gets a cycle of its own; the factor changes at E8 and is used
+  // from E0 of the next frame, so the copy is never late.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      factor <= 9'd256;
+    end else begin
+      factor <= squelch_factor;
+    end
+  end
+
   // Scale by the squelch factor. The factor never exceeds 256, so the shifted
   // product always fits 16 bits.
-  assign scaled_i = signed'(capture_data[31:16]) * signed'({1'b0, squelch_factor});
-  assign scaled_q = signed'(capture_data[15:0]) * signed'({1'b0, squelch_factor});
+  assign scaled_i = signed'(capture_data[31:16]) * signed'({1'b0, factor});
+  assign scaled_q = signed'(capture_data[15:0]) * signed'({1'b0, factor});
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
