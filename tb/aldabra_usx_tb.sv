@@ -1,0 +1,3000 @@
+// Aldabra-USX top-level testbench
+
+`timescale 1ns / 1ps
+
+module aldabra_usx_tb;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONFIG = 12'h004;
+  localparam logic [11:0] ADDR_CTRL = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_COMMIT = 12'h010;
+  localparam logic [11:0] ADDR_FASTRET = 12'h014;
+  localparam logic [11:0] ADDR_SQ_FACTOR = 12'h040;
+  localparam logic [11:0] ADDR_IN_POWER = 12'h060;
+  localparam logic [11:0] ADDR_MUTE_THR = 12'h080;
+  localparam logic [11:0] ADDR_UNMUTE_THR = 12'h0A0;
+  localparam logic [11:0] ADDR_SEC_POWER = 12'h0C0;
+  localparam logic [11:0] ADDR_SEC_TARGET = 12'h0D0;
+  localparam logic [11:0] ADDR_SHADOW = 12'h200;
+  localparam logic [11:0] ADDR_ACTIVE = 12'h300;
+
+  localparam logic [31:0] ID_VALUE = 32'h5553_5841;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0800;
+  localparam logic [31:0] CTRL_MASK = 32'h0000_FF01;
+  localparam logic [31:0] ROUTE_MASK = 32'h8000_37FF;
+  localparam logic [31:0] GAIN_MASK = 32'h0FFF_0FFF;
+  localparam logic [31:0] UNITY_FACTOR = 32'h0000_0100;
+
+  localparam int OKAY = 0;
+  localparam int SLVERR = 2;
+  localparam int NO_RESPONSE = -1;
+
+  // Timing rules
+  localparam int FRAME = 9;
+  localparam int MAX_LATENCY = 22;
+  localparam int CORE_RESET_MIN = 8;
+  localparam int AXI_RESET_MIN = 8;
+  localparam int WATCHDOG_CYCLES = 400_000;
+  localparam int AXI_WAIT = 400;
+
+  // A two-stage synchronizer lets the logic run at the third clk edge after a reset pin rises.
+  localparam int RELEASE_EDGES = 3;
+
+  // An OKAY may still arrive this many clk cycles after rst_n falls, from a request answered before the reset acted.
+  localparam int OKAY_WINDOW = 12;
+
+  localparam int CORE = 1;
+  localparam int AXI = 2;
+  localparam int BOTH = 3;
+
+  localparam int DATA_RANDOM = 0;
+  localparam int DATA_FIXED = 1;
+  localparam int DATA_CASE = 2;
+  localparam int DATA_ENVELOPE = 3;
+
+  localparam int MAX_CASE_FRAMES = 4096;
+  localparam int MAX_CASE_WRITES = 1024;
+
+  // Ports
+  logic clk;
+  logic rst_n;
+  logic axi_aclk;
+  logic axi_aresetn;
+  logic ul_in_frame;
+  logic [7:0] ul_in_valid;
+  logic [255:0] ul_in_data;
+  logic [3:0] ul_out_valid;
+  logic [127:0] ul_out_data;
+  logic [159:0] dl_in;
+  logic [159:0] dl_out;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  aldabra_usx dut (.*);
+
+  // Every check reads the ports as sampled at the falling edge, because a process resumed at a rising edge may
+  // already see the values that edge produced
+  logic seen_awvalid;
+  logic [11:0] seen_araddr;
+  logic [3:0] seen_wstrb;
+  logic [31:0] seen_wdata;
+  logic [11:0] seen_awaddr;
+  logic seen_awready;
+  logic seen_wvalid;
+  logic seen_wready;
+  logic seen_bvalid;
+  logic seen_bready;
+  logic [1:0] seen_bresp;
+  logic seen_arvalid;
+  logic seen_arready;
+  logic seen_rvalid;
+  logic seen_rready;
+  logic [31:0] seen_rdata;
+  logic [1:0] seen_rresp;
+  logic [3:0] seen_ul_valid;
+  logic [127:0] seen_ul_data;
+  logic [159:0] seen_dl_out;
+  logic [7:0] seen_scan_out;
+
+  always @(negedge clk) begin
+    seen_awvalid = s_axi_awvalid;
+    seen_araddr = s_axi_araddr;
+    seen_wstrb = s_axi_wstrb;
+    seen_wdata = s_axi_wdata;
+    seen_awaddr = s_axi_awaddr;
+    seen_awready = s_axi_awready;
+    seen_wvalid = s_axi_wvalid;
+    seen_wready = s_axi_wready;
+    seen_bvalid = s_axi_bvalid;
+    seen_bready = s_axi_bready;
+    seen_bresp = s_axi_bresp;
+    seen_arvalid = s_axi_arvalid;
+    seen_arready = s_axi_arready;
+    seen_rvalid = s_axi_rvalid;
+    seen_rready = s_axi_rready;
+    seen_rdata = s_axi_rdata;
+    seen_rresp = s_axi_rresp;
+    seen_ul_valid = ul_out_valid;
+    seen_ul_data = ul_out_data;
+    seen_dl_out = dl_out;
+    seen_scan_out = scan_out;
+  end
+
+  // Clocks
+  real period_ns;
+  longint cycle = 0;
+
+  // Toggle axi_aclk at every rising clk edge, in the same time step, so both clocks share their rising edges.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.2338;
+    cycle = 0;
+    clk = 1'b0;
+    axi_aclk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      cycle = cycle + 1;
+      clk = 1'b1;
+      axi_aclk = ~axi_aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // Results
+  string test_name;
+  int errors;
+  int max_latency;
+  longint first_output_edge [4];
+  longint last_output_edge [4];
+  int output_count [4];
+
+  function automatic void error(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= 10) begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $finish;
+    end
+  endfunction
+
+  // Reset bookkeeping
+  longint core_fall;
+  longint core_rise;
+  longint axi_fall;
+  int core_epoch;
+  int axi_epoch;
+  bit checks_on;
+
+  // Uplink stimulus
+  bit strobe_on;
+  longint next_strobe;
+  int strobes_left;
+  int strobes_sent;
+  longint last_sent_edge;
+  int data_source;
+  int valid_percent;
+  logic [7:0] fixed_valid;
+  logic [255:0] fixed_data;
+  logic [159:0] dl_sent [4];
+
+  // Model of the uplink
+  int lanes;
+  logic [31:0] config_value;
+  bit model_locked;
+  longint anchor_edge;
+  longint last_strobe_edge;
+  logic [31:0] history [8][256];
+  int write_pointer;
+  int fill;
+  logic [31:0] power_in [8];
+  logic [31:0] power_before [8];
+  logic [31:0] power_sector [4];
+  int realign_count;
+  int dropped_count;
+
+  // Squelch loop, followed exactly while the strobes are regular
+  bit squelch_exact;
+  int factor [8];
+  logic [7:0] mute_flags;
+  int mute_events;
+  int unmute_events;
+  logic [127:0] recent_outputs [$];
+  logic [31:0] decision_power [4];
+  int envelope [8];
+
+  typedef struct {
+    longint strobe_edge;
+    int number;
+    logic [127:0] old_table;
+    logic [127:0] new_table;
+    bit either;
+    bit compared;
+  } frame_t;
+
+  frame_t expected [$];
+  bit data_known;
+  int frames_pushed;
+  int frames_output;
+  logic [127:0] hold_data;
+
+  // Model of the registers
+  logic [31:0] reg_ctrl;
+  logic [31:0] reg_mute [8];
+  logic [31:0] reg_unmute [8];
+  logic [31:0] reg_target [4];
+  bit status_realign;
+  bit status_refused;
+  bit squelch_known;
+  logic [31:0] shadow_route [32];
+  logic [31:0] shadow_gain [32];
+  logic [31:0] active_route [32];
+  logic [31:0] active_gain [32];
+  logic [31:0] pending_route [32];
+  logic [31:0] pending_gain [32];
+  bit commit_window;
+  bit commit_seen_new;
+
+  // Write cut by axi_aresetn, which may or may not have acted
+  bit uncertain_valid;
+  logic [11:0] uncertain_address;
+  logic [31:0] uncertain_old;
+  logic [31:0] uncertain_new;
+
+  // Case files
+  bit case_mode;
+  int case_sent;
+  logic [43:0] case_cfg [MAX_CASE_WRITES];
+  logic [263:0] case_in [MAX_CASE_FRAMES];
+  logic [127:0] case_out [MAX_CASE_FRAMES];
+  logic [31:0] case_end [13];
+  logic [31:0] case_meta [1];
+
+  // AXI4-Lite master state
+  typedef struct {
+    int ticket;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobes;
+    longint accepted;
+  } request_t;
+
+  typedef struct {
+    int response;
+    logic [31:0] data;
+    longint accepted;
+    longint answered;
+  } result_t;
+
+  request_t write_waiting [$];
+  request_t write_accepted [$];
+  request_t read_waiting [$];
+  request_t read_accepted [$];
+  int write_waiting_count = 0;
+  int write_accepted_count = 0;
+  int read_waiting_count = 0;
+  int read_accepted_count = 0;
+  result_t write_results [int];
+  result_t read_results [int];
+  int write_tickets;
+  int read_tickets;
+  event write_event;
+  event read_event;
+  int wr_issue_count;
+  int rd_issue_count;
+  int wr_accept_count;
+  longint wr_issue_edge;
+  longint rd_issue_edge;
+  longint wr_answer_log [$];
+  int ready_percent;
+  bit ready_idle;
+  int skew_max;
+  bit traffic_stop;
+  bit traffic_done;
+
+  // AXI4-Lite monitor counts since the last axi_aresetn
+  int aw_count;
+  int w_count;
+  int b_count;
+  int ar_count;
+  int r_count;
+  int write_requests;
+  int read_requests;
+
+  // ---------------------------------------------------------------------------
+  // Arithmetic of the specification
+
+  function automatic logic [15:0] sat16(input longint value);
+    if (value > 32767)
+      return 16'h7FFF;
+    if (value < -32768)
+      return 16'h8000;
+    return value[15:0];
+  endfunction
+
+  function automatic logic [31:0] power_step(input logic [31:0] estimate, input logic [31:0] sample);
+    longint i;
+    longint q;
+    logic [31:0] power;
+    i = $signed(sample[31:16]);
+    q = $signed(sample[15:0]);
+    power = 32'(i * i + q * q);
+    return estimate - (estimate >> 6) + (power >> 6);
+  endfunction
+
+  function automatic logic [127:0] sector_outputs(input bit use_pending);
+    longint sum_i [4];
+    longint sum_q [4];
+    logic [127:0] result;
+    for (int k = 0; k < 4; k++) begin
+      sum_i[k] = 0;
+      sum_q[k] = 0;
+    end
+    for (int entry = 0; entry < 32; entry++) begin
+      logic [31:0] route;
+      logic [31:0] gain;
+      logic [31:0] sample;
+      int source;
+      int delay;
+      int sector;
+      longint xi;
+      longint xq;
+      longint gi;
+      longint gq;
+      if (entry % 4 >= lanes)
+        continue;
+      route = use_pending ? pending_route[entry] : active_route[entry];
+      gain = use_pending ? pending_gain[entry] : active_gain[entry];
+      if (!route[31])
+        continue;
+      source = int'(route[10:8]);
+      delay = int'(route[7:0]);
+      sector = int'(route[13:12]);
+      sample = (delay < fill) ? history[source][(write_pointer - 1 - delay) & 255] : 32'd0;
+      xi = $signed(sample[31:16]);
+      xq = $signed(sample[15:0]);
+      gi = $signed(gain[27:16]);
+      gq = $signed(gain[11:0]);
+      sum_i[sector] += xi * gi - xq * gq;
+      sum_q[sector] += xi * gq + xq * gi;
+    end
+    for (int k = 0; k < 4; k++)
+      result[32*k +: 32] = {sat16(sum_i[k] >>> 10), sat16(sum_q[k] >>> 10)};
+    return result;
+  endfunction
+
+  function automatic logic [31:0] scale(input logic [31:0] sample, input int factor_value);
+    longint i;
+    longint q;
+    i = $signed(sample[31:16]);
+    q = $signed(sample[15:0]);
+    return {16'((i * factor_value) >>> 8), 16'((q * factor_value) >>> 8)};
+  endfunction
+
+  // One decision of the squelch loop from the given sector estimates
+  function automatic void squelch_decide(input logic [31:0] sector_power [4]);
+    logic [3:0] above;
+    logic [7:0] noisy;
+    int step;
+    for (int k = 0; k < 4; k++)
+      above[k] = sector_power[k] > reg_target[k];
+    noisy = 0;
+    for (int e = 0; e < 32; e++)
+      if (e % 4 < lanes && active_route[e][31] && above[active_route[e][13:12]])
+        noisy[active_route[e][10:8]] = 1'b1;
+    step = int'(reg_ctrl[15:8]);
+    for (int i = 0; i < 8; i++) begin
+      if (power_in[i] >= reg_unmute[i]) begin
+        unmute_events += mute_flags[i];
+        mute_flags[i] = 1'b0;
+      end else if (power_in[i] < reg_mute[i] && noisy[i]) begin
+        mute_events += !mute_flags[i];
+        mute_flags[i] = 1'b1;
+      end
+      if (mute_flags[i])
+        factor[i] = factor[i] > step ? factor[i] - step : 0;
+      else
+        factor[i] = factor[i] + step < 256 ? factor[i] + step : 256;
+    end
+  endfunction
+
+  function automatic void squelch_release();
+    for (int i = 0; i < 8; i++)
+      factor[i] = 256;
+    mute_flags = 0;
+  endfunction
+
+  function automatic bit table_conflict();
+    for (int slot = 0; slot < 8; slot++)
+      for (int a = 0; a < lanes; a++)
+        for (int b = a + 1; b < lanes; b++)
+          if (shadow_route[4*slot+a][31] && shadow_route[4*slot+b][31]
+              && shadow_route[4*slot+a][10:8] == shadow_route[4*slot+b][10:8])
+            return 1;
+    return 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Model of the uplink
+
+  function automatic void drop_frame(input longint strobe_edge);
+    if (expected.size() > 0 && expected[$].strobe_edge == strobe_edge) begin
+      void'(expected.pop_back());
+      dropped_count++;
+    end
+  endfunction
+
+  function automatic void model_strobe(input longint strobe_edge, input logic [7:0] valid, input logic [255:0] data);
+    frame_t frame;
+
+    // Lock, realign and drop
+    if (!model_locked) begin
+      model_locked = 1;
+      anchor_edge = strobe_edge;
+    end else begin
+      if ((strobe_edge - anchor_edge) % FRAME != 0) begin
+        status_realign = 1;
+        anchor_edge = strobe_edge;
+        realign_count++;
+      end
+      if (strobe_edge - last_strobe_edge < FRAME)
+        drop_frame(last_strobe_edge);
+
+      // Take back the inputs that the previous sample never reached: inputs 2j and 2j + 1
+      // count only if this strobe comes more than j cycles after the previous one
+      for (int i = 0; i < 8; i++)
+        if (strobe_edge - last_strobe_edge <= i / 2)
+          power_in[i] = power_before[i];
+    end
+    last_strobe_edge = strobe_edge;
+
+    // Write one sample per buffer
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0] raw;
+      raw = valid[i] ? data[32*i +: 32] : 32'd0;
+      history[i][write_pointer] = scale(raw, factor[i]);
+      power_before[i] = power_in[i];
+      power_in[i] = power_step(power_in[i], raw);
+    end
+    write_pointer = (write_pointer + 1) % 256;
+    if (fill < 256)
+      fill++;
+
+    // Queue the frame's sector output
+    frame.strobe_edge = strobe_edge;
+    frame.compared = data_known;
+    frame.number = frames_pushed;
+    frames_pushed++;
+    if (case_mode) begin
+      frame.old_table = case_out[case_sent];
+      frame.new_table = frame.old_table;
+      frame.either = 0;
+    end else begin
+      frame.old_table = sector_outputs(0);
+      frame.new_table = commit_window ? sector_outputs(1) : frame.old_table;
+      frame.either = commit_window;
+    end
+    expected.push_back(frame);
+
+    // Decide from P_in with this sample and P_sec with the outputs of two frames back
+    if (squelch_exact && reg_ctrl[0]) begin
+      recent_outputs.push_back(frame.old_table);
+      if (recent_outputs.size() > 2) begin
+        logic [127:0] older;
+        older = recent_outputs.pop_front();
+        for (int k = 0; k < 4; k++)
+          decision_power[k] = power_step(decision_power[k], older[32*k +: 32]);
+      end
+      squelch_decide(decision_power);
+    end
+  endfunction
+
+  function automatic void reset_registers();
+    reg_ctrl = CTRL_RESET;
+    for (int i = 0; i < 8; i++) begin
+      reg_mute[i] = 0;
+      reg_unmute[i] = 0;
+      power_in[i] = 0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      reg_target[k] = 32'hFFFF_FFFF;
+      power_sector[k] = 0;
+    end
+    for (int e = 0; e < 32; e++) begin
+      shadow_route[e] = 0;
+      shadow_gain[e] = 0;
+      active_route[e] = 0;
+      active_gain[e] = 0;
+    end
+    status_realign = 0;
+    status_refused = 0;
+    squelch_known = 1;
+  endfunction
+
+  // Clear the model where rst_n has surely acted on the block
+  function automatic void flush_core();
+    expected.delete();
+    hold_data = 0;
+    model_locked = 0;
+    fill = 0;
+    write_pointer = 0;
+    commit_window = 0;
+    uncertain_valid = 0;
+    reset_registers();
+    squelch_release();
+    recent_outputs.delete();
+    for (int k = 0; k < 4; k++)
+      decision_power[k] = 0;
+    checks_on = 1;
+  endfunction
+
+  function automatic void match_output(input logic [127:0] data);
+    frame_t frame;
+    longint latency;
+    bit old_match;
+    bit new_match;
+    frame = expected.pop_front();
+    latency = cycle - frame.strobe_edge;
+    old_match = data == frame.old_table || !frame.compared;
+    new_match = frame.either && data == frame.new_table;
+    if (!old_match && !new_match) begin
+      if (frame.either)
+        error($sformatf("frame %0d output %h, expected %h (old table) or %h (new table)", frame.number, data,
+                        frame.old_table, frame.new_table));
+      else
+        error($sformatf("frame %0d output %h, expected %h", frame.number, data, frame.old_table));
+    end else if (frame.either) begin
+      if (new_match && !old_match)
+        commit_seen_new = 1;
+      else if (old_match && !new_match && commit_seen_new)
+        error($sformatf("frame %0d uses the old table after an earlier frame used the new one", frame.number));
+    end
+    if (latency > MAX_LATENCY)
+      error($sformatf("frame %0d output %0d cycles after its strobe", frame.number, latency));
+    if (int'(latency) > max_latency)
+      max_latency = int'(latency);
+    for (int k = 0; k < 4; k++) begin
+      power_sector[k] = power_step(power_sector[k], data[32*k +: 32]);
+      if (output_count[k] == 0)
+        first_output_edge[k] = cycle;
+      last_output_edge[k] = cycle;
+      output_count[k]++;
+    end
+    frames_output++;
+    hold_data = data;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Uplink, downlink and scan, sampled and driven at every clk edge
+
+  function automatic void sample_outputs();
+    bit optional;
+    if (cycle == core_fall + 4)
+      flush_core();
+    if (!checks_on)
+      return;
+
+    // Scan outputs and downlink
+    if (seen_scan_out !== 8'h00)
+      error($sformatf("scan_out is %h in functional mode", seen_scan_out));
+    if (cycle >= 5 && seen_dl_out !== dl_sent[(cycle - 2) % 4])
+      error($sformatf("dl_out is %h, expected %h", seen_dl_out, dl_sent[(cycle - 2) % 4]));
+
+    // Sector outputs
+    optional = cycle > core_fall && cycle <= core_fall + 3;
+    if (seen_ul_valid == 4'hF) begin
+      if (expected.size() > 0)
+        match_output(seen_ul_data);
+      else if (!optional)
+        error("ul_out_valid with no frame to output");
+    end else if (seen_ul_valid != 4'h0) begin
+      error($sformatf("ul_out_valid is %b, sectors must emit together", seen_ul_valid));
+    end else begin
+      if (optional && seen_ul_data == 0)
+        hold_data = 0;
+      if (seen_ul_data !== hold_data) begin
+        error($sformatf("ul_out_data changed to %h while ul_out_valid was low", seen_ul_data));
+        hold_data = seen_ul_data;
+      end
+      if (!optional && expected.size() > 0 && cycle - expected[0].strobe_edge > MAX_LATENCY) begin
+        error($sformatf("frame %0d (strobe at edge %0d) was not output", expected[0].number, expected[0].strobe_edge));
+        void'(expected.pop_front());
+      end
+    end
+  endfunction
+
+  task automatic drive_inputs();
+    longint upcoming;
+    bit strobe;
+    logic [7:0] valid;
+    logic [255:0] data;
+    logic [159:0] downlink;
+    upcoming = cycle + 1;
+    if (strobe_on && next_strobe < upcoming) begin
+      error($sformatf("strobe planned for edge %0d, already past", next_strobe));
+      next_strobe = upcoming;
+    end
+    strobe = strobe_on && next_strobe == upcoming;
+
+    // Pick the uplink data
+    for (int i = 0; i < 8; i++)
+      data[32*i +: 32] = $urandom();
+    valid = 8'($urandom());
+    if (strobe) begin
+      if (data_source == DATA_FIXED) begin
+        valid = fixed_valid;
+        data = fixed_data;
+      end else if (data_source == DATA_CASE) begin
+        valid = case_in[case_sent][263:256];
+        data = case_in[case_sent][255:0];
+      end else if (data_source == DATA_ENVELOPE) begin
+        for (int i = 0; i < 8; i++) begin
+          data[32*i + 16 +: 16] = 16'($signed($urandom()) >>> (32 - envelope[i]));
+          data[32*i +: 16] = 16'($signed($urandom()) >>> (32 - envelope[i]));
+          valid[i] = $urandom_range(99) < valid_percent;
+        end
+      end else begin
+        for (int i = 0; i < 8; i++)
+          valid[i] = $urandom_range(99) < valid_percent;
+      end
+    end
+    ul_in_frame <= strobe;
+    ul_in_valid <= valid;
+    ul_in_data <= data;
+
+    // Downlink and scan inputs
+    for (int word = 0; word < 5; word++)
+      downlink[32*word +: 32] = $urandom();
+    dl_in <= downlink;
+    dl_sent[upcoming % 4] = downlink;
+    scan_in <= 8'($urandom());
+
+    // Account for the strobe
+    if (strobe) begin
+      strobes_sent++;
+      last_sent_edge = upcoming;
+      next_strobe = upcoming + FRAME;
+      if (strobes_left > 0) begin
+        strobes_left--;
+        if (strobes_left == 0)
+          strobe_on = 0;
+      end
+      if (rst_n && upcoming >= core_rise + RELEASE_EDGES)
+        model_strobe(upcoming, valid, data);
+      if (data_source == DATA_CASE)
+        case_sent++;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    sample_outputs();
+    drive_inputs();
+  end
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite monitor and handshake rules
+
+  always @(posedge axi_aclk) begin
+    if (!axi_aresetn) begin
+      aw_count = 0;
+      w_count = 0;
+      b_count = 0;
+      ar_count = 0;
+      r_count = 0;
+      write_requests = 0;
+      read_requests = 0;
+      if (checks_on && cycle >= axi_fall + 6
+          && (seen_awready || seen_wready || seen_arready || seen_bvalid || seen_rvalid))
+        error("AXI4-Lite slave ready or responding during axi_aresetn");
+    end else if (checks_on) begin
+      // Responses need a request
+      if (seen_bvalid && !(aw_count > b_count && w_count > b_count))
+        error("BVALID with no write outstanding");
+      if (seen_rvalid && !(ar_count > r_count))
+        error("RVALID with no read outstanding");
+
+      // No transfer accepted while rst_n holds the logic behind the slave
+      if (!rst_n && cycle >= core_fall + 8 && (seen_awready || seen_wready || seen_arready))
+        error("AXI4-Lite slave ready during rst_n");
+
+      // One write and one read at a time
+      if (seen_awvalid && seen_awready) begin
+        if (aw_count != b_count)
+          error("write address accepted before the previous write response");
+        aw_count++;
+      end
+      if (seen_wvalid && seen_wready) begin
+        if (w_count != b_count)
+          error("write data accepted before the previous write response");
+        w_count++;
+      end
+      if (seen_arvalid && seen_arready) begin
+        if (ar_count != r_count)
+          error("read address accepted before the previous read response");
+        ar_count++;
+        read_requests++;
+      end
+      if (seen_bvalid && seen_bready)
+        b_count++;
+      if (seen_rvalid && seen_rready)
+        r_count++;
+      write_requests = aw_count;
+    end
+  end
+
+  // Slave valids held until ready, with stable payload. The properties read the values seen at
+  // the falling clk edge, which a driver's update at the rising edge cannot race.
+  bvalid_held: assert property (@(posedge axi_aclk) disable iff (!axi_aresetn)
+    seen_bvalid && !seen_bready |=> seen_bvalid && $stable(seen_bresp))
+    else $error("BVALID dropped or BRESP changed before BREADY");
+
+  rvalid_held: assert property (@(posedge axi_aclk) disable iff (!axi_aresetn)
+    seen_rvalid && !seen_rready |=> seen_rvalid && $stable(seen_rdata) && $stable(seen_rresp))
+    else $error("RVALID dropped or read payload changed before RREADY");
+
+  // Master side, as driven by this bench
+  awvalid_held: assert property (@(posedge axi_aclk) disable iff (!axi_aresetn)
+    seen_awvalid && !seen_awready |=> seen_awvalid && $stable(seen_awaddr))
+    else $error("AWVALID dropped or AWADDR changed before AWREADY");
+
+  wvalid_held: assert property (@(posedge axi_aclk) disable iff (!axi_aresetn)
+    seen_wvalid && !seen_wready |=> seen_wvalid && $stable(seen_wdata) && $stable(seen_wstrb))
+    else $error("WVALID dropped or write payload changed before WREADY");
+
+  arvalid_held: assert property (@(posedge axi_aclk) disable iff (!axi_aresetn)
+    seen_arvalid && !seen_arready |=> seen_arvalid && $stable(seen_araddr))
+    else $error("ARVALID dropped or ARADDR changed before ARREADY");
+
+  // ---------------------------------------------------------------------------
+  // The AXI4-Lite master has one issuer and one responder per channel, so that a request can be presented while
+  // the previous one waits for its response.
+
+  task automatic post_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                            output int ticket);
+    request_t request;
+    write_tickets++;
+    ticket = write_tickets;
+    request.ticket = ticket;
+    request.address = address;
+    request.data = data;
+    request.strobes = strobes;
+    request.accepted = -1;
+    write_waiting.push_back(request);
+    write_waiting_count++;
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                           output int response, output longint accepted, output longint answered);
+    int ticket;
+    post_write(address, data, strobes, ticket);
+    while (!write_results.exists(ticket))
+      @(write_event);
+    response = write_results[ticket].response;
+    accepted = write_results[ticket].accepted;
+    answered = write_results[ticket].answered;
+    write_results.delete(ticket);
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output int response,
+                          output longint accepted, output longint answered);
+    request_t request;
+    int ticket;
+    read_tickets++;
+    ticket = read_tickets;
+    request.ticket = ticket;
+    request.address = address;
+    request.data = 0;
+    request.strobes = 0;
+    request.accepted = -1;
+    read_waiting.push_back(request);
+    read_waiting_count++;
+    while (!read_results.exists(ticket))
+      @(read_event);
+    response = read_results[ticket].response;
+    data = read_results[ticket].data;
+    accepted = read_results[ticket].accepted;
+    answered = read_results[ticket].answered;
+    read_results.delete(ticket);
+  endtask
+
+  function automatic void post_result(input bit is_write, input request_t request, input int response,
+                                      input logic [31:0] data);
+    result_t result;
+    result.response = response;
+    result.data = data;
+    result.accepted = request.accepted;
+    result.answered = response == NO_RESPONSE ? -1 : cycle;
+    if (is_write) begin
+      write_results[request.ticket] = result;
+      if (response != NO_RESPONSE)
+        wr_answer_log.push_back(cycle);
+      ->write_event;
+    end else begin
+      read_results[request.ticket] = result;
+      ->read_event;
+    end
+  endfunction
+
+  // Present each write's address and data together
+  // Present each write's address and data, together or up to skew_max cycles apart, with junk on idle buses
+  initial begin : write_issuer
+    request_t request;
+    bit address_done;
+    bit data_done;
+    int address_delay;
+    int data_delay;
+    int waited;
+    forever begin
+      wait (write_waiting_count > 0);
+      @(posedge axi_aclk);
+      if (!axi_aresetn)
+        continue;
+      request = write_waiting[0];
+      address_delay = 0;
+      data_delay = 0;
+      if (skew_max > 0) begin
+        if ($urandom_range(1))
+          address_delay = $urandom_range(skew_max);
+        else
+          data_delay = $urandom_range(skew_max);
+      end
+      wr_issue_edge = cycle;
+      wr_issue_count++;
+      address_done = 0;
+      data_done = 0;
+      waited = 0;
+      while (!(address_done && data_done) && waited <= AXI_WAIT) begin
+        if (address_delay == 0 && !address_done) begin
+          s_axi_awvalid <= 1'b1;
+          s_axi_awaddr <= request.address;
+        end
+        if (data_delay == 0 && !data_done) begin
+          s_axi_wvalid <= 1'b1;
+          s_axi_wdata <= request.data;
+          s_axi_wstrb <= request.strobes;
+        end
+        @(posedge axi_aclk);
+        if (!axi_aresetn)
+          break;
+        if (!address_done && address_delay == 0 && seen_awready) begin
+          address_done = 1;
+          s_axi_awvalid <= 1'b0;
+          s_axi_awaddr <= 12'($urandom());
+        end
+        if (!data_done && data_delay == 0 && seen_wready) begin
+          data_done = 1;
+          s_axi_wvalid <= 1'b0;
+          s_axi_wdata <= $urandom();
+          s_axi_wstrb <= 4'($urandom());
+        end
+        if (address_delay > 0)
+          address_delay--;
+        if (data_delay > 0)
+          data_delay--;
+        waited++;
+      end
+      void'(write_waiting.pop_front());
+      write_waiting_count--;
+      if (!(address_done && data_done)) begin
+        if (axi_aresetn)
+          error($sformatf("write to %h not accepted", request.address));
+        s_axi_awvalid <= 1'b0;
+        s_axi_wvalid <= 1'b0;
+        post_result(1, request, NO_RESPONSE, 0);
+        continue;
+      end
+      request.accepted = cycle;
+      wr_accept_count++;
+      write_accepted.push_back(request);
+      write_accepted_count++;
+    end
+  end
+
+  // Take write responses in order. Ready changes shortly after a rising edge, so that neither the
+  // slave at the next rising edge nor the monitor at the falling edge can race it.
+  initial begin : write_responder
+    int waited;
+    forever begin
+      wait (write_accepted_count > 0);
+      waited = 0;
+      while (write_accepted_count > 0) begin
+        #(period_ns / 8.0);
+        s_axi_bready = $urandom_range(99) < ready_percent;
+        @(posedge axi_aclk);
+        if (!axi_aresetn) begin
+          while (write_accepted_count > 0) begin
+            post_result(1, write_accepted.pop_front(), NO_RESPONSE, 0);
+            write_accepted_count--;
+          end
+        end else if (seen_bvalid && seen_bready) begin
+          post_result(1, write_accepted.pop_front(), int'(seen_bresp), 0);
+          write_accepted_count--;
+          waited = 0;
+        end else if (++waited > AXI_WAIT) begin
+          error("no write response");
+          post_result(1, write_accepted.pop_front(), NO_RESPONSE, 0);
+          write_accepted_count--;
+        end
+      end
+      #(period_ns / 8.0);
+      s_axi_bready = ready_idle;
+    end
+  end
+
+  // Present each read address
+  initial begin : read_issuer
+    request_t request;
+    bit done;
+    int waited;
+    forever begin
+      wait (read_waiting_count > 0);
+      @(posedge axi_aclk);
+      if (!axi_aresetn)
+        continue;
+      request = read_waiting[0];
+      s_axi_arvalid <= 1'b1;
+      s_axi_araddr <= request.address;
+      rd_issue_edge = cycle;
+      rd_issue_count++;
+      done = 0;
+      waited = 0;
+      while (!done && waited <= AXI_WAIT) begin
+        @(posedge axi_aclk);
+        if (!axi_aresetn)
+          break;
+        if (seen_arready) begin
+          done = 1;
+          s_axi_arvalid <= 1'b0;
+          s_axi_araddr <= 12'($urandom());
+        end
+        waited++;
+      end
+      void'(read_waiting.pop_front());
+      read_waiting_count--;
+      if (!done) begin
+        if (axi_aresetn)
+          error($sformatf("read of %h not accepted", request.address));
+        s_axi_arvalid <= 1'b0;
+        post_result(0, request, NO_RESPONSE, 0);
+        continue;
+      end
+      request.accepted = cycle;
+      read_accepted.push_back(request);
+      read_accepted_count++;
+    end
+  end
+
+  // Take read responses in order
+  initial begin : read_responder
+    int waited;
+    forever begin
+      wait (read_accepted_count > 0);
+      waited = 0;
+      while (read_accepted_count > 0) begin
+        #(period_ns / 8.0);
+        s_axi_rready = $urandom_range(99) < ready_percent;
+        @(posedge axi_aclk);
+        if (!axi_aresetn) begin
+          while (read_accepted_count > 0) begin
+            post_result(0, read_accepted.pop_front(), NO_RESPONSE, 0);
+            read_accepted_count--;
+          end
+        end else if (seen_rvalid && seen_rready) begin
+          post_result(0, read_accepted.pop_front(), int'(seen_rresp), seen_rdata);
+          read_accepted_count--;
+          waited = 0;
+        end else if (++waited > AXI_WAIT) begin
+          error("no read response");
+          post_result(0, read_accepted.pop_front(), NO_RESPONSE, 0);
+          read_accepted_count--;
+        end
+      end
+      #(period_ns / 8.0);
+      s_axi_rready = ready_idle;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Model of the register map
+
+  function automatic logic [31:0] status_value();
+    return {22'b0, 1'b0, model_locked, 6'b0, status_refused, status_realign};
+  endfunction
+
+  function automatic logic [31:0] expected_read(input logic [11:0] address);
+    int word;
+    int entry;
+    word = int'(address) >> 2;
+    if (word == 0)
+      return ID_VALUE;
+    if (word == 1)
+      return config_value;
+    if (word == 2)
+      return reg_ctrl;
+    if (word == 3)
+      return status_value();
+    if (word >= 'h10 && word < 'h18)
+      return {15'b0, mute_flags[word - 'h10], 7'b0, 9'(factor[word - 'h10])};
+    if (word >= 'h18 && word < 'h20)
+      return power_in[word - 'h18];
+    if (word >= 'h20 && word < 'h28)
+      return reg_mute[word - 'h20];
+    if (word >= 'h28 && word < 'h30)
+      return reg_unmute[word - 'h28];
+    if (word >= 'h30 && word < 'h34)
+      return power_sector[word - 'h30];
+    if (word >= 'h34 && word < 'h38)
+      return reg_target[word - 'h34];
+    if (word >= 'h80 && word < 'h100) begin
+      entry = ((word - 'h80) >> 1) % 32;
+      if (entry % 4 >= lanes)
+        return 0;
+      if (word < 'hC0)
+        return word % 2 ? shadow_gain[entry] : shadow_route[entry];
+      return word % 2 ? active_gain[entry] : active_route[entry];
+    end
+    return 0;
+  endfunction
+
+  // Value read back after a full write, for registers that software can write
+  function automatic logic [31:0] written_value(input logic [11:0] address, input logic [31:0] data);
+    int word;
+    int entry;
+    word = int'(address) >> 2;
+    if (word == 2)
+      return data & CTRL_MASK;
+    if (word >= 'h20 && word < 'h38 && !(word >= 'h30 && word < 'h34))
+      return data;
+    if (word >= 'h80 && word < 'hC0) begin
+      entry = (word - 'h80) >> 1;
+      if (entry % 4 >= lanes)
+        return 0;
+      return data & (word % 2 ? GAIN_MASK : ROUTE_MASK);
+    end
+    return expected_read(address);
+  endfunction
+
+  function automatic void model_write(input logic [11:0] address, input logic [31:0] data);
+    int word;
+    int entry;
+    word = int'(address) >> 2;
+    if (word == 2) begin
+      reg_ctrl = data & CTRL_MASK;
+      squelch_known = !data[0];
+      if (!data[0])
+        squelch_release();
+    end else if (word == 3) begin
+      if (data[0])
+        status_realign = 0;
+      if (data[1])
+        status_refused = 0;
+    end else if (word >= 'h20 && word < 'h28) begin
+      reg_mute[word - 'h20] = data;
+    end else if (word >= 'h28 && word < 'h30) begin
+      reg_unmute[word - 'h28] = data;
+    end else if (word >= 'h34 && word < 'h38) begin
+      reg_target[word - 'h34] = data;
+    end else if (word >= 'h80 && word < 'hC0) begin
+      entry = (word - 'h80) >> 1;
+      if (entry % 4 < lanes) begin
+        if (word % 2)
+          shadow_gain[entry] = data & GAIN_MASK;
+        else
+          shadow_route[entry] = data & ROUTE_MASK;
+      end
+    end
+  endfunction
+
+  // A request accepted before rst_n acted and answered after it fell
+  function automatic bit cut_by_core_reset(input int epoch, input longint accepted, input longint answered);
+    return core_epoch != epoch && accepted <= core_fall + 8 && answered > core_fall;
+  endfunction
+
+  int cut_okay;
+  int cut_slverr;
+  int cut_lost;
+
+  function automatic void check_cut_response(input int response, input longint answered, input string what);
+    if (response == OKAY)
+      cut_okay++;
+    else if (response == SLVERR)
+      cut_slverr++;
+    if (response == OKAY && answered > core_fall + OKAY_WINDOW)
+      error($sformatf("%s answered OKAY %0d cycles after rst_n fell", what, answered - core_fall));
+    if (response != OKAY && response != SLVERR)
+      error($sformatf("%s answered %0d around rst_n", what, response));
+  endfunction
+
+  // Checked write, with the model following the register file
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes = 4'hF);
+    int response;
+    int core_before;
+    int axi_before;
+    longint accepted;
+    longint answered;
+    logic [31:0] old_value;
+    core_before = core_epoch;
+    axi_before = axi_epoch;
+    old_value = expected_read(address);
+    axi_write(address, data, strobes, response, accepted, answered);
+    judge_write(address, data, strobes, old_value, core_before, axi_before, response, accepted, answered);
+  endtask
+
+  function automatic void judge_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                                      input logic [31:0] old_value, input int core_before, input int axi_before,
+                                      input int response, input longint accepted, input longint answered);
+    int expect_response;
+    expect_response = strobes == 4'hF ? OKAY : SLVERR;
+
+    // Write cut by axi_aresetn, acted once or not at all
+    if (response == NO_RESPONSE) begin
+      if (axi_epoch == axi_before)
+        return;
+      cut_lost++;
+      if (core_epoch == core_before && strobes == 4'hF) begin
+        uncertain_valid = 1;
+        uncertain_address = address;
+        uncertain_old = old_value;
+        uncertain_new = written_value(address, data);
+      end
+      return;
+    end
+
+    // Write cut by rst_n, answered OKAY or SLVERR, register cleared anyway
+    if (cut_by_core_reset(core_before, accepted, answered)) begin
+      check_cut_response(response, answered, $sformatf("write to %h", address));
+      return;
+    end
+
+    if (response != expect_response)
+      error($sformatf("write of %h to %h with strobes %b answered %0d, expected %0d", data, address, strobes,
+                      response, expect_response));
+    else if (response == OKAY)
+      model_write(address, data);
+  endfunction
+
+  // Checked read against the register map
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    int response;
+    int core_before;
+    longint accepted;
+    longint answered;
+    logic [31:0] old_value;
+    core_before = core_epoch;
+    old_value = expected_read(address);
+    axi_read(address, data, response, accepted, answered);
+    judge_read(address, data, old_value, core_before, response, accepted, answered);
+  endtask
+
+  function automatic void judge_read(input logic [11:0] address, input logic [31:0] data, input logic [31:0] old_value,
+                                     input int core_before, input int response, input longint accepted,
+                                     input longint answered);
+    if (response == NO_RESPONSE) begin
+      cut_lost++;
+      return;
+    end
+
+    // Read cut by rst_n, old value or SLVERR with zero
+    if (cut_by_core_reset(core_before, accepted, answered)) begin
+      check_cut_response(response, answered, $sformatf("read of %h", address));
+      if (response == SLVERR && data !== 0)
+        error($sformatf("SLVERR read of %h returned %h, expected zero", address, data));
+      if (response == OKAY && data !== old_value)
+        error($sformatf("read of %h around rst_n returned %h, expected %h", address, data, old_value));
+      return;
+    end
+
+    if (response != OKAY)
+      error($sformatf("read of %h answered %0d", address, response));
+    else if (data !== expected_read(address))
+      error($sformatf("read of %h returned %h, expected %h", address, data, expected_read(address)));
+  endfunction
+
+  task automatic check_register(input logic [11:0] address);
+    logic [31:0] data;
+    read_register(address, data);
+  endtask
+
+  // Read back a register whose last write was cut by axi_aresetn
+  task automatic resolve_uncertain();
+    logic [31:0] data;
+    int response;
+    longint accepted;
+    longint answered;
+    if (!uncertain_valid)
+      return;
+    axi_read(uncertain_address, data, response, accepted, answered);
+    if (response != OKAY)
+      error($sformatf("read of %h answered %0d", uncertain_address, response));
+    else if (data === uncertain_new)
+      model_write(uncertain_address, uncertain_new);
+    else if (data !== uncertain_old)
+      error($sformatf("register %h reads %h after a write cut by axi_aresetn, expected %h or %h", uncertain_address,
+                      data, uncertain_old, uncertain_new));
+    uncertain_valid = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequences
+
+  task automatic wait_clk(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_frames(input int count);
+    wait_clk(count * FRAME);
+  endtask
+
+  // Wait for the next strobe and return the edge that samples it, at the negedge before that edge
+  task automatic wait_strobe(output longint strobe_edge);
+    int count;
+    count = strobes_sent;
+    wait (strobes_sent != count);
+    @(negedge clk);
+    strobe_edge = last_sent_edge;
+  endtask
+
+  task automatic start_strobes(input int count = 0);
+    @(negedge clk);
+    strobes_left = count;
+    next_strobe = cycle + 2;
+    strobe_on = 1;
+  endtask
+
+  // Stop strobes and wait until every queued frame has been output
+  task automatic drain();
+    @(negedge clk);
+    strobe_on = 0;
+    wait_clk(MAX_LATENCY + 4);
+    if (expected.size() != 0)
+      error($sformatf("%0d frames still queued after the strobes stopped", expected.size()));
+  endtask
+
+  task automatic pulse_reset(input int kind, input int length);
+    if (kind & CORE) begin
+      rst_n = 1'b0;
+      core_fall = cycle;
+      core_epoch++;
+    end
+    if (kind & AXI) begin
+      axi_aresetn = 1'b0;
+      axi_fall = cycle;
+      axi_epoch++;
+    end
+    wait_clk(length);
+    if (kind & CORE) begin
+      rst_n = 1'b1;
+      core_rise = cycle;
+    end
+    if (kind & AXI)
+      axi_aresetn = 1'b1;
+  endtask
+
+  task automatic reset_block();
+    @(negedge clk);
+    pulse_reset(BOTH, 12);
+    wait_clk(RELEASE_EDGES + 2);
+  endtask
+
+  task automatic read_config();
+    logic [31:0] data;
+    int response;
+    longint accepted;
+    longint answered;
+    axi_read(ADDR_CONFIG, data, response, accepted, answered);
+    if (response != OKAY)
+      error("CONFIG read failed");
+    lanes = int'(data[2:0]);
+    config_value = data;
+    if (lanes < 2 || lanes > 4 || data[11:8] != 4'd8 || data[18:16] != 3'd4 || (data & 32'hFFF8_F0F8) != 0)
+      error($sformatf("CONFIG reads %h", data));
+    $display("%s: CONFIG %h, %0d lanes", test_name, data, lanes);
+  endtask
+
+  function automatic logic [31:0] random_gain();
+    logic [11:0] gi;
+    logic [11:0] gq;
+    case ($urandom_range(3))
+      0: begin
+        gi = 12'($urandom());
+        gq = 12'($urandom());
+      end
+      1: begin
+        gi = 12'($signed($urandom_range(1023)) - 512);
+        gq = 12'($signed($urandom_range(1023)) - 512);
+      end
+      2: begin
+        gi = 12'($signed($urandom_range(127)) - 64);
+        gq = 12'($signed($urandom_range(127)) - 64);
+      end
+      default: begin
+        gi = $urandom_range(1) ? 12'h800 : 12'h7FF;
+        gq = $urandom_range(1) ? 12'h400 : 12'hFFF;
+      end
+    endcase
+    return {4'b0, gi, 4'b0, gq};
+  endfunction
+
+  function automatic logic [31:0] route_word(input bit enable, input int sector, input int source, input int delay);
+    return {enable, 17'b0, 2'(sector), 1'b0, 3'(source), 8'(delay)};
+  endfunction
+
+  // Write one shadow entry where it differs from the model
+  task automatic set_entry(input int entry, input logic [31:0] route, input logic [31:0] gain);
+    logic [11:0] address;
+    address = ADDR_SHADOW + 12'(8 * entry);
+    if (route != shadow_route[entry])
+      write_register(address, route);
+    if (gain != shadow_gain[entry])
+      write_register(address + 12'd4, gain);
+  endtask
+
+  // Random shadow table with distinct inputs in every slot
+  task automatic random_table(input int enable_percent, input int max_delay);
+    int order [8];
+    int pick;
+    int swap;
+    for (int slot = 0; slot < 8; slot++) begin
+      for (int i = 0; i < 8; i++)
+        order[i] = i;
+      for (int i = 7; i > 0; i--) begin
+        pick = $urandom_range(i);
+        swap = order[i];
+        order[i] = order[pick];
+        order[pick] = swap;
+      end
+      for (int lane = 0; lane < lanes; lane++) begin
+        int sector;
+        int delay;
+        sector = (slot < 4 && lane == 0) ? slot : $urandom_range(3);
+        delay = $urandom_range(1) ? $urandom_range(max_delay < 16 ? max_delay : 16) : $urandom_range(max_delay);
+        set_entry(4 * slot + lane, route_word($urandom_range(99) < enable_percent, sector, order[lane], delay),
+                  random_gain());
+      end
+    end
+  endtask
+
+  // Cycles from presenting the last commit to its response
+  int commit_time;
+
+  // Commit the shadow table, frames near the boundary using either table
+  task automatic commit_table();
+    int response;
+    bit refuse;
+    int core_before;
+    longint accepted;
+    longint answered;
+    refuse = table_conflict();
+    if (model_locked && !refuse) begin
+      open_commit_window();
+      wait_clk(FRAME + 1);
+    end
+    core_before = core_epoch;
+    axi_write(ADDR_COMMIT, $urandom(), 4'hF, response, accepted, answered);
+    commit_time = int'(answered - wr_issue_edge);
+    finish_commit(refuse, response, core_before, accepted, answered);
+  endtask
+
+  function automatic void open_commit_window();
+    for (int e = 0; e < 32; e++) begin
+      pending_route[e] = shadow_route[e];
+      pending_gain[e] = shadow_gain[e];
+    end
+    commit_window = 1;
+    commit_seen_new = 0;
+  endfunction
+
+  function automatic void finish_commit(input bit refuse, input int response, input int core_before,
+                                        input longint accepted, input longint answered);
+    if (cut_by_core_reset(core_before, accepted, answered)) begin
+      check_cut_response(response, answered, "commit");
+      commit_window = 0;
+      return;
+    end
+    if (refuse) begin
+      if (response != SLVERR)
+        error($sformatf("refused commit answered %0d", response));
+      status_refused = 1;
+    end else begin
+      if (response != OKAY)
+        error($sformatf("commit answered %0d", response));
+      for (int e = 0; e < 32; e++) begin
+        active_route[e] = shadow_route[e];
+        active_gain[e] = shadow_gain[e];
+      end
+    end
+    commit_window = 0;
+  endfunction
+
+  task automatic check_active_table();
+    for (int e = 0; e < 32; e++) begin
+      check_register(ADDR_ACTIVE + 12'(8 * e));
+      check_register(ADDR_ACTIVE + 12'(8 * e + 4));
+    end
+  endtask
+
+  task automatic check_shadow_table();
+    for (int e = 0; e < 32; e++) begin
+      check_register(ADDR_SHADOW + 12'(8 * e));
+      check_register(ADDR_SHADOW + 12'(8 * e + 4));
+    end
+  endtask
+
+  // Every register that holds configuration or is constant
+  task automatic check_registers();
+    check_register(ADDR_ID);
+    check_register(ADDR_CONFIG);
+    check_register(ADDR_CTRL);
+    check_register(ADDR_COMMIT);
+    check_register(ADDR_FASTRET);
+    for (int i = 0; i < 8; i++) begin
+      check_register(ADDR_MUTE_THR + 12'(4 * i));
+      check_register(ADDR_UNMUTE_THR + 12'(4 * i));
+      if (squelch_known)
+        check_register(ADDR_SQ_FACTOR + 12'(4 * i));
+    end
+    for (int k = 0; k < 4; k++)
+      check_register(ADDR_SEC_TARGET + 12'(4 * k));
+    check_register(ADDR_STATUS);
+  endtask
+
+  // Compare the estimates, then carry on from the values read so that each check stands alone
+  task automatic check_power();
+    logic [31:0] data;
+    for (int i = 0; i < 12; i++) begin
+      logic [11:0] address;
+      address = i < 8 ? ADDR_IN_POWER + 12'(4 * i) : ADDR_SEC_POWER + 12'(4 * (i - 8));
+      read_register(address, data);
+      if (i < 8)
+        power_in[i] = data;
+      else
+        power_sector[i - 8] = data;
+    end
+  endtask
+
+  // Random address of a register that software writes without side effects
+  function automatic logic [11:0] random_plain_address();
+    case ($urandom_range(4))
+      0: return ADDR_MUTE_THR + 12'(4 * $urandom_range(7));
+      1: return ADDR_UNMUTE_THR + 12'(4 * $urandom_range(7));
+      2: return ADDR_SEC_TARGET + 12'(4 * $urandom_range(3));
+      3: return ADDR_CTRL;
+      default: return ADDR_SHADOW + 12'(4 * $urandom_range(63));
+    endcase
+  endfunction
+
+  // Random address whose value does not move with traffic
+  function automatic logic [11:0] random_read_address();
+    case ($urandom_range(5))
+      0: return ADDR_ID;
+      1: return ADDR_SQ_FACTOR + 12'(4 * $urandom_range(7));
+      2: return 12'h018 + 12'(4 * $urandom_range(9));
+      3: return ADDR_ACTIVE + 12'(4 * $urandom_range(63));
+      default: return random_plain_address();
+    endcase
+  endfunction
+
+  // Random register traffic until stopped, squelch kept disabled
+  task automatic random_traffic();
+    logic [11:0] address;
+    logic [31:0] data;
+    traffic_done = 0;
+    skew_max = 3;
+    while (!traffic_stop) begin
+      if ($urandom_range(1)) begin
+        address = random_plain_address();
+        data = $urandom();
+        if (address == ADDR_CTRL)
+          data[0] = 1'b0;
+        write_register(address, data);
+      end else begin
+        read_register(random_read_address(), data);
+      end
+    end
+    skew_max = 0;
+    traffic_done = 1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: workload
+
+  task automatic test_workload();
+    $display("workload: every route of %0d lanes enabled, full-scale data on eight inputs", lanes);
+    random_table(100, 255);
+    commit_table();
+    check_active_table();
+
+    // Sustained traffic with register reads alongside
+    data_source = DATA_RANDOM;
+    valid_percent = 100;
+    start_strobes(300);
+    while (strobe_on)
+      check_register(random_read_address());
+    drain();
+    $display("workload: %0d frames output", frames_output);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: model cases, with IN_POWER of every input (input 7 included) and SEC_POWER after each case (R9)
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  task automatic run_case(input string name);
+    string stem;
+    int frames;
+    int settle_frames;
+    int step;
+    logic [43:0] line;
+    stem = {"tests/cases/", name};
+    foreach (case_cfg[i])
+      case_cfg[i] = '1;
+    foreach (case_end[i])
+      case_end[i] = 'x;
+    if (!file_exists({stem, ".meta.mem"}) || !file_exists({stem, ".cfg.mem"}) || !file_exists({stem, ".in.mem"})
+        || !file_exists({stem, ".out.mem"}) || !file_exists({stem, ".end.mem"})) begin
+      error($sformatf("case %s is missing a file", name));
+      return;
+    end
+    $readmemh({stem, ".meta.mem"}, case_meta);
+    $readmemh({stem, ".cfg.mem"}, case_cfg);
+    frames = int'(case_meta[0]);
+    if (frames < 1 || frames > MAX_CASE_FRAMES) begin
+      error($sformatf("case %s has %0d frames", name, frames));
+      return;
+    end
+    $readmemh({stem, ".in.mem"}, case_in, 0, frames - 1);
+    $readmemh({stem, ".out.mem"}, case_out, 0, frames - 1);
+    $readmemh({stem, ".end.mem"}, case_end);
+    $display("cases: %s, %0d frames", name, frames);
+
+    // Configure from reset
+    reset_block();
+    frames_output = 0;
+    for (int i = 0; i < MAX_CASE_WRITES; i++) begin
+      line = case_cfg[i];
+      if (line == 44'hFFF_0000_0000)
+        break;
+      if (line[43:32] == ADDR_COMMIT)
+        commit_table();
+      else
+        write_register(line[43:32], line[31:0]);
+      if (i == MAX_CASE_WRITES - 1)
+        error($sformatf("case %s has no end marker", name));
+    end
+    step = int'(reg_ctrl[15:8]);
+
+    // Drive the frames and compare every output
+    case_mode = 1;
+    case_sent = 0;
+    data_source = DATA_CASE;
+    start_strobes(frames);
+    wait (!strobe_on);
+    drain();
+    if (frames_output != frames)
+      error($sformatf("case %s output %0d frames of %0d", name, frames_output, frames));
+
+    // Let the loop settle, then read the estimates and factors
+    settle_frames = step > 0 ? 256 / step + 40 : 300;
+    if (settle_frames < 300)
+      settle_frames = 300;
+    wait_frames(settle_frames);
+    for (int i = 0; i < 8; i++) begin
+      axi_read_expect(ADDR_IN_POWER + 12'(4 * i), case_end[1 + i], "IN_POWER", i);
+      if (case_end[1 + i] !== power_in[i])
+        error($sformatf("case %s: IN_POWER[%0d] in the case file %h differs from the bench's %h", name, i,
+                        case_end[1 + i], power_in[i]));
+    end
+    for (int k = 0; k < 4; k++) begin
+      axi_read_expect(ADDR_SEC_POWER + 12'(4 * k), case_end[9 + k], "SEC_POWER", k);
+      if (case_end[9 + k] !== power_sector[k])
+        error($sformatf("case %s: SEC_POWER[%0d] in the case file %h differs from the bench's %h", name, k,
+                        case_end[9 + k], power_sector[k]));
+    end
+    for (int i = 0; i < 8; i++)
+      axi_read_expect(ADDR_SQ_FACTOR + 12'(4 * i), case_end[0][i] ? 32'h0001_0000 : UNITY_FACTOR, "SQ_FACTOR", i);
+    case_mode = 0;
+    data_source = DATA_RANDOM;
+  endtask
+
+  task automatic axi_read_expect(input logic [11:0] address, input logic [31:0] value, input string name,
+                                 input int index);
+    logic [31:0] data;
+    int response;
+    longint accepted;
+    longint answered;
+    axi_read(address, data, response, accepted, answered);
+    if (response != OKAY || data !== value)
+      error($sformatf("%s[%0d] reads %h (response %0d), expected %h", name, index, data, response, value));
+  endtask
+
+  task automatic test_cases();
+    run_case("squelch_ramp");
+    run_case("routes_mixed");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: resets (R1)
+
+  function automatic string kind_name(input int kind);
+    return kind == CORE ? "rst_n" : kind == AXI ? "axi_aresetn" : "both resets";
+  endfunction
+
+  // Bring the request counts since axi_aresetn to the given parity
+  task automatic set_parity(input int write_parity, input int read_parity);
+    if (write_requests % 2 != write_parity)
+      write_register(ADDR_MUTE_THR + 12'(4 * $urandom_range(7)), $urandom());
+    if (read_requests % 2 != read_parity)
+      check_register(ADDR_ID);
+    if (write_requests % 2 != write_parity || read_requests % 2 != read_parity)
+      error("request parity not reached");
+  endtask
+
+  // Access on both channels in the first axi_aclk cycle after the resets end
+  task automatic first_access(input logic [11:0] write_address, input logic [31:0] value,
+                              input logic [11:0] read_address);
+    longint released;
+    released = cycle;
+    fork
+      write_register(write_address, value);
+      check_register(read_address);
+    join
+    if (wr_issue_edge > released + 2 || rd_issue_edge > released + 2)
+      $display("resets: first access presented %0d and %0d cycles after release", wr_issue_edge - released,
+               rd_issue_edge - released);
+  endtask
+
+  task automatic mid_traffic_reset(input int kind, input int length);
+    logic [11:0] scratch;
+    ensure_table();
+    traffic_stop = 0;
+    fork
+      random_traffic();
+    join_none
+    wait_clk($urandom_range(200, 40));
+    traffic_stop = 1;
+    @(negedge clk);
+    pulse_reset(kind, length);
+    scratch = ADDR_MUTE_THR + 12'(4 * $urandom_range(7));
+    first_access(scratch, $urandom(), ADDR_SEC_TARGET + 12'(4 * $urandom_range(3)));
+    wait (traffic_done);
+    resolve_uncertain();
+    check_registers();
+    wait_frames(4);
+  endtask
+
+  // Keep a table in use so that mid-traffic resets cut real outputs
+  task automatic ensure_table();
+    for (int e = 0; e < 32; e++)
+      if (active_route[e][31])
+        return;
+    random_table(90, 6);
+    commit_table();
+  endtask
+
+  // Reset asserted a given number of clk cycles after a request is presented
+  task automatic sweep_reset(input int kind, input bit is_write, input int offset, input int parity);
+    logic [11:0] target;
+    logic [11:0] scratch;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    int count;
+    target = ADDR_MUTE_THR + 12'(4 * $urandom_range(7));
+    scratch = ADDR_UNMUTE_THR + 12'(4 * $urandom_range(7));
+    old_value = $urandom() | 32'h1;
+    new_value = old_value ^ 32'h8000_0100;
+    write_register(target, old_value);
+    write_register(ADDR_SEC_TARGET + 12'd4, $urandom() | 32'h1);
+    set_parity(parity, parity);
+    count = is_write ? wr_issue_count : rd_issue_count;
+    fork
+      begin
+        if (is_write)
+          write_register(target, new_value);
+        else
+          check_register(target);
+      end
+      begin
+        if (is_write)
+          wait (wr_issue_count != count);
+        else
+          wait (rd_issue_count != count);
+        @(negedge clk);
+        while (cycle < (is_write ? wr_issue_edge : rd_issue_edge) + offset)
+          @(negedge clk);
+        pulse_reset(kind, kind == AXI ? AXI_RESET_MIN : CORE_RESET_MIN);
+        first_access(scratch, $urandom(), ADDR_SEC_TARGET + 12'd4);
+      end
+    join
+    resolve_uncertain();
+
+    // A late replay of the cut write would overwrite this value
+    new_value = $urandom();
+    write_register(target, new_value);
+    check_register(target);
+    wait_clk(12);
+    check_register(target);
+    check_register(scratch);
+  endtask
+
+  // Reset with no request in flight, after an odd or even number of earlier requests
+  task automatic idle_reset(input int kind, input int parity);
+    logic [11:0] target;
+    longint strobe_edge;
+    target = ADDR_MUTE_THR + 12'(4 * $urandom_range(7));
+    if (kind == AXI) begin
+      // A replayed clear of REALIGN would show after this reset
+      set_parity(1 - parity, parity);
+      write_register(ADDR_STATUS, 32'h1);
+      wait_strobe(strobe_edge);
+      next_strobe = strobe_edge + 4;
+      wait_frames(2);
+      if (!status_realign)
+        error("early strobe did not set REALIGN in the model");
+    end else begin
+      // A replayed write would show in a register that rst_n has cleared
+      set_parity(1 - parity, parity);
+      write_register(target, $urandom() | 32'h1);
+    end
+    wait_clk($urandom_range(6));
+    pulse_reset(kind, kind == AXI ? AXI_RESET_MIN : CORE_RESET_MIN);
+    fork
+      check_register(kind == AXI ? ADDR_STATUS : target);
+      write_register(ADDR_UNMUTE_THR, $urandom());
+    join
+    wait_clk(20);
+    check_register(kind == AXI ? ADDR_STATUS : target);
+    check_registers();
+    if (kind == AXI)
+      write_register(ADDR_STATUS, 32'h3);
+  endtask
+
+  // A commit held for its boundary when rst_n arrives is answered with SLVERR
+  task automatic commit_cut(input int offset);
+    int response;
+    int core_before;
+    longint accepted;
+    longint answered;
+    longint strobe_edge;
+    int count;
+    random_table(90, 4);
+    open_commit_window();
+    wait_strobe(strobe_edge);
+    wait_clk(offset);
+    core_before = core_epoch;
+    count = wr_accept_count;
+    fork
+      axi_write(ADDR_COMMIT, $urandom(), 4'hF, response, accepted, answered);
+      begin
+        wait (wr_accept_count != count);
+        @(negedge clk);
+        pulse_reset(CORE, CORE_RESET_MIN);
+      end
+    join
+    finish_commit(0, response, core_before, accepted, answered);
+    if (response == SLVERR)
+      commit_cut_count++;
+    wait_clk(RELEASE_EDGES + 2);
+    check_active_table();
+  endtask
+
+  int commit_cut_count;
+
+  task automatic test_resets();
+    int kinds [3];
+    kinds = '{CORE, AXI, BOTH};
+    data_source = DATA_RANDOM;
+    valid_percent = 90;
+    start_strobes();
+
+    // Random start state
+    random_table(90, 6);
+    for (int i = 0; i < 8; i++) begin
+      write_register(ADDR_MUTE_THR + 12'(4 * i), $urandom());
+      write_register(ADDR_UNMUTE_THR + 12'(4 * i), $urandom());
+    end
+    ensure_table();
+
+    // Each reset alone and both together, in mid-traffic, then an access in the first cycle
+    for (int round = 0; round < 9; round++) begin
+      $display("resets: %s in mid-traffic, round %0d", kind_name(kinds[round % 3]), round);
+      mid_traffic_reset(kinds[round % 3], round < 3 ? 8 : $urandom_range(30, 8));
+    end
+
+    // Minimum-length resets at every clk cycle of a write and of a read in flight
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int is_write = 1; is_write >= 0; is_write--) begin
+        cut_okay = 0;
+        cut_slverr = 0;
+        cut_lost = 0;
+        for (int offset = 0; offset < 14; offset++)
+          sweep_reset(kinds[kind], is_write != 0, offset, offset % 2);
+        $display("resets: %s swept across %0d %s: %0d cut requests answered OKAY, %0d SLVERR, %0d discarded",
+                 kind_name(kinds[kind]), 14, is_write ? "writes" : "reads", cut_okay, cut_slverr, cut_lost);
+      end
+    end
+
+    // No request created or replayed after odd and even request counts
+    for (int kind = 0; kind < 3; kind++)
+      for (int parity = 0; parity < 2; parity++) begin
+        $display("resets: %s with no request in flight, after %s counts", kind_name(kinds[kind]),
+                 parity ? "odd" : "even");
+        idle_reset(kinds[kind], parity);
+      end
+
+    // rst_n in each cycle of a frame with the strobes stopped there, so the estimates start again from zero
+    for (int offset = 0; offset < FRAME; offset++) begin
+      longint strobe_edge;
+      $display("resets: rst_n %0d cycles after a strobe, strobes stopped", offset);
+      wait_strobe(strobe_edge);
+      wait_clk(offset);
+      strobe_on = 0;
+      pulse_reset(CORE, CORE_RESET_MIN);
+      wait_clk(RELEASE_EDGES + 2 * FRAME);
+      check_power();
+      ensure_table();
+      start_strobes(3);
+      wait (!strobe_on);
+      drain();
+      check_power();
+      start_strobes();
+    end
+
+    // Requests presented while rst_n holds the block are accepted after it and act once
+    for (int round = 0; round < 4; round++) begin
+      $display("resets: requests presented %0d cycles into rst_n", 10 + round);
+      @(negedge clk);
+      fork
+        pulse_reset(CORE, CORE_RESET_MIN + 10);
+        begin
+          wait_clk(10 + round);
+          fork
+            write_register(ADDR_MUTE_THR + 12'(4 * round), $urandom());
+            check_register(ADDR_SEC_TARGET + 12'(4 * round));
+          join
+        end
+      join
+      check_register(ADDR_MUTE_THR + 12'(4 * round));
+      check_registers();
+    end
+
+    // Commits held for their boundary when rst_n arrives
+    commit_cut_count = 0;
+    for (int offset = 0; offset < FRAME; offset++)
+      commit_cut(offset);
+    $display("resets: %0d of %0d pending commits answered SLVERR", commit_cut_count, FRAME);
+    if (commit_cut_count == 0)
+      error("no commit cut by rst_n was answered with SLVERR");
+    check_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: lock (R5)
+
+  task automatic test_lock();
+    longint strobe_edge;
+    longint release_cycle;
+    data_source = DATA_RANDOM;
+    valid_percent = 100;
+    start_strobes();
+
+    // Release rst_n at each phase of running strobes, phase 0 putting a strobe in the first cycle after release
+    for (int phase = 0; phase < FRAME; phase++) begin
+      $display("lock: release %0d cycles before a running strobe", phase);
+      wait_strobe(strobe_edge);
+      release_cycle = strobe_edge + 2 * FRAME - RELEASE_EDGES - phase;
+      pulse_reset(CORE, int'(release_cycle - cycle));
+      wait_frames(4);
+      check_register(ADDR_STATUS);
+      if (!model_locked)
+        error("no strobe locked the model");
+    end
+
+    // First frame's output with a table committed while unlocked
+    for (int phase = 0; phase < FRAME; phase++) begin
+      $display("lock: first strobe %0d cycles past a frame multiple after release", phase);
+      @(negedge clk);
+      strobe_on = 0;
+      wait_clk(MAX_LATENCY + 2);
+      pulse_reset(CORE, CORE_RESET_MIN + phase);
+      release_cycle = cycle;
+      random_table(100, 1);
+      commit_table();
+      change_table(2);
+      @(negedge clk);
+      strobes_left = 6;
+      next_strobe = release_cycle + RELEASE_EDGES + phase
+                    + FRAME * ((cycle + 2 - release_cycle - RELEASE_EDGES - phase + FRAME - 1) / FRAME);
+      strobe_on = 1;
+      wait (!strobe_on);
+      drain();
+      check_register(ADDR_STATUS);
+    end
+    start_strobes();
+    wait_frames(3);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: realign
+
+  task automatic clear_realign();
+    check_register(ADDR_STATUS);
+    write_register(ADDR_STATUS, 32'h1);
+    check_register(ADDR_STATUS);
+  endtask
+
+  // Let the frames drain, compare the power estimates, and resume at the locked phase
+  task automatic pause_and_check();
+    drain();
+    check_power();
+    @(negedge clk);
+    next_strobe = anchor_edge + FRAME * ((cycle + 2 - anchor_edge + FRAME - 1) / FRAME);
+    strobe_on = 1;
+    wait_frames(2);
+  endtask
+
+  task automatic test_realign();
+    longint strobe_edge;
+    data_source = DATA_RANDOM;
+    valid_percent = 100;
+    random_table(100, 3);
+    commit_table();
+    start_strobes();
+    wait_frames(10);
+    check_register(ADDR_STATUS);
+
+    // Early strobes at every offset, dropping the frame in progress
+    for (int offset = 1; offset < FRAME; offset++) begin
+      $display("realign: early strobe %0d cycles after the previous one", offset);
+      wait_strobe(strobe_edge);
+      next_strobe = strobe_edge + offset;
+      wait_frames(4);
+      clear_realign();
+      pause_and_check();
+    end
+
+    // Late strobes, keeping the frame before
+    for (int offset = 1; offset < FRAME; offset++) begin
+      $display("realign: late strobe %0d cycles past its phase", offset);
+      wait_strobe(strobe_edge);
+      next_strobe = strobe_edge + FRAME + offset;
+      wait_frames(4);
+      clear_realign();
+      pause_and_check();
+    end
+
+    // Missing strobes leave REALIGN clear
+    for (int missing = 1; missing <= 3; missing++) begin
+      $display("realign: %0d missing strobes", missing);
+      wait_strobe(strobe_edge);
+      next_strobe = strobe_edge + FRAME * (missing + 1);
+      wait_frames(missing + 4);
+      check_register(ADDR_STATUS);
+      pause_and_check();
+    end
+
+    // Missing strobes followed by a late one, and early strobes in a row
+    for (int offset = 1; offset < FRAME; offset += 3) begin
+      $display("realign: missing strobe, then %0d cycles late", offset);
+      wait_strobe(strobe_edge);
+      next_strobe = strobe_edge + 2 * FRAME + offset;
+      wait_frames(5);
+      clear_realign();
+      pause_and_check();
+    end
+    for (int offset = 2; offset < FRAME; offset += 3) begin
+      $display("realign: two early strobes %0d cycles apart", offset);
+      wait_strobe(strobe_edge);
+      next_strobe = strobe_edge + offset;
+      wait_strobe(strobe_edge);
+      next_strobe = strobe_edge + offset;
+      wait_frames(4);
+      clear_realign();
+      pause_and_check();
+    end
+    $display("realign: %0d realigns, %0d frames dropped", realign_count, dropped_count);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: tables (R2, R3, R4)
+
+  // Enable a few shadow entries with new sectors and gains, inputs staying distinct within every slot
+  task automatic change_table(input int count);
+    for (int i = 0; i < count; i++) begin
+      int entry;
+      logic [31:0] route;
+      entry = 4 * $urandom_range(7) + $urandom_range(lanes - 1);
+      route = shadow_route[entry];
+      route[13:12] = 2'($urandom());
+      route[31] = 1'b1;
+      set_entry(entry, route, random_gain());
+    end
+  endtask
+
+  // Conflict-free table written word by word in random order, absent lanes included
+  task automatic random_order_table();
+    logic [31:0] routes [32];
+    logic [31:0] gains [32];
+    int inputs [8];
+    int order [64];
+    for (int slot = 0; slot < 8; slot++) begin
+      for (int i = 0; i < 8; i++)
+        inputs[i] = i;
+      inputs.shuffle();
+      for (int lane = 0; lane < 4; lane++) begin
+        routes[4 * slot + lane] = route_word($urandom_range(9) > 0, $urandom_range(3), inputs[lane], $urandom_range(10));
+        gains[4 * slot + lane] = random_gain();
+      end
+    end
+    for (int i = 0; i < 64; i++)
+      order[i] = i;
+    order.shuffle();
+    foreach (order[i])
+      write_register(ADDR_SHADOW + 12'(4 * order[i]), order[i] % 2 ? gains[order[i] / 2] : routes[order[i] / 2]);
+  endtask
+
+  // Two enabled entries of one slot naming one input, in the lanes that exist
+  task automatic make_conflict();
+    int slot;
+    int first;
+    int second;
+    logic [31:0] route;
+    slot = $urandom_range(7);
+    first = $urandom_range(lanes - 1);
+    second = (first + 1 + $urandom_range(lanes - 2)) % lanes;
+    route = shadow_route[4 * slot + first];
+    route[31] = 1'b1;
+    set_entry(4 * slot + first, route, shadow_gain[4 * slot + first]);
+    route = shadow_route[4 * slot + second];
+    route[31] = 1'b1;
+    route[10:8] = shadow_route[4 * slot + first][10:8];
+    set_entry(4 * slot + second, route, shadow_gain[4 * slot + second]);
+  endtask
+
+  // Commit, then at once a shadow write and STATUS reads until the commit is answered (R3)
+  int pending_seen;
+
+  task automatic commit_with_followers(input int offset, input bit refuse);
+    int response;
+    int follower_response;
+    int count;
+    int reads;
+    int core_before;
+    bit expect_refuse;
+    bit refused_before;
+    longint accepted;
+    longint answered;
+    longint follower_accepted;
+    longint follower_answered;
+    longint strobe_edge;
+    logic [31:0] status [16];
+    longint status_issued [16];
+    longint status_answered [16];
+    logic [31:0] route;
+    int entry;
+    int answers;
+    int issues;
+
+    // Prepare the shadow table and the follower's entry
+    if (refuse)
+      make_conflict();
+    else
+      change_table(3);
+    expect_refuse = table_conflict();
+    if (expect_refuse != refuse)
+      error("shadow table conflict not as planned");
+    entry = 4 * $urandom_range(7) + $urandom_range(lanes - 1);
+    route = shadow_route[entry];
+    route[7:0] = route[7:0] ^ 8'h1;
+    refused_before = status_refused;
+
+    // Issue the commit at the given offset after a strobe
+    if (!expect_refuse)
+      open_commit_window();
+    wait_strobe(strobe_edge);
+    wait_strobe(strobe_edge);
+    wait_clk(offset);
+    core_before = core_epoch;
+    count = wr_accept_count;
+    issues = wr_issue_count;
+    answers = wr_answer_log.size();
+    reads = 0;
+    fork
+      axi_write(ADDR_COMMIT, $urandom(), 4'hF, response, accepted, answered);
+      begin
+        wait (wr_accept_count != count);
+        axi_write(ADDR_SHADOW + 12'(8 * entry), route, 4'hF, follower_response, follower_accepted,
+                  follower_answered);
+      end
+      begin
+        longint read_accepted;
+        int read_response;
+        wait (wr_issue_count != issues);
+        while (reads < 16) begin
+          axi_read(ADDR_STATUS, status[reads], read_response, read_accepted, status_answered[reads]);
+          status_issued[reads] = rd_issue_edge;
+          if (read_response != OKAY)
+            error("STATUS read during a commit failed");
+          reads++;
+          if (wr_answer_log.size() > answers && status_issued[reads - 1] > wr_answer_log[answers])
+            break;
+        end
+      end
+    join
+    finish_commit(expect_refuse, response, core_before, accepted, answered);
+    if (follower_response != OKAY)
+      error($sformatf("shadow write after the commit answered %0d", follower_response));
+    else
+      model_write(ADDR_SHADOW + 12'(8 * entry), route);
+    if (follower_accepted <= answered)
+      error("shadow write accepted while the commit was pending");
+
+    // STATUS while pending and after
+    for (int i = 0; i < reads; i++) begin
+      if (status[i][9])
+        pending_seen++;
+      if (status_answered[i] + 4 < answered) begin
+        if (!status[i][9])
+          error($sformatf("STATUS read %0d cycles before the commit response shows no pending commit",
+                          answered - status_answered[i]));
+        if (status[i][1] != refused_before)
+          error("COMMIT_REFUSED changed before the commit was answered");
+      end
+      if (status_issued[i] > answered) begin
+        if (status[i][9])
+          error("COMMIT_PENDING still set after the commit response");
+        if (status[i][1] != status_refused)
+          error($sformatf("COMMIT_REFUSED reads %0d after the commit response", status[i][1]));
+      end
+    end
+
+    // The follower stays in the shadow table only
+    wait_frames(3);
+    check_register(ADDR_ACTIVE + 12'(8 * entry));
+    check_register(ADDR_SHADOW + 12'(8 * entry));
+    check_register(ADDR_STATUS);
+    if (expect_refuse) begin
+      write_register(ADDR_STATUS, 32'h2);
+      check_register(ADDR_STATUS);
+
+      // A refused commit leaves nothing pending, so a corrected shadow table waits for the next commit
+      random_table(100, 8);
+      wait_frames(3);
+      check_active_table();
+      check_register(ADDR_STATUS);
+    end
+  endtask
+
+  // Commit presented at a given clk offset from a strobe, so that over the sweep the boundary meets both clk
+  // cycles of the request's axi_aclk cycle (R4)
+  task automatic commit_at_offset(input int offset, output int time_taken);
+    int response;
+    int core_before;
+    longint accepted;
+    longint answered;
+    longint strobe_edge;
+    int entry;
+    change_table(2);
+    open_commit_window();
+    wait_strobe(strobe_edge);
+    wait_strobe(strobe_edge);
+    if ((strobe_edge + offset + 1) % 2 == 0)
+      wait_strobe(strobe_edge);
+    while (cycle < strobe_edge + offset)
+      @(negedge clk);
+    core_before = core_epoch;
+    axi_write(ADDR_COMMIT, $urandom(), 4'hF, response, accepted, answered);
+    if (wr_issue_edge != strobe_edge + offset + 1)
+      error($sformatf("commit presented at %0d, planned %0d", wr_issue_edge, strobe_edge + offset + 1));
+    time_taken = int'(answered - wr_issue_edge);
+    finish_commit(0, response, core_before, accepted, answered);
+
+    // Half-write the next table at once, which a second commit would copy
+    entry = 4 * $urandom_range(7) + $urandom_range(lanes - 1);
+    fork
+      set_entry(entry, shadow_route[entry], random_gain());
+      check_register(ADDR_STATUS);
+    join
+    wait_frames(3);
+    check_register(ADDR_ACTIVE + 12'(8 * entry + 4));
+    check_register(ADDR_STATUS);
+  endtask
+
+  task automatic test_tables();
+    int unlocked_time;
+    int fastest;
+    int slowest;
+    int time_taken;
+    data_source = DATA_RANDOM;
+    valid_percent = 100;
+
+    // Commits before the first strobe are answered at once, refused ones too
+    $display("tables: commits before the first strobe");
+    random_table(100, 10);
+    commit_table();
+    unlocked_time = commit_time;
+    check_active_table();
+    make_conflict();
+    commit_table();
+    check_active_table();
+    check_register(ADDR_STATUS);
+    write_register(ADDR_STATUS, 32'h2);
+    random_table(100, 10);
+    wait_frames(2);
+    check_active_table();
+    check_register(ADDR_STATUS);
+    commit_table();
+    if (commit_time > unlocked_time)
+      unlocked_time = commit_time;
+    check_active_table();
+    check_register(ADDR_STATUS);
+
+    // Shadow writes before the lock stay out of the active table
+    change_table(4);
+    start_strobes();
+    wait_frames(12);
+    check_active_table();
+
+    // Tables with different inputs, gains and sectors, committed in traffic (R2)
+    for (int round = 0; round < 6; round++) begin
+      $display("tables: commit %0d in traffic", round);
+      random_table(80 + 4 * round, 10);
+      wait_clk($urandom_range(17));
+      commit_table();
+      wait_frames(4);
+      check_active_table();
+    end
+
+    // Tables written in random word order, committed and used
+    for (int round = 0; round < 3; round++) begin
+      $display("tables: table written in random order, commit %0d", round);
+      random_order_table();
+      check_shadow_table();
+      commit_table();
+      wait_frames(4);
+      check_active_table();
+    end
+
+    // Shadow write and STATUS read right after a commit (R3)
+    pending_seen = 0;
+    for (int offset = 0; offset < FRAME; offset++) begin
+      $display("tables: shadow write and STATUS read after a commit at offset %0d", offset);
+      commit_with_followers(offset, 0);
+    end
+    if (pending_seen == 0)
+      error("no STATUS read saw COMMIT_PENDING");
+
+    // Refused commits (R3)
+    for (int offset = 0; offset < FRAME; offset += 4) begin
+      $display("tables: refused commit at offset %0d", offset);
+      commit_with_followers(offset, 1);
+    end
+    commit_table();
+
+    // Boundary in either clk cycle of the commit's axi_aclk cycle (R4)
+    fastest = 1 << 30;
+    slowest = 0;
+    for (int offset = 0; offset < 2 * FRAME; offset++) begin
+      commit_at_offset(offset, time_taken);
+      $display("tables: commit presented %0d cycles after a strobe, answered %0d cycles later", offset + 1,
+               time_taken);
+      if (time_taken < fastest)
+        fastest = time_taken;
+      if (time_taken > slowest)
+        slowest = time_taken;
+    end
+
+    // Held for the boundary, response times span most of a frame, and an unlocked commit takes the shortest
+    if (slowest - fastest < FRAME - 3)
+      error($sformatf("locked commits answered after %0d to %0d cycles, not held for the frame boundary", fastest,
+                      slowest));
+    if (unlocked_time > fastest + 2)
+      error($sformatf("unlocked commit answered after %0d cycles, locked ones after %0d or more", unlocked_time,
+                      fastest));
+    check_active_table();
+    check_shadow_table();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: delays
+
+  task automatic test_delays();
+    int delays [4];
+    delays = '{255, 0, 254, 128};
+
+    // Delays 0 to 255, outputs zero until the buffers hold the sample
+    $display("delays: 0 to 255 over 270 frames");
+    for (int slot = 0; slot < 8; slot++)
+      for (int lane = 0; lane < lanes; lane++)
+        set_entry(4 * slot + lane, route_word(1, (slot + lane) % 4, (slot + 3 * lane) % 8,
+                                              lane == 3 ? $urandom_range(255) : delays[lane] - slot * (lane == 2)),
+                  lane == 1 ? (slot % 2 ? {4'b0, 12'h800, 4'b0, 12'h7FF} : {4'b0, 12'h7FF, 4'b0, 12'h800})
+                            : random_gain());
+    commit_table();
+    data_source = DATA_RANDOM;
+    valid_percent = 95;
+    start_strobes(270);
+    wait (!strobe_on);
+    drain();
+
+    // Saturation at both ends with gains -2048 and 2047
+    $display("delays: saturation at both ends");
+    for (int slot = 0; slot < 8; slot++)
+      for (int lane = 0; lane < lanes; lane++)
+        set_entry(4 * slot + lane, route_word(1, (slot + lane) % 4, (slot + lane) % 8, 0),
+                  (slot + lane) % 2 ? {4'b0, 12'h800, 4'b0, 12'h800} : {4'b0, 12'h7FF, 4'b0, 12'h7FF});
+    commit_table();
+    data_source = DATA_FIXED;
+    fixed_valid = 8'hFF;
+    for (int pattern = 0; pattern < 6; pattern++) begin
+      for (int i = 0; i < 8; i++)
+        case (pattern)
+          0: fixed_data[32*i +: 32] = 32'h8000_8000;
+          1: fixed_data[32*i +: 32] = 32'h7FFF_7FFF;
+          2: fixed_data[32*i +: 32] = 32'h8000_7FFF;
+          3: fixed_data[32*i +: 32] = 32'h7FFF_8000;
+          4: fixed_data[32*i +: 32] = i % 2 ? 32'h0400_FC00 : 32'hFC00_0400;
+          default: fixed_data[32*i +: 32] = {16'(i * 4096 - 16384), 16'(16384 - i * 4096)};
+        endcase
+      start_strobes(4);
+      wait (!strobe_on);
+      drain();
+    end
+
+    // After rst_n the buffers count from zero again, whatever the SRAMs hold
+    $display("delays: buffers refill after rst_n");
+    @(negedge clk);
+    pulse_reset(CORE, CORE_RESET_MIN);
+    wait_clk(RELEASE_EDGES + 2);
+    for (int slot = 0; slot < 8; slot++)
+      for (int lane = 0; lane < lanes; lane++)
+        set_entry(4 * slot + lane, route_word(1, lane, (slot + lane) % 8, 255 - 40 * lane - slot), random_gain());
+    commit_table();
+    data_source = DATA_RANDOM;
+    start_strobes(262);
+    wait (!strobe_on);
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: registers
+
+  task automatic check_every_register();
+    for (int word = 0; word < 'h38; word++)
+      check_register(12'(4 * word));
+    check_shadow_table();
+    check_active_table();
+  endtask
+
+  // Write a value to every mapped address, then read all back
+  task automatic write_everywhere(input logic [31:0] value);
+    for (int word = 0; word < 'h38; word++)
+      if (word != 4 && !(word == 2 && value[0]))
+        write_register(12'(4 * word), value);
+    for (int word = 'h80; word < 'h100; word++)
+      write_register(12'(4 * word), value);
+    check_every_register();
+  endtask
+
+  // Read and write of one address accepted in the same axi_aclk cycle
+  task automatic same_cycle(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] old_value;
+    logic [31:0] data;
+    int write_response;
+    int read_response;
+    longint write_accepted;
+    longint read_accepted;
+    longint answered;
+    old_value = expected_read(address);
+    fork
+      axi_write(address, value, 4'hF, write_response, write_accepted, answered);
+      axi_read(address, data, read_response, read_accepted, answered);
+    join
+    if (write_accepted != read_accepted)
+      error($sformatf("write and read to %h accepted at %0d and %0d, not together", address, write_accepted,
+                      read_accepted));
+    if (write_response != OKAY || read_response != OKAY)
+      error("same-cycle access failed");
+    model_write(address, value);
+    if (data !== old_value)
+      error($sformatf("read of %h in the cycle of a write returned %h, expected the old %h", address, data, old_value));
+    check_register(address);
+  endtask
+
+  // Clear REALIGN at a sweep of clk offsets around the strobe that sets it, so that one clear meets the set in
+  // the same cycle, where setting wins
+  task automatic set_wins();
+    longint strobe_edge;
+    longint realign_edge;
+    int result [int];
+    int response;
+    longint accepted;
+    longint answered;
+    logic [31:0] data;
+    int last;
+    bit seen_set;
+    bit seen_clear;
+    for (int offset = -8; offset <= 12; offset++) begin
+      write_register(ADDR_STATUS, 32'h1);
+
+      // Late strobe two frames on, with the clear presented at an axi_aclk edge exactly offset from it
+      wait_strobe(strobe_edge);
+      if ((strobe_edge + 2 * FRAME + 4 + offset) % 2 == 0)
+        wait_strobe(strobe_edge);
+      realign_edge = strobe_edge + 2 * FRAME + 4;
+      next_strobe = realign_edge;
+      while (cycle < realign_edge + offset - 1)
+        @(negedge clk);
+      axi_write(ADDR_STATUS, 32'h1, 4'hF, response, accepted, answered);
+      if (response != OKAY)
+        error("W1C write of STATUS failed");
+      if (wr_issue_edge != realign_edge + offset)
+        error($sformatf("STATUS clear presented at %0d, planned %0d", wr_issue_edge, realign_edge + offset));
+      wait (last_strobe_edge >= realign_edge);
+      wait_clk(4);
+      axi_read(ADDR_STATUS, data, response, accepted, answered);
+      result[offset + 100] = data[0];
+      status_realign = data[0];
+    end
+
+    // One change, from set (cleared before) to clear (cleared after)
+    foreach (result[key])
+      $display("registers: REALIGN clear presented %0d cycles from the realigning strobe leaves %0d", key - 100,
+               result[key]);
+    last = 1;
+    seen_set = 0;
+    seen_clear = 0;
+    foreach (result[offset]) begin
+      if (result[offset] > last)
+        error($sformatf("REALIGN set again by a clear presented %0d cycles after the strobe", offset - 100));
+      last = result[offset];
+      seen_set |= result[offset] == 1;
+      seen_clear |= result[offset] == 0;
+    end
+    if (!seen_set || !seen_clear)
+      error("the W1C sweep did not meet the realign both before and after");
+    write_register(ADDR_STATUS, 32'h3);
+  endtask
+
+  task automatic test_registers();
+    // Reset values
+    $display("registers: reset values");
+    check_every_register();
+
+    // Access types, absent lanes read zero, address and data apart
+    $display("registers: access types");
+    skew_max = 3;
+    write_everywhere(32'hFFFF_FFFE);
+    write_everywhere(32'h0000_0000);
+    write_everywhere(32'h5A5A_A5A4);
+    write_register(ADDR_CTRL, 32'hFFFF_FFFF);
+    check_register(ADDR_CTRL);
+    write_register(ADDR_CTRL, CTRL_RESET);
+    for (int i = 0; i < 4; i++)
+      write_register(ADDR_SEC_TARGET + 12'(4 * i), 32'hFFFF_FFFF);
+    for (int e = 0; e < 64; e++)
+      write_register(ADDR_SHADOW + 12'(4 * e), $urandom());
+    check_shadow_table();
+
+    // Every shadow word in random order, so that a write reaching the wrong word is not overwritten later
+    for (int round = 0; round < 2; round++) begin
+      int order [64];
+      for (int i = 0; i < 64; i++)
+        order[i] = i;
+      order.shuffle();
+      foreach (order[i])
+        write_register(ADDR_SHADOW + 12'(4 * order[i]), $urandom());
+      check_shadow_table();
+    end
+
+    // Unmapped addresses read zero and ignore writes
+    $display("registers: unmapped addresses");
+    for (int word = 6; word < 'h10; word++) begin
+      write_register(12'(4 * word), $urandom());
+      check_register(12'(4 * word));
+    end
+    for (int word = 'h38; word < 'h80; word += 3) begin
+      write_register(12'(4 * word), $urandom());
+      check_register(12'(4 * word));
+    end
+    for (int word = 'h100; word < 'h400; word += 29) begin
+      write_register(12'(4 * word), $urandom());
+      check_register(12'(4 * word));
+    end
+    check_every_register();
+
+    skew_max = 0;
+
+    // Address bits 1:0 are ignored
+    for (int low = 1; low < 4; low++) begin
+      write_register(ADDR_MUTE_THR + 12'(low), $urandom());
+      check_register(ADDR_MUTE_THR);
+      check_register(ADDR_ID + 12'(low));
+    end
+
+    // Partial strobes answered SLVERR, nothing written
+    $display("registers: partial write strobes");
+    for (int strobes = 0; strobes < 15; strobes++) begin
+      write_register(ADDR_UNMUTE_THR + 12'(4 * (strobes % 8)), $urandom(), 4'(strobes));
+      write_register(ADDR_SHADOW + 12'(4 * strobes), $urandom(), 4'(strobes));
+      write_register(ADDR_COMMIT, $urandom(), 4'(strobes));
+    end
+    check_every_register();
+
+    // Read and write to one address in one cycle
+    $display("registers: read and write in one cycle");
+    same_cycle(ADDR_CTRL, 32'h0000_2300);
+    same_cycle(ADDR_MUTE_THR + 12'd12, $urandom());
+    same_cycle(ADDR_SHADOW + 12'h010, $urandom());
+    same_cycle(ADDR_SEC_TARGET + 12'd8, $urandom());
+
+    // Commit and LOCKED in traffic, then W1C against hardware setting
+    $display("registers: LOCKED, REALIGN and W1C with set-wins");
+    random_table(100, 2);
+    commit_table();
+    data_source = DATA_RANDOM;
+    valid_percent = 100;
+    check_register(ADDR_STATUS);
+    start_strobes();
+    wait_frames(3);
+    check_register(ADDR_STATUS);
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+    check_register(ADDR_STATUS);
+    set_wins();
+    check_registers();
+    write_register(ADDR_FASTRET, 32'hFF);
+    check_register(ADDR_FASTRET);
+
+    // Responses under backpressure, READY dropped after every handshake
+    $display("registers: responses under backpressure");
+    ready_idle = 0;
+    for (int percent = 20; percent <= 100; percent += 40) begin
+      ready_percent = percent;
+      for (int i = 0; i < 20; i++) begin
+        write_register(random_plain_address(), $urandom() & 32'hFFFF_FFFE);
+        check_register(random_read_address());
+      end
+    end
+    ready_percent = 100;
+    ready_idle = 1;
+    check_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: squelch
+
+  task automatic set_all(input logic [11:0] base, input int count, input logic [31:0] value);
+    for (int i = 0; i < count; i++)
+      write_register(base + 12'(4 * i), value);
+  endtask
+
+  task automatic expect_factors(input logic [7:0] muted);
+    for (int i = 0; i < 8; i++)
+      axi_read_expect(ADDR_SQ_FACTOR + 12'(4 * i), muted[i] ? 32'h0001_0000 : UNITY_FACTOR, "SQ_FACTOR", i);
+  endtask
+
+  // Every output sample through ramps, with inputs that change between quiet and loud
+  task automatic squelch_ramps(input int frames);
+    int step;
+    for (int i = 0; i < 8; i++) begin
+      int mute_level;
+      mute_level = $urandom_range(26, 12);
+      write_register(ADDR_MUTE_THR + 12'(4 * i), 32'h1 << mute_level);
+      write_register(ADDR_UNMUTE_THR + 12'(4 * i), 32'h1 << (mute_level + $urandom_range(4) - 1));
+    end
+    for (int k = 0; k < 4; k++)
+      write_register(ADDR_SEC_TARGET + 12'(4 * k), 32'h1 << $urandom_range(26, 14));
+    step = $urandom_range(3) == 0 ? $urandom_range(255, 1) : $urandom_range(40, 4);
+    write_register(ADDR_CTRL, {16'b0, 8'(step), 8'h01});
+    $display("squelch: ramps with RAMP_STEP %0d over %0d frames", step, frames);
+
+    // Strobe in every frame, envelopes changing every 20 frames
+    squelch_exact = 1;
+    data_source = DATA_ENVELOPE;
+    valid_percent = 97;
+    start_strobes(frames);
+    while (strobe_on) begin
+      @(negedge clk);
+      for (int i = 0; i < 8; i++)
+        envelope[i] = $urandom_range(3) == 0 ? 16 : $urandom_range(13, 4);
+      wait_frames(20);
+    end
+    drain();
+
+    $display("squelch: %0d inputs muted and %0d unmuted so far", mute_events, unmute_events);
+
+    // Decisions go on without strobes until every factor is 0 or 256
+    wait_frames(256 / step + 30);
+    for (int n = 0; n < 256 / step + 2; n++)
+      squelch_decide(power_sector);
+    squelch_known = 1;
+    for (int i = 0; i < 8; i++)
+      check_register(ADDR_SQ_FACTOR + 12'(4 * i));
+    check_power();
+    $display("squelch: mute flags %b after the ramps", mute_flags);
+    squelch_exact = 0;
+    data_source = DATA_RANDOM;
+  endtask
+
+  // Place the thresholds so that sample n crosses MUTE_THR in the frame where P_sec crosses SEC_TARGET. Judged once
+  // per frame the input is never muted, but judged between the two updates it would be idle and noisy.
+  task automatic squelch_crossing(input bit rising);
+    logic [31:0] estimate [100];
+    logic [31:0] power;
+    int n;
+    reset_block();
+    for (int e = 0; e < 32; e++)
+      if (e % 4 < lanes)
+        set_entry(e, e == 0 ? route_word(1, 0, 0, 0) : 32'h0, {4'b0, 12'd1024, 4'b0, 12'd0});
+    commit_table();
+
+    // Input 0 quiet then loud or the reverse, so that P_sec at decision n equals P_in after sample n - 2
+    power = 0;
+    for (int j = 0; j < 100; j++) begin
+      case_in[j] = {8'h01, 224'b0, (rising ? j >= 20 : j < 60) ? 32'h4000_4000 : 32'h0};
+      power = power_step(power, case_in[j][31:0]);
+      estimate[j] = power;
+    end
+    n = rising ? 30 : 70;
+    for (int i = 1; i < 8; i++)
+      write_register(ADDR_MUTE_THR + 12'(4 * i), 32'h0);
+    write_register(ADDR_MUTE_THR, rising ? estimate[n] : estimate[n - 1]);
+    write_register(ADDR_UNMUTE_THR, 32'hFFFF_FFFF);
+    write_register(ADDR_SEC_TARGET, rising ? estimate[n - 3] : estimate[n - 2]);
+    write_register(ADDR_CTRL, 32'h0000_FF01);
+    if (rising)
+      $display("squelch: input rising through MUTE_THR as sector 0 rises through its target, frame %0d", n);
+    else
+      $display("squelch: input falling through MUTE_THR as sector 0 falls through its target, frame %0d", n);
+
+    // Every output compared, then the settled factor
+    squelch_exact = 1;
+    case_sent = 0;
+    data_source = DATA_CASE;
+    start_strobes(100);
+    wait (!strobe_on);
+    drain();
+    wait_frames(8);
+    for (int k = 0; k < 4; k++)
+      squelch_decide(power_sector);
+    squelch_known = 1;
+    for (int i = 0; i < 8; i++)
+      check_register(ADDR_SQ_FACTOR + 12'(4 * i));
+    if (mute_flags != 0)
+      error("the crossing muted input 0 in the model");
+    squelch_exact = 0;
+    data_source = DATA_RANDOM;
+  endtask
+
+  task automatic test_squelch();
+    int steps [4];
+    int entry;
+
+    // Judged once per frame
+    squelch_crossing(1);
+    squelch_crossing(0);
+    reset_block();
+    steps = '{128, 255, 96, 200};
+
+    // Exact ramps from a table committed while unlocked, then again from a new lock
+    mute_events = 0;
+    unmute_events = 0;
+    random_table(100, 40);
+    commit_table();
+    squelch_ramps(600);
+    reset_block();
+    random_table(100, 40);
+    commit_table();
+    squelch_ramps(600);
+    if (mute_events == 0 || unmute_events == 0)
+      error("the ramps did not both mute and unmute an input");
+
+    data_source = DATA_RANDOM;
+    valid_percent = 100;
+
+    // Settled states only from here, since factors move while registers change
+    data_known = 0;
+    set_all(ADDR_MUTE_THR, 8, 32'hFFFF_FFFF);
+    start_strobes();
+
+    // Only a route from an input to a sector above target mutes the input, tried in the first entry, the last
+    // entry and spread over every entry
+    for (int place = 0; place < 3; place++)
+      for (int source = 0; source < 8; source++)
+        for (int sector = 0; sector < 4; sector++) begin
+          $display("squelch: route from input %0d to sector %0d, placement %0d", source, sector, place);
+          write_register(ADDR_CTRL, {16'b0, 8'(steps[(source + sector) % 4]), 8'h01});
+
+          // Unmute every input, active winning over idle
+          set_all(ADDR_SEC_TARGET, 4, 32'hFFFF_FFFF);
+          set_all(ADDR_UNMUTE_THR, 8, 32'h0);
+          wait_frames(4);
+          expect_factors(8'h00);
+          set_all(ADDR_UNMUTE_THR, 8, 32'hFFFF_FFFF);
+
+          // One route at unity gain, then its sector above target
+          if (place == 0)
+            entry = 0;
+          else if (place == 1)
+            entry = 28 + lanes - 1;
+          else
+            entry = 4 * ((4 * source + sector) % 8) + (4 * source + sector) / 8 % lanes;
+          for (int e = 0; e < 32; e++)
+            if (e % 4 < lanes)
+              set_entry(e, e == entry ? route_word(1, sector, source, 0) : 32'h0, {4'b0, 12'd1024, 4'b0, 12'd0});
+          commit_table();
+          write_register(ADDR_SEC_TARGET + 12'(4 * sector), 32'h0);
+          wait_frames(12);
+          expect_factors(8'(1 << source));
+
+          // Below target again, the idle input stays muted
+          write_register(ADDR_SEC_TARGET + 12'(4 * sector), 32'hFFFF_FFFF);
+          wait_frames(4);
+          expect_factors(8'(1 << source));
+        end
+
+    // An input feeding all four sectors is muted when any one of them is above target
+    for (int source = 0; source < 8; source++)
+      for (int noisy = 0; noisy < 4; noisy++) begin
+        logic [31:0] routes [32];
+        $display("squelch: input %0d feeding every sector, sector %0d above target", source, noisy);
+        write_register(ADDR_CTRL, {16'b0, 8'(steps[noisy]), 8'h01});
+        set_all(ADDR_SEC_TARGET, 4, 32'hFFFF_FFFF);
+        set_all(ADDR_UNMUTE_THR, 8, 32'h0);
+        wait_frames(4);
+        expect_factors(8'h00);
+        set_all(ADDR_UNMUTE_THR, 8, 32'hFFFF_FFFF);
+        for (int e = 0; e < 32; e++)
+          routes[e] = 0;
+        for (int sector = 0; sector < 4; sector++)
+          routes[4 * ((2 * sector + source + noisy) % 8) + (source + sector) % lanes] = route_word(1, sector, source, 0);
+        for (int e = 0; e < 32; e++)
+          if (e % 4 < lanes)
+            set_entry(e, routes[e], {4'b0, 12'd1024, 4'b0, 12'd0});
+        commit_table();
+        write_register(ADDR_SEC_TARGET + 12'(4 * noisy), 32'h0);
+        wait_frames(12);
+        expect_factors(8'(1 << source));
+      end
+
+    // Full tables mute every input that an entry routes to a sector above target
+    for (int round = 0; round < 24; round++) begin
+      logic [3:0] noisy;
+      logic [7:0] muted;
+      noisy = 4'($urandom_range(14, 1));
+      $display("squelch: full table, sectors %b above target", noisy);
+      write_register(ADDR_CTRL, {16'b0, 8'(steps[round % 4]), 8'h01});
+      set_all(ADDR_SEC_TARGET, 4, 32'hFFFF_FFFF);
+      set_all(ADDR_UNMUTE_THR, 8, 32'h0);
+      wait_frames(4);
+      expect_factors(8'h00);
+      set_all(ADDR_UNMUTE_THR, 8, 32'hFFFF_FFFF);
+      random_table(100, 0);
+      for (int e = 0; e < 32; e++)
+        if (e % 4 < lanes)
+          set_entry(e, shadow_route[e], {4'b0, 12'd1024, 4'b0, 12'd0});
+      commit_table();
+      muted = 0;
+      for (int e = 0; e < 32; e++)
+        if (e % 4 < lanes && active_route[e][31] && noisy[active_route[e][13:12]])
+          muted[active_route[e][10:8]] = 1'b1;
+      for (int k = 0; k < 4; k++)
+        if (noisy[k])
+          write_register(ADDR_SEC_TARGET + 12'(4 * k), 32'h0);
+      wait_frames(12);
+      expect_factors(muted);
+    end
+
+    // Squelch disabled, every factor back to 256 and every flag clear
+    write_register(ADDR_CTRL, CTRL_RESET);
+    wait_frames(2);
+    expect_factors(8'h00);
+    data_known = 1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run control
+
+  task automatic finish_run();
+    drain();
+    wait_clk(8);
+    check_power();
+    if (!squelch_known)
+      $display("%s: SQ_FACTOR not checked while squelch was enabled", test_name);
+    else
+      for (int i = 0; i < 8; i++)
+        check_register(ADDR_SQ_FACTOR + 12'(4 * i));
+    if (frames_pushed == 0 || max_latency < 0)
+      error("no frame was output");
+    $display("%s: %0d frames output, %0d dropped, %0d realigns", test_name, frames_output, dropped_count,
+             realign_count);
+    $display("FIGURE latency_cycles %0d", max_latency);
+    if (test_name == "workload") begin
+      real worst;
+      worst = 0.0;
+      for (int k = 0; k < 4; k++) begin
+        real mean;
+        if (output_count[k] < 2) begin
+          error($sformatf("sector %0d output fewer than two samples", k));
+          continue;
+        end
+        mean = real'(last_output_edge[k] - first_output_edge[k]) / real'(output_count[k] - 1);
+        if (mean > worst)
+          worst = mean;
+      end
+      $display("FIGURE cycles_per_sample %0.3f", worst);
+    end
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endtask
+
+  initial begin
+    // Quiet inputs, both resets asserted
+    errors = 0;
+    max_latency = -1;
+    for (int k = 0; k < 4; k++) begin
+      output_count[k] = 0;
+      first_output_edge[k] = 0;
+      last_output_edge[k] = 0;
+    end
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    core_fall = 0;
+    core_rise = 1 << 40;
+    axi_fall = 0;
+    core_epoch = 0;
+    axi_epoch = 0;
+    checks_on = 0;
+    ul_in_frame = 1'b0;
+    ul_in_valid = 8'h00;
+    ul_in_data = '0;
+    dl_in = '0;
+    foreach (dl_sent[i])
+      dl_sent[i] = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'h00;
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 1'b1;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_rready = 1'b1;
+    strobe_on = 0;
+    next_strobe = 0;
+    strobes_left = 0;
+    strobes_sent = 0;
+    last_sent_edge = 0;
+    data_source = DATA_RANDOM;
+    valid_percent = 100;
+    fixed_valid = '0;
+    fixed_data = '0;
+    lanes = 4;
+    config_value = 0;
+    anchor_edge = 0;
+    last_strobe_edge = 0;
+    realign_count = 0;
+    dropped_count = 0;
+    frames_pushed = 0;
+    frames_output = 0;
+    case_mode = 0;
+    case_sent = 0;
+    write_waiting_count = 0;
+    write_accepted_count = 0;
+    read_waiting_count = 0;
+    read_accepted_count = 0;
+    write_tickets = 0;
+    read_tickets = 0;
+    seen_awvalid = 0;
+    seen_awready = 0;
+    seen_wvalid = 0;
+    seen_wready = 0;
+    seen_bvalid = 0;
+    seen_bready = 0;
+    seen_bresp = 0;
+    seen_arvalid = 0;
+    seen_arready = 0;
+    seen_rvalid = 0;
+    seen_rready = 0;
+    seen_rdata = 0;
+    seen_rresp = 0;
+    seen_ul_valid = 0;
+    seen_ul_data = 0;
+    seen_dl_out = 0;
+    seen_scan_out = 0;
+    wr_issue_count = 0;
+    rd_issue_count = 0;
+    wr_accept_count = 0;
+    wr_issue_edge = 0;
+    rd_issue_edge = 0;
+    ready_percent = 100;
+    ready_idle = 1;
+    skew_max = 0;
+    traffic_stop = 1;
+    traffic_done = 1;
+    aw_count = 0;
+    w_count = 0;
+    b_count = 0;
+    ar_count = 0;
+    r_count = 0;
+    write_requests = 0;
+    read_requests = 0;
+    pending_seen = 0;
+    commit_cut_count = 0;
+    commit_seen_new = 0;
+    data_known = 1;
+    squelch_exact = 0;
+    foreach (envelope[i])
+      envelope[i] = 16;
+    flush_core();
+    checks_on = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("%s: clk period %0.4f ns", test_name, period_ns);
+
+    // Release both resets
+    wait_clk(12);
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    core_rise = cycle;
+    wait_clk(RELEASE_EDGES + 2);
+    read_config();
+
+    case (test_name)
+      "workload": test_workload();
+      "cases": test_cases();
+      "resets": test_resets();
+      "lock": test_lock();
+      "realign": test_realign();
+      "tables": test_tables();
+      "delays": test_delays();
+      "registers": test_registers();
+      "squelch": test_squelch();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    wait (cycle >= WATCHDOG_CYCLES);
+    $display("ERROR cycle %0d: watchdog expired in test %s", cycle, test_name);
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
