@@ -20,8 +20,9 @@ The design is **not signed off**. No routed database exists yet.
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
 | Clock | 138.24 MHz (7.2338 ns) | WNS -0.337 ns placed, slow corner, before the clock tree | r02, 1becb5a |
-| Latency, input to sector output | 22 cycles plus 9 x delay | 20 cycles plus 9 x delay | testbench, all runs |
-| Throughput | 9 cycles per sample | 9.0 | testbench, workload run |
+| Latency, input to sector output | 22 cycles plus 9 x delay | 20 cycles plus 9 x delay | testbench, all nine runs, 56672b2 |
+| Throughput | 9 cycles per sample | 9.0 | testbench workload run, 56672b2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants`, 56672b2 |
 | Placed instances | about 33,000 | 67,938 (open) | r02, 1becb5a |
 | Synthesized logic cells | at most 99,000 (1.5 x 66,000) | 57,783 without buffers | r01b, 286428f |
 | Utilization at floorplan | 46% | 46.0% | r02, 1becb5a |
@@ -33,13 +34,23 @@ The design is **not signed off**. No routed database exists yet.
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the reference model
-and its cases; the whole RTL at full size with `LANES = 2`; the testbench
-with mutants; constraints for `func` and `shift`; the flow through detailed
-placement with scan stitching and the floorplan check.
+and its cases; the whole RTL at full size with `LANES = 2`; the testbench,
+whose nine runs all pass, with mutants; the four-state reset check; constraints
+for `func` and `shift`; the flow through detailed placement with scan
+stitching and the floorplan check.
 
-Open: the clock tree, routing, GDS and the full sign-off run; coverage; the ECOs;
-the placed instance count, which is twice the planned 33,000 (run r01 gives
-the cause). Every open sign-off item is listed in `signoff/pending`.
+Open: the clock tree, routing, GDS and the full sign-off run; coverage; the scan
+shift simulation; the ECOs; the placed instance count, which is twice the
+planned 33,000 (run r01 gives the cause). The power unit gained a third squarer
+pair and the capture units a copy of the squelch factor after run r02 (review
+rows C1 and C2), so the placed figures of r02 predate that RTL. Every open
+sign-off item is listed in `signoff/pending`.
+
+Four mutants survive the bench: the missing resets of two data registers whose
+value is not observed (`u_regs.write_data_q`, `u_power_est.part_slot`), an
+inverted lane-count constant in the register file whose writes the route
+sequencer masks again, and a stuck commit-wait flag in the register file. They
+are within the bars and have no better test yet.
 
 ## Using the repository
 
@@ -48,7 +59,7 @@ The test command, which CI runs:
     make test
 
 It runs the model's self-test, checks that the committed test cases equal the
-generator's output, runs `signoff run signoff/aldabra_usx.toml --only
+generator's output, runs the four-state reset check in Icarus, runs `signoff run signoff/aldabra_usx.toml --only
 lock,design,bench,mutants`, takes the flow through global placement with its
 constraint, macro, supply and floorplan checks, and runs `signoff run --early`
 on the placed database.
