@@ -149,3 +149,9 @@ test-function:
 
 test-early: $(PLACE_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out $(CI_DIR)/early
+
+# Scan shift simulation through every chain, on the placed and stitched database
+.PHONY: scan-sim
+
+scan-sim: $(PLACE_ODB)
+	python3 scripts/scan_shift.py --odb $(PLACE_ODB) --out build/scan
