@@ -12,13 +12,13 @@ the flow's scripts from the outline and found by query.
 Outline
 -------
 
-The synthesized logic at ``LANES = 2`` occupies 788,900 um2 once the ABC
+The synthesized logic at ``LANES = 2`` occupies 836,600 um2 once the ABC
 buffers are removed, and the eight SRAMs (416.64 by 118.78 um) take 395,908
-um2. At 46% utilization the core needs 2,575,700 um2. With the east and west
-edges 1.5 times the north and south edges, the core is 1310.40 by 1965.60 um,
+um2. At 46% utilization the core needs 2,679,000 um2. With the east and west
+edges 1.5 times the north and south edges, the core is 1336.32 by 2003.40 um,
 rounded to the site grid. A margin of about 7.6 um on each side gives a die of
-1325.76 by 1980.72 um. Scan replacement, repair buffers and the clock tree
-raise the utilization to 52% after placement.
+1351.68 by 2018.52 um. Scan replacement and repair buffers raise the
+utilization to 51% after placement, before the clock tree.
 
 SRAM column
 -----------
@@ -49,8 +49,8 @@ SRAM column
 
 The lower SRAM of each pair is mirrored (``MX``) so that both pin edges face
 the shared channel. The column is centred vertically above the downlink band.
-Its west edge lies at x = 771.36 um, and the lower SRAMs stand at y = 336.42,
-688.98, 1041.54 and 1394.10 um.
+Its west edge lies at x = 797.28 um, and the lower SRAMs stand at y = 355.32,
+707.88, 1060.44 and 1413.00 um.
 
 Pins
 ----

@@ -51,8 +51,20 @@ kept. Every result rebuilds from the commit that a row names.
      - 1,348,040 (52%)
      - 67,938
 
+   * - r03, power unit fix
+     - e57d886
+     - detailed placement
+     - +0.008
+     - 0.000
+     - not repaired
+     - not routed
+     - not routed
+     - 1,377,453 (51%)
+     - 68,689
+
 Records
 -------
 
 - *r01, first synthesis and the choice of LANES*
 - *r02, first placement*
+- *r03, placement after the power unit and squelch factor changes*

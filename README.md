@@ -8,9 +8,9 @@ route table that software programs over AXI4-Lite. A 160-bit downlink bus
 crosses the block through two pipeline stages. The block is one flat hardened
 level in IHP SG13G2 at 138.24 MHz with eight 256x32 SRAMs.
 
-<img src="runs/r02_placed.png" width="240" alt="Placed aldabra_usx, run r02">
+<img src="runs/r03_placed.png" width="240" alt="Placed aldabra_usx, run r03">
 
-Placed design of run r02: the SRAM column in four mirrored pairs near the east
+Placed design of run r03: the SRAM column in four mirrored pairs near the east
 edge, the downlink band along the south edge.
 
 ## Targets and results
@@ -19,14 +19,14 @@ The design is **not signed off**. No routed database exists yet.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Clock | 138.24 MHz (7.2338 ns) | WNS -0.337 ns placed, slow corner, before the clock tree | r02, 1becb5a |
+| Clock | 138.24 MHz (7.2338 ns) | WNS +0.008 ns placed, slow corner, before the clock tree | r03, e57d886 |
 | Latency, input to sector output | 22 cycles plus 9 x delay | 20 cycles plus 9 x delay | testbench, all nine runs, 56672b2 |
 | Throughput | 9 cycles per sample | 9.0 | testbench workload run, 56672b2 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants`, 56672b2 |
-| Placed instances | about 33,000 | 67,938 (open) | r02, 1becb5a |
-| Synthesized logic cells | at most 99,000 (1.5 x 66,000) | 57,783 without buffers | r01b, 286428f |
-| Utilization at floorplan | 46% | 46.0% | r02, 1becb5a |
-| Outline | east and west edges 1.5 x north and south | core 1310.40 x 1965.60 um | r02, 1becb5a |
+| Placed instances | about 33,000 | 68,689 (open) | r03, e57d886 |
+| Synthesized logic cells | at most 99,000 (1.5 x 66,000) | 61,227 without buffers | r03, e57d886 |
+| Utilization at floorplan | 46% | 46.0% | r03, e57d886 |
+| Outline | east and west edges 1.5 x north and south | core 1336.32 x 2003.40 um | r03, e57d886 |
 | Static IR drop | 3% per rail | not measured (open) | |
 | Setup and hold, both modes, slow and fast corners | no violation | not routed (open) | |
 | DRC, LVS | clean | not routed (open) | |
@@ -35,15 +35,15 @@ The design is **not signed off**. No routed database exists yet.
 
 Closed: the specification, interface and review table; the reference model
 and its cases; the whole RTL at full size with `LANES = 2`; the testbench,
-whose nine runs all pass, with mutants; the four-state reset check; constraints
+whose nine runs all pass, with mutants; the four-state reset check; the scan
+shift simulation through all eight chains of the placed design; constraints
 for `func` and `shift`; the flow through detailed placement with scan
 stitching and the floorplan check.
 
-Open: the clock tree, routing, GDS and the full sign-off run; coverage; the scan
-shift simulation; the ECOs; the placed instance count, which is twice the
+Open: the clock tree, routing, GDS and the full sign-off run; coverage; the ECOs; the placed instance count, which is twice the
 planned 33,000 (run r01 gives the cause). The power unit gained a third squarer
 pair and the capture units a copy of the squelch factor after run r02 (review
-rows C1 and C2), so the placed figures of r02 predate that RTL. Every open
+rows C1 and C2). Every open
 sign-off item is listed in `signoff/pending`.
 
 Four mutants survive the bench: the missing resets of two data registers whose
@@ -65,7 +65,7 @@ constraint, macro, supply and floorplan checks, and runs `signoff run --early`
 on the placed database.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make dplace`,
-`make flow-image`, `make check-floorplan`.
+`make flow-image`, `make check-floorplan`, `make scan-sim`.
 
 `build/` holds every generated file. It can be a link to a cache folder, and it
 is never committed.
