@@ -161,6 +161,9 @@ Second round
 Changes after the plan
 ----------------------
 
+These rows record changes to the architecture that placement called for. They
+have not yet been through an independent review.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
