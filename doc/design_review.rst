@@ -161,8 +161,9 @@ Second round
 Changes after the plan
 ----------------------
 
-These rows record changes to the architecture that placement called for. They
-have not yet been through an independent review.
+These rows record changes to the architecture that placement called for. The
+changes were then reviewed in the same way as the plan, and the findings follow
+as rows C3 to C6.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +195,31 @@ have not yet been through an independent review.
        changes at E8 and is used from the next strobe edge, so the copy is
        never late.
      - placed timing of the next run, ``test=cases``
+   * - C3
+     - With strobes nine cycles apart and then one eight cycles later, the
+       decision lands on the strobe edge, and the factor copy of C2 scales the
+       new sample with the factor of the decision before. ECO B would then
+       return an input one sample late.
+     - moderate
+     - The specification states the exception. A strobe eight cycles after
+       the previous one is a framing fault that sets ``STATUS.REALIGN``.
+     - specification; a squelch case in ``test=realign`` (open)
+   * - C4
+     - A frame cut short by a strobe seven or fewer cycles later never reaches
+       cycle 7 and gets no decision.
+     - minor
+     - The specification states that decisions are made in cycle 7.
+     - specification; a squelch case in ``test=realign`` (open)
+   * - C5
+     - In the case of C3 the sector output of frame n-2 arrives one cycle late,
+       so the last sector estimate is written at E8 and the decision misses it.
+     - minor
+     - The specification limits the timing rule to strobes nine cycles apart.
+     - specification; a squelch case in ``test=realign`` (open)
+   * - C6
+     - Once strobes stop, the held instantaneous power of a loud last sample
+       would let the ECO B comparison return the input again in every empty
+       frame, against the model.
+     - minor
+     - The ECO B comparison acts only in a frame whose strobe arrived.
+     - ECO B testbench (open)

@@ -192,8 +192,8 @@ Sector estimate
    rounded and saturated value.
 
 Decision
-   Once in every locked frame, and only while ``CTRL.SQUELCH_EN`` is set, each
-   input ``i`` is judged from the current estimates:
+   Once in cycle 7 of every locked frame, and only while ``CTRL.SQUELCH_EN``
+   is set, each input ``i`` is judged from the current estimates:
 
    - active: ``P_in[i] >= UNMUTE_THR[i]``
    - idle: ``P_in[i] < MUTE_THR[i]``
@@ -206,10 +206,15 @@ Decision
    the range.
 
 Timing
-   A sample is scaled by the factor in force at the edge that samples its
-   strobe. With a strobe in every frame, the factor that scales sample
-   ``n + 1`` comes from the decision made in frame ``n``, which sees ``P_in`` including sample
-   ``n`` and ``P_sec`` including the sector outputs of frame ``n - 2``.
+   A sample is scaled by the factor that the squelch loop held in the cycle
+   before its strobe was sampled. With a strobe in every frame, the factor that
+   scales sample ``n + 1`` comes from the decision made in frame ``n``, which
+   sees ``P_in`` including sample ``n`` and ``P_sec`` including the sector
+   outputs of frame ``n - 2``. These rules hold while strobes come nine cycles
+   apart. A frame cut short by an early strobe, before its cycle 7, gets no
+   decision. After a strobe that comes eight cycles after the previous one, the
+   next sample is scaled by the factor of the decision before, and that
+   decision can miss the last sector update.
 
 Squelch disabled
    While ``CTRL.SQUELCH_EN`` is clear, every factor is 256 and every mute flag is
@@ -334,5 +339,7 @@ ECO B, fast return
    overrides the decision of the same frame. Its mute flag clears, its factor
    becomes 256 for the next sample and its bit in ``FASTRET_STATUS`` is set.
    The instantaneous power of each raw input sample is registered in the power
-   unit by edge E6, so the comparison is ready for the decision in cycle 7.
+   unit by edge E6, so the comparison is ready for the decision in cycle 7. The
+   comparison acts only in a frame whose strobe arrived, so that a held power
+   value cannot return an input again once strobes stop.
    ``FASTRET_STATUS`` reads zero in revision A.
