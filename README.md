@@ -23,6 +23,7 @@ The design is **not signed off**. No routed database exists yet.
 | Latency, input to sector output | 22 cycles plus 9 x delay | 20 cycles plus 9 x delay | testbench, all nine runs, 56672b2 |
 | Throughput | 9 cycles per sample | 9.0 | testbench workload run, 56672b2 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants`, 56672b2 |
+| RTL coverage by the bench | 90% of lines and branches | 100% of lines, 99.5% of branches | `signoff run --only coverage`, 2894364 |
 | Placed instances | about 33,000 | 68,689 (open) | r03, e57d886 |
 | Synthesized logic cells | at most 99,000 (1.5 x 66,000) | 61,227 without buffers | r03, e57d886 |
 | Utilization at floorplan | 46% | 46.0% | r03, e57d886 |
@@ -40,7 +41,7 @@ shift simulation through all eight chains of the placed design; constraints
 for `func` and `shift`; the flow through detailed placement with scan
 stitching and the floorplan check.
 
-Open: the clock tree, routing, GDS and the full sign-off run; coverage; the ECOs; the placed instance count, which is twice the
+Open: the clock tree, routing, GDS and the full sign-off run; the ECOs; the placed instance count, which is twice the
 planned 33,000 (run r01 gives the cause). The power unit gained a third squarer
 pair and the capture units a copy of the squelch factor after run r02 (review
 rows C1 and C2). Every open
@@ -50,7 +51,8 @@ Four mutants survive the bench: the missing resets of two data registers whose
 value is not observed (`u_regs.write_data_q`, `u_power_est.part_slot`), an
 inverted lane-count constant in the register file whose writes the route
 sequencer masks again, and a stuck commit-wait flag in the register file. They
-are within the bars and have no better test yet.
+are within the bars and have no better test yet. The one branch that the bench
+does not reach is the reset synchronizer's `test_mode` bypass, which scan uses.
 
 ## Using the repository
 
@@ -60,7 +62,7 @@ The test command, which CI runs:
 
 It runs the model's self-test, checks that the committed test cases equal the
 generator's output, runs the four-state reset check in Icarus, runs `signoff run signoff/aldabra_usx.toml --only
-lock,design,bench,mutants`, takes the flow through global placement with its
+lock,design,bench,mutants,coverage`, takes the flow through global placement with its
 constraint, macro, supply and floorplan checks, and runs `signoff run --early`
 on the placed database.
 
