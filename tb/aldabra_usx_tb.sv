@@ -659,16 +659,16 @@ module aldabra_usx_tb;
           valid[i] = $urandom_range(99) < valid_percent;
       end
     end
-    ul_in_frame <= strobe;
-    ul_in_valid <= valid;
-    ul_in_data <= data;
+    next_frame = strobe;
+    next_valid = valid;
+    next_data = data;
 
     // Downlink and scan inputs
     for (int word = 0; word < 5; word++)
       downlink[32*word +: 32] = $urandom();
-    dl_in <= downlink;
+    next_downlink = downlink;
     dl_sent[upcoming % 4] = downlink;
-    scan_in <= 8'($urandom());
+    next_scan = 8'($urandom());
 
     // Account for the strobe
     if (strobe) begin
@@ -690,6 +690,21 @@ module aldabra_usx_tb;
   always @(posedge clk) begin
     sample_outputs();
     drive_inputs();
+  end
+
+  // Apply the inputs at the falling edge, so that no clock that reaches a flop through gates can race them
+  logic next_frame;
+  logic [7:0] next_valid;
+  logic [255:0] next_data;
+  logic [159:0] next_downlink;
+  logic [7:0] next_scan;
+
+  always @(negedge clk) begin
+    ul_in_frame = next_frame;
+    ul_in_valid = next_valid;
+    ul_in_data = next_data;
+    dl_in = next_downlink;
+    scan_in = next_scan;
   end
 
   // ---------------------------------------------------------------------------
@@ -865,42 +880,33 @@ module aldabra_usx_tb;
       data_done = 0;
       waited = 0;
       while (!(address_done && data_done) && waited <= AXI_WAIT) begin
-        if (address_delay == 0 && !address_done) begin
-          s_axi_awvalid <= 1'b1;
-          s_axi_awaddr <= request.address;
-        end
-        if (data_delay == 0 && !data_done) begin
-          s_axi_wvalid <= 1'b1;
-          s_axi_wdata <= request.data;
-          s_axi_wstrb <= request.strobes;
-        end
+        #(period_ns / 8.0);
+        s_axi_awvalid = address_delay == 0 && !address_done;
+        s_axi_awaddr = s_axi_awvalid ? request.address : 12'($urandom());
+        s_axi_wvalid = data_delay == 0 && !data_done;
+        s_axi_wdata = s_axi_wvalid ? request.data : $urandom();
+        s_axi_wstrb = s_axi_wvalid ? request.strobes : 4'($urandom());
         @(posedge axi_aclk);
         if (!axi_aresetn)
           break;
-        if (!address_done && address_delay == 0 && seen_awready) begin
+        if (s_axi_awvalid && seen_awready)
           address_done = 1;
-          s_axi_awvalid <= 1'b0;
-          s_axi_awaddr <= 12'($urandom());
-        end
-        if (!data_done && data_delay == 0 && seen_wready) begin
+        if (s_axi_wvalid && seen_wready)
           data_done = 1;
-          s_axi_wvalid <= 1'b0;
-          s_axi_wdata <= $urandom();
-          s_axi_wstrb <= 4'($urandom());
-        end
         if (address_delay > 0)
           address_delay--;
         if (data_delay > 0)
           data_delay--;
         waited++;
       end
+      #(period_ns / 8.0);
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
       void'(write_waiting.pop_front());
       write_waiting_count--;
       if (!(address_done && data_done)) begin
         if (axi_aresetn)
           error($sformatf("write to %h not accepted", request.address));
-        s_axi_awvalid <= 1'b0;
-        s_axi_wvalid <= 1'b0;
         post_result(1, request, NO_RESPONSE, 0);
         continue;
       end
@@ -953,29 +959,29 @@ module aldabra_usx_tb;
       if (!axi_aresetn)
         continue;
       request = read_waiting[0];
-      s_axi_arvalid <= 1'b1;
-      s_axi_araddr <= request.address;
       rd_issue_edge = cycle;
       rd_issue_count++;
       done = 0;
       waited = 0;
       while (!done && waited <= AXI_WAIT) begin
+        #(period_ns / 8.0);
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr = request.address;
         @(posedge axi_aclk);
         if (!axi_aresetn)
           break;
-        if (seen_arready) begin
+        if (seen_arready)
           done = 1;
-          s_axi_arvalid <= 1'b0;
-          s_axi_araddr <= 12'($urandom());
-        end
         waited++;
       end
+      #(period_ns / 8.0);
+      s_axi_arvalid = 1'b0;
+      s_axi_araddr = 12'($urandom());
       void'(read_waiting.pop_front());
       read_waiting_count--;
       if (!done) begin
         if (axi_aresetn)
           error($sformatf("read of %h not accepted", request.address));
-        s_axi_arvalid <= 1'b0;
         post_result(0, request, NO_RESPONSE, 0);
         continue;
       end
@@ -1643,6 +1649,12 @@ module aldabra_usx_tb;
   // ---------------------------------------------------------------------------
   // Run: resets (R1)
 
+  function automatic string request_name(input bit is_write);
+    if (is_write)
+      return "writes";
+    return "reads";
+  endfunction
+
   function automatic string kind_name(input int kind);
     return kind == CORE ? "rst_n" : kind == AXI ? "axi_aresetn" : "both resets";
   endfunction
@@ -1836,8 +1848,8 @@ module aldabra_usx_tb;
         cut_lost = 0;
         for (int offset = 0; offset < 14; offset++)
           sweep_reset(kinds[kind], is_write != 0, offset, offset % 2);
-        $display("resets: %s swept across %0d %s: %0d cut requests answered OKAY, %0d SLVERR, %0d discarded",
-                 kind_name(kinds[kind]), 14, is_write ? "writes" : "reads", cut_okay, cut_slverr, cut_lost);
+        $display("resets: %s swept across 14 %s: %0d cut requests answered OKAY, %0d SLVERR, %0d discarded",
+                 kind_name(kinds[kind]), request_name(is_write != 0), cut_okay, cut_slverr, cut_lost);
       end
     end
 
@@ -2879,6 +2891,11 @@ module aldabra_usx_tb;
     ul_in_valid = 8'h00;
     ul_in_data = '0;
     dl_in = '0;
+    next_frame = 1'b0;
+    next_valid = 8'h00;
+    next_data = '0;
+    next_downlink = '0;
+    next_scan = 8'h00;
     foreach (dl_sent[i])
       dl_sent[i] = '0;
     scan_en = 1'b0;
