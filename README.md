@@ -51,7 +51,10 @@ Four mutants survive the bench: the missing resets of two data registers whose
 value is not observed (`u_regs.write_data_q`, `u_power_est.part_slot`), an
 inverted lane-count constant in the register file whose writes the route
 sequencer masks again, and a stuck commit-wait flag in the register file. They
-are within the bars and have no better test yet. The one branch that the bench
+are within the bars. Per-cycle traces of every output port over all nine runs
+do not change with any of them, and no stimulus that the specification allows
+was found to reach them (the commit-wait path needs a write during a pending
+commit, which the one outstanding write forbids). The one branch that the bench
 does not reach is the reset synchronizer's `test_mode` bypass, which scan uses.
 
 ## Using the repository
