@@ -20,10 +20,10 @@ The design is **not signed off**. No routed database exists yet.
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
 | Clock | 138.24 MHz (7.2338 ns) | WNS +0.008 ns placed, slow corner, before the clock tree | r03, e57d886 |
-| Latency, input to sector output | 22 cycles plus 9 x delay | 20 cycles plus 9 x delay | testbench, all nine runs, 56672b2 |
-| Throughput | 9 cycles per sample | 9.0 | testbench workload run, 56672b2 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants`, 56672b2 |
-| RTL coverage by the bench | 90% of lines and branches | 100% of lines, 99.5% of branches | `signoff run --only coverage`, 2894364 |
+| Latency, input to sector output | 22 cycles plus 9 x delay | 20 cycles plus 9 x delay | testbench, all nine runs, 1c56f91 |
+| Throughput | 9 cycles per sample | 9.0 | testbench workload run, 1c56f91 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants`, 1c56f91 |
+| RTL coverage by the bench | 90% of lines and branches | 100% of lines, 99.5% of branches | `signoff run --only coverage`, 1c56f91 |
 | Placed instances | about 33,000 | 68,689 (open) | r03, e57d886 |
 | Synthesized logic cells | at most 99,000 (1.5 x 66,000) | 61,227 without buffers | r03, e57d886 |
 | Utilization at floorplan | 46% | 46.0% | r03, e57d886 |
@@ -41,11 +41,11 @@ shift simulation through all eight chains of the placed design; constraints
 for `func` and `shift`; the flow through detailed placement with scan
 stitching and the floorplan check.
 
-Open: the clock tree, routing, GDS and the full sign-off run; the ECOs; the placed instance count, which is twice the
-planned 33,000 (run r01 gives the cause). The power unit gained a third squarer
-pair and the capture units a copy of the squelch factor after run r02 (review
-rows C1 and C2). Every open
-sign-off item is listed in `signoff/pending`.
+Open: the clock tree, routing, GDS and the full sign-off run; the ECOs; the
+placed instance count, which is twice the planned 33,000 (run r01 gives the
+cause). The power unit gained a third squarer pair and the capture units a copy
+of the squelch factor after run r02 (review rows C1 to C6). Every open sign-off
+item is listed in `signoff/pending`.
 
 Four mutants survive the bench: the missing resets of two data registers whose
 value is not observed (`u_regs.write_data_q`, `u_power_est.part_slot`), an
@@ -64,10 +64,10 @@ The test command, which CI runs:
     make test
 
 It runs the model's self-test, checks that the committed test cases equal the
-generator's output, runs the four-state reset check in Icarus, runs `signoff run signoff/aldabra_usx.toml --only
-lock,design,bench,mutants,coverage`, takes the flow through global placement with its
-constraint, macro, supply and floorplan checks, and runs `signoff run --early`
-on the placed database.
+generator's output, runs the four-state reset check in Icarus, runs
+`signoff run signoff/aldabra_usx.toml --only lock,design,bench,mutants,coverage`,
+takes the flow through global placement with its constraint, macro, supply and
+floorplan checks, and runs `signoff run --early` on the placed database.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make dplace`,
 `make flow-image`, `make check-floorplan`, `make scan-sim`.
