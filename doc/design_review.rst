@@ -203,19 +203,23 @@ as rows C3 to C6.
      - moderate
      - The specification states the exception. A strobe eight cycles after
        the previous one is a framing fault that sets ``STATUS.REALIGN``.
-     - specification; a squelch case in ``test=realign`` (open)
+     - specification; squelch case for a strobe eight cycles after the previous
+       one in ``test=realign``
    * - C4
      - A frame cut short by a strobe seven or fewer cycles later never reaches
        cycle 7 and gets no decision.
      - minor
      - The specification states that decisions are made in cycle 7.
-     - specification; a squelch case in ``test=realign`` (open)
+     - specification; squelch cases for strobes one to seven cycles after the
+       previous one in ``test=realign``
    * - C5
      - In the case of C3 the sector output of frame n-2 arrives one cycle late,
        so the last sector estimate is written at E8 and the decision misses it.
      - minor
      - The specification limits the timing rule to strobes nine cycles apart.
-     - specification; a squelch case in ``test=realign`` (open)
+     - specification; squelch case in ``test=realign``, built so that its
+       outcome does not depend on whether the decision sees the late update,
+       which the specification leaves open
    * - C6
      - Once strobes stop, the held instantaneous power of a loud last sample
        would let the ECO B comparison return the input again in every empty

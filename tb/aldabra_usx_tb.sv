@@ -33,6 +33,8 @@ module aldabra_usx_tb;
 
   // Timing rules
   localparam int FRAME = 9;
+  localparam int DECISION_PHASE = 7;
+  localparam int OUTPUT_EDGE = 19;
   localparam int MAX_LATENCY = 22;
   localparam int CORE_RESET_MIN = 8;
   localparam int AXI_RESET_MIN = 8;
@@ -224,6 +226,28 @@ module aldabra_usx_tb;
   logic [31:0] decision_power [4];
   int envelope [8];
 
+  // Squelch loop through early strobes, judged in cycle 7 of the model's frame count
+  typedef struct {
+    longint strobe_edge;
+    logic [127:0] data;
+  } sector_update_t;
+
+  typedef int factor_row_t [8];
+  typedef logic [31:0] word_row_t [8];
+
+  bit squelch_timed;
+  bit decision_due;
+  bit anchor_irregular;
+  int decision_count;
+  logic [7:0] due_flags;
+  logic [31:0] anchor_power [8];
+  logic [31:0] anchor_power_before [8];
+  logic [31:0] sure_power [4];
+  sector_update_t sector_updates [$];
+  factor_row_t sample_factor [int];
+  word_row_t factor_words [int];
+  logic [127:0] output_by_frame [int];
+
   typedef struct {
     longint strobe_edge;
     int number;
@@ -392,31 +416,87 @@ module aldabra_usx_tb;
     return {16'((i * factor_value) >>> 8), 16'((q * factor_value) >>> 8)};
   endfunction
 
-  // One decision of the squelch loop from the given sector estimates
-  function automatic void squelch_decide(input logic [31:0] sector_power [4]);
+  // Mute flags after one decision from the given estimates
+  function automatic logic [7:0] judged_flags(input logic [31:0] sector_power [4], input logic [31:0] input_power [8]);
     logic [3:0] above;
     logic [7:0] noisy;
-    int step;
+    logic [7:0] flags;
     for (int k = 0; k < 4; k++)
       above[k] = sector_power[k] > reg_target[k];
     noisy = 0;
     for (int e = 0; e < 32; e++)
       if (e % 4 < lanes && active_route[e][31] && above[active_route[e][13:12]])
         noisy[active_route[e][10:8]] = 1'b1;
-    step = int'(reg_ctrl[15:8]);
+    flags = mute_flags;
     for (int i = 0; i < 8; i++) begin
-      if (power_in[i] >= reg_unmute[i]) begin
-        unmute_events += mute_flags[i];
-        mute_flags[i] = 1'b0;
-      end else if (power_in[i] < reg_mute[i] && noisy[i]) begin
-        mute_events += !mute_flags[i];
-        mute_flags[i] = 1'b1;
-      end
+      if (input_power[i] >= reg_unmute[i])
+        flags[i] = 1'b0;
+      else if (input_power[i] < reg_mute[i] && noisy[i])
+        flags[i] = 1'b1;
+    end
+    return flags;
+  endfunction
+
+  // Take new mute flags and move every factor by one step
+  function automatic void squelch_apply(input logic [7:0] flags);
+    int step;
+    step = int'(reg_ctrl[15:8]);
+    unmute_events += $countones(mute_flags & ~flags);
+    mute_events += $countones(~mute_flags & flags);
+    mute_flags = flags;
+    for (int i = 0; i < 8; i++) begin
       if (mute_flags[i])
         factor[i] = factor[i] > step ? factor[i] - step : 0;
       else
         factor[i] = factor[i] + step < 256 ? factor[i] + step : 256;
     end
+  endfunction
+
+  // One decision of the squelch loop from the given sector estimates
+  function automatic void squelch_decide(input logic [31:0] sector_power [4]);
+    squelch_apply(judged_flags(sector_power, power_in));
+  endfunction
+
+  // Judge a timed decision from the estimates that the specification guarantees it sees, before this cycle's
+  // strobe is modelled. Regular strobes place frame n - 2's output register at E1 of frame n and frame n - 1's
+  // at E10, so an output registered in between may or may not count, and so may the frame's own sample when its
+  // strobe came early or late. The case fails if any of these alternatives changes the outcome.
+  function automatic void timed_judge();
+    logic [31:0] late_power [4];
+    longint registered;
+    bit open;
+    while (sector_updates.size() > 0
+           && sector_updates[0].strobe_edge + OUTPUT_EDGE <= cycle - (DECISION_PHASE - 1)) begin
+      for (int k = 0; k < 4; k++)
+        sure_power[k] = power_step(sure_power[k], sector_updates[0].data[32*k +: 32]);
+      void'(sector_updates.pop_front());
+    end
+    due_flags = judged_flags(sure_power, anchor_power);
+    open = anchor_irregular && judged_flags(sure_power, anchor_power_before) != due_flags;
+    late_power = sure_power;
+    foreach (sector_updates[n]) begin
+      registered = sector_updates[n].strobe_edge + OUTPUT_EDGE;
+      if (registered >= cycle + FRAME - DECISION_PHASE + 1)
+        break;
+      for (int k = 0; k < 4; k++)
+        late_power[k] = power_step(late_power[k], sector_updates[n].data[32*k +: 32]);
+      if (judged_flags(late_power, anchor_power) != due_flags)
+        open = 1;
+    end
+    if (open)
+      error($sformatf("squelch decision in cycle %0d depends on timing that the specification leaves open", cycle));
+    anchor_irregular = 0;
+  endfunction
+
+  // Apply the decision after this cycle's strobe has been modelled, so that a strobe in cycle 8 takes the old
+  // factor. Its sample may or may not reach the decision, so the outcome must not depend on it.
+  function automatic void timed_apply();
+    if (last_strobe_edge == cycle + 1 && judged_flags(sure_power, power_in) != due_flags)
+      error($sformatf("squelch decision in cycle %0d depends on the sample of the strobe after it", cycle));
+    squelch_apply(due_flags);
+    decision_count++;
+    for (int i = 0; i < 8; i++)
+      factor_words[decision_count][i] = {15'b0, mute_flags[i], 7'b0, 9'(factor[i])};
   endfunction
 
   function automatic void squelch_release();
@@ -443,6 +523,8 @@ module aldabra_usx_tb;
       void'(expected.pop_back());
       dropped_count++;
     end
+    if (sector_updates.size() > 0 && sector_updates[$].strobe_edge == strobe_edge)
+      void'(sector_updates.pop_back());
   endfunction
 
   function automatic void model_strobe(input longint strobe_edge, input logic [7:0] valid, input logic [255:0] data);
@@ -452,7 +534,9 @@ module aldabra_usx_tb;
     if (!model_locked) begin
       model_locked = 1;
       anchor_edge = strobe_edge;
+      anchor_irregular = 0;
     end else begin
+      anchor_irregular = (strobe_edge - anchor_edge) % FRAME != 0 || strobe_edge - last_strobe_edge < FRAME;
       if ((strobe_edge - anchor_edge) % FRAME != 0) begin
         status_realign = 1;
         anchor_edge = strobe_edge;
@@ -480,6 +564,10 @@ module aldabra_usx_tb;
     write_pointer = (write_pointer + 1) % 256;
     if (fill < 256)
       fill++;
+    anchor_power = power_in;
+    anchor_power_before = power_before;
+    if (squelch_timed)
+      sample_factor[frames_pushed] = factor;
 
     // Queue the frame's sector output
     frame.strobe_edge = strobe_edge;
@@ -496,6 +584,8 @@ module aldabra_usx_tb;
       frame.either = commit_window;
     end
     expected.push_back(frame);
+    if (squelch_timed)
+      sector_updates.push_back('{strobe_edge, frame.old_table});
 
     // Decide from P_in with this sample and P_sec with the outputs of two frames back
     if (squelch_exact && reg_ctrl[0]) begin
@@ -583,6 +673,8 @@ module aldabra_usx_tb;
     end
     frames_output++;
     hold_data = data;
+    if (squelch_timed)
+      output_by_frame[frame.number] = data;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -689,7 +781,12 @@ module aldabra_usx_tb;
 
   always @(posedge clk) begin
     sample_outputs();
+    decision_due = squelch_timed && model_locked && reg_ctrl[0] && (cycle - anchor_edge) % FRAME == DECISION_PHASE;
+    if (decision_due)
+      timed_judge();
     drive_inputs();
+    if (decision_due)
+      timed_apply();
   end
 
   // Apply the inputs at the falling edge, so that no clock that reaches a flop through gates can race them
@@ -1972,6 +2069,227 @@ module aldabra_usx_tb;
     wait_frames(2);
   endtask
 
+  // Squelch around early strobes
+  localparam logic [31:0] UNITY_GAIN = {4'b0, 12'd1024, 4'b0, 12'd0};
+  localparam logic [31:0] SMALL_GAIN = {4'b0, 12'd1, 4'b0, 12'd0};
+  localparam logic [15:0] QUIET = 16'd256;
+  localparam logic [15:0] LOUD = 16'h4000;
+
+  // Start from reset, so that the table and registers are written while unlocked and decisions start with the
+  // first frame
+  task automatic timed_setup();
+    reset_block();
+    squelch_timed = 1;
+    decision_count = 0;
+    sector_updates.delete();
+    sample_factor.delete();
+    factor_words.delete();
+    output_by_frame.delete();
+    for (int k = 0; k < 4; k++)
+      sure_power[k] = 0;
+    for (int i = 0; i < 8; i++)
+      factor_words[0][i] = UNITY_FACTOR;
+    case_mode = 0;
+    case_sent = 0;
+    data_source = DATA_CASE;
+  endtask
+
+  // Send a strobe, then one after each gap, and wait for every output
+  task automatic strobe_plan(input int gaps [$]);
+    longint strobe_edge;
+    start_strobes(gaps.size() + 1);
+    foreach (gaps[n]) begin
+      wait_strobe(strobe_edge);
+      next_strobe = strobe_edge + gaps[n];
+    end
+    wait (!strobe_on);
+    drain();
+  endtask
+
+  // A quiet raw I of 256 comes out of a unity-gain route as the factor that scaled it
+  task automatic check_factor(input string name, input int frame_number, input int sector, input int sample_number,
+                              input int index);
+    int seen;
+    int expect_factor;
+    logic [127:0] data;
+    expect_factor = sample_factor[sample_number][index];
+    if (!output_by_frame.exists(frame_number)) begin
+      error($sformatf("%s: frame %0d, which shows sample %0d of input %0d, was not output", name, frame_number,
+                      sample_number, index));
+      return;
+    end
+    data = output_by_frame[frame_number];
+    seen = int'($signed(data[32*sector + 16 +: 16]));
+    if (seen != expect_factor)
+      error($sformatf("%s: sample %0d of input %0d scaled by %0d, expected %0d", name, sample_number, index, seen,
+                      expect_factor));
+  endtask
+
+  // SQ_FACTOR moves with every decision, so take any value that the model held while the read was in flight
+  task automatic check_factor_window(input int index);
+    logic [31:0] data;
+    int response;
+    longint accepted;
+    longint answered;
+    int first;
+    int last;
+    bit found;
+    first = decision_count;
+    axi_read(ADDR_SQ_FACTOR + 12'(4 * index), data, response, accepted, answered);
+    last = decision_count;
+    found = 0;
+    for (int n = first; n <= last; n++)
+      if (data === factor_words[n][index])
+        found = 1;
+    if (response != OKAY || !found)
+      error($sformatf("SQ_FACTOR[%0d] reads %h (response %0d), expected %h to %h", index, data, response,
+                      factor_words[first][index], factor_words[last][index]));
+    $display("realign: SQ_FACTOR[%0d] reads %h, %0d decisions during the read", index, data, last - first);
+  endtask
+
+  // Read the moving factors, the estimates and REALIGN, then every factor once the ramps have stopped
+  task automatic timed_finish(input int step);
+    for (int i = 0; i < 8; i++)
+      if (factor_words[decision_count][i] != UNITY_FACTOR)
+        check_factor_window(i);
+    check_power();
+    check_register(ADDR_STATUS);
+    if (!status_realign)
+      error("the early strobe did not set REALIGN in the model");
+    write_register(ADDR_STATUS, 32'h1);
+    wait_frames(256 / step + 2);
+    for (int i = 0; i < 8; i++)
+      check_register(ADDR_SQ_FACTOR + 12'(4 * i));
+    write_register(ADDR_CTRL, CTRL_RESET);
+    squelch_timed = 0;
+    for (int i = 0; i < 8; i++)
+      check_register(ADDR_SQ_FACTOR + 12'(4 * i));
+    data_source = DATA_RANDOM;
+  endtask
+
+  // Input 0 is always idle and sector 0 above target once it carries power, so every decision takes one step off
+  // input 0 and each quiet sample shows how many decisions came before it. Strobe b is followed by strobe c
+  // after the gap, and frame b is dropped, so sample b is read through the one-sample delay of sector 1.
+  task automatic squelch_early_strobe(input int gap);
+    int plan [$];
+    string name;
+    int step;
+    int b;
+    int c;
+    int d;
+    int e;
+    name = $sformatf("realign: squelch with a strobe %0d cycles after the previous one", gap);
+    $display("%s", name);
+    step = 8;
+    timed_setup();
+    set_entry(0, route_word(1, 0, 0, 0), UNITY_GAIN);
+    set_entry(4, route_word(1, 1, 0, 1), UNITY_GAIN);
+    set_entry(8, route_word(1, 2, 1, 0), random_gain());
+    set_entry(12, route_word(1, 3, 6, 2), random_gain());
+    commit_table();
+    write_register(ADDR_MUTE_THR, 32'hFFFF_FFFF);
+    write_register(ADDR_UNMUTE_THR, 32'hFFFF_FFFF);
+    write_register(ADDR_SEC_TARGET, 32'h0);
+    write_register(ADDR_CTRL, {16'b0, 8'(step), 8'h01});
+
+    // Quiet input 0, random data elsewhere
+    for (int n = 0; n < 10; n++) begin
+      case_in[n][263:256] = 8'hFF;
+      for (int i = 1; i < 8; i++)
+        case_in[n][32*i +: 32] = $urandom();
+      case_in[n][31:0] = {QUIET, 16'(-256 * (1 + n % 5))};
+    end
+
+    // Six regular frames, then strobes b, c, d and e
+    b = frames_pushed + 6;
+    c = b + 1;
+    d = b + 2;
+    e = b + 3;
+    plan = '{FRAME, FRAME, FRAME, FRAME, FRAME, FRAME, gap, FRAME, FRAME};
+    strobe_plan(plan);
+
+    // Sample c takes the factor of sample b, and d is one decision later, two after a strobe in cycle 8
+    if (sample_factor[c][0] != sample_factor[b][0]
+        || sample_factor[d][0] != sample_factor[c][0] - step * (gap == FRAME - 1 ? 2 : 1))
+      error($sformatf("%s: the model scaled samples b, c and d by %0d, %0d and %0d", name, sample_factor[b][0],
+                      sample_factor[c][0], sample_factor[d][0]));
+    check_factor(name, c, 1, b, 0);
+    check_factor(name, c, 0, c, 0);
+    check_factor(name, d, 0, d, 0);
+    check_factor(name, e, 0, e, 0);
+    $display("realign: input 0 scaled by %0d, %0d, %0d and %0d at strobes b to e", sample_factor[b][0],
+             sample_factor[c][0], sample_factor[d][0], sample_factor[e][0]);
+    timed_finish(step);
+  endtask
+
+  // Inputs 0 and 4 decay through their thresholds between samples c and d, so they are active up to the strobe in
+  // cycle 8 and idle after it. Sector 0 rises above target with frame a, whose output is the update that the
+  // decision of frame c may miss, and sector 2 with frame c. Input 0 must then mute in frame d and input 4 in e.
+  task automatic squelch_late_update();
+    logic [31:0] threshold;
+    int plan [$];
+    string name;
+    int step;
+    int first;
+    int a;
+    int c;
+    name = "realign: squelch with the sector update that a strobe in cycle 8 delays";
+    $display("%s", name);
+    step = 4;
+    timed_setup();
+    set_entry(0, route_word(1, 0, 0, 0), SMALL_GAIN);
+    set_entry(4, route_word(1, 0, 2, 0), UNITY_GAIN);
+    set_entry(8, route_word(1, 1, 0, 0), UNITY_GAIN);
+    set_entry(12, route_word(1, 2, 4, 0), SMALL_GAIN);
+    set_entry(16, route_word(1, 2, 3, 0), UNITY_GAIN);
+    set_entry(20, route_word(1, 3, 4, 0), UNITY_GAIN);
+    commit_table();
+
+    // Loud then quiet on inputs 0 and 4, sector sources silent until frames a and c
+    first = frames_pushed;
+    a = 12;
+    c = a + 2;
+    threshold = 0;
+    for (int n = 0; n < c + 5; n++) begin
+      logic [31:0] sample;
+      sample = n < 8 ? {LOUD, LOUD} : {QUIET, 16'(-256 * (1 + n % 5))};
+      case_in[n][263:256] = 8'hFF;
+      for (int i = 0; i < 8; i++)
+        case_in[n][32*i +: 32] = $urandom();
+      case_in[n][31:0] = sample;
+      case_in[n][4*32 +: 32] = sample;
+      case_in[n][2*32 +: 32] = n < a ? 32'h0 : {LOUD, LOUD};
+      case_in[n][3*32 +: 32] = n < c ? 32'h0 : {LOUD, LOUD};
+      if (n <= c)
+        threshold = power_step(threshold, sample);
+    end
+    for (int i = 0; i < 8; i += 4) begin
+      write_register(ADDR_MUTE_THR + 12'(4 * i), threshold);
+      write_register(ADDR_UNMUTE_THR + 12'(4 * i), threshold);
+    end
+    write_register(ADDR_SEC_TARGET, 32'h0010_0000);
+    write_register(ADDR_SEC_TARGET + 12'd8, 32'h0010_0000);
+    write_register(ADDR_CTRL, {16'b0, 8'(step), 8'h01});
+
+    // Strobe c comes eight cycles after b
+    plan = '{};
+    for (int n = 1; n < c + 5; n++)
+      plan.push_back(n == c ? FRAME - 1 : FRAME);
+    strobe_plan(plan);
+
+    // Input 0 drops first at sample c + 2, input 4 at c + 3
+    if (sample_factor[first + c + 1][0] != 256 || sample_factor[first + c + 2][0] != 256 - step
+        || sample_factor[first + c + 2][4] != 256 || sample_factor[first + c + 3][4] != 256 - step)
+      error($sformatf("%s: the model does not mute input 0 in frame d and input 4 in frame e", name));
+    for (int n = c; n < c + 5; n++) begin
+      check_factor(name, first + n, 1, first + n, 0);
+      check_factor(name, first + n, 3, first + n, 4);
+    end
+    $display("realign: inputs 0 and 4 first scaled by %0d at strobes c + 2 and c + 3",
+             sample_factor[first + c + 2][0]);
+    timed_finish(step);
+  endtask
+
   task automatic test_realign();
     longint strobe_edge;
     data_source = DATA_RANDOM;
@@ -2031,6 +2349,12 @@ module aldabra_usx_tb;
       clear_realign();
       pause_and_check();
     end
+
+    // Squelch decisions around early strobes, each from a fresh lock
+    drain();
+    for (int gap = FRAME - 1; gap > 0; gap--)
+      squelch_early_strobe(gap);
+    squelch_late_update();
     $display("realign: %0d realigns, %0d frames dropped", realign_count, dropped_count);
   endtask
 
@@ -2974,6 +3298,10 @@ module aldabra_usx_tb;
     commit_seen_new = 0;
     data_known = 1;
     squelch_exact = 0;
+    squelch_timed = 0;
+    decision_due = 0;
+    anchor_irregular = 0;
+    decision_count = 0;
     foreach (envelope[i])
       envelope[i] = 16;
     flush_core();
