@@ -5,9 +5,9 @@ SHELL = /bin/bash
 
 DESIGN_CONFIG = $(CURDIR)/flow/config.mk
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-include flow/config.mk
+include flow/config.mk flow/place.mk flow/route.mk
 
-# Flow, synthesis to detailed placement
+# Flow, synthesis to GDS
 FLOW_DIR = build/flow
 DB_DIR = $(FLOW_DIR)/db
 LOG_DIR = $(FLOW_DIR)/logs
@@ -27,13 +27,24 @@ SHIFT_SDC = constraints/shift.sdc
 FLOORPLAN_ODB = $(DB_DIR)/2_5_pdn.odb
 PLACE_ODB = $(DB_DIR)/3_2_scan_chains.odb
 DPLACE_ODB = $(DB_DIR)/3_4_detail_place.odb
+CTS_ODB = $(DB_DIR)/4_2_cts_repair.odb
+ROUTE_ODB = $(DB_DIR)/5_3_route_repair.odb
+FINAL_DIR = $(FLOW_DIR)/final
+FINAL_ODB = $(FINAL_DIR)/$(DESIGN_NAME).odb
+FINAL_DEF = $(FINAL_DIR)/$(DESIGN_NAME).def
+FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN_NAME).v
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN_NAME).gds
+FINAL_PNG = $(FINAL_DIR)/$(DESIGN_NAME).png
 
-.PHONY: synth floorplan place dplace ci-flow check-floorplan check-floorplan-dplace flow-image clean-flow
+.PHONY: synth floorplan place dplace cts route gds ci-flow check-floorplan check-floorplan-dplace flow-image clean-flow
 
 synth: $(SYNTH_NETLIST) $(LOG_DIR)/synth_report.log
 floorplan: $(FLOORPLAN_ODB)
 place: $(PLACE_ODB)
 dplace: $(DPLACE_ODB)
+cts: $(CTS_ODB)
+route: $(ROUTE_ODB)
+gds: $(FINAL_GDS) $(FINAL_PNG)
 
 ci-flow: place check-floorplan
 
@@ -57,7 +68,8 @@ FORCE:
 run_stage = mkdir -p $(LOG_DIR) && /usr/bin/time -f "$(1): %e s, %M KB" \
 	$(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(1).log
 
-STAGE_INPUTS = flow/config.mk flow/scripts/common.tcl $(FUNC_SDC) $(SHIFT_SDC)
+STAGE_INPUTS = flow/config.mk flow/place.mk flow/scripts/common.tcl $(FUNC_SDC) $(SHIFT_SDC)
+ROUTE_INPUTS = $(STAGE_INPUTS) flow/route.mk
 
 # Synthesis
 $(SYNTH_NETLIST): $(call hashes,flow/config.mk $(FUNC_SDC) $(RTL_FILES))
@@ -85,8 +97,9 @@ $(DB_DIR)/2_4_scan_replace.odb: $(call hashes,$(STAGE_INPUTS) flow/scripts/scan_
 $(DB_DIR)/2_5_pdn.odb: $(call hashes,$(STAGE_INPUTS) flow/scripts/pdn.tcl $(DB_DIR)/2_4_scan_replace.odb)
 	$(call run_stage,pdn)
 
-# Global placement and scan chains
-$(DB_DIR)/3_1_global_place.odb: $(call hashes,$(STAGE_INPUTS) flow/scripts/global_place.tcl $(DB_DIR)/2_5_pdn.odb)
+# Global placement with the spare cells, and scan chains
+$(DB_DIR)/3_1_global_place.odb: $(call hashes,$(STAGE_INPUTS) flow/scripts/global_place.tcl \
+		flow/scripts/spares.tcl $(DB_DIR)/2_5_pdn.odb)
 	$(call run_stage,global_place)
 
 $(DB_DIR)/3_2_scan_chains.odb: $(call hashes,$(STAGE_INPUTS) flow/scripts/scan_chains.tcl $(DB_DIR)/3_1_global_place.odb)
@@ -98,6 +111,54 @@ $(DB_DIR)/3_3_repair_timing.odb: $(call hashes,$(STAGE_INPUTS) flow/scripts/repa
 
 $(DB_DIR)/3_4_detail_place.odb: $(call hashes,$(STAGE_INPUTS) flow/scripts/detail_place.tcl $(DB_DIR)/3_3_repair_timing.odb)
 	$(call run_stage,detail_place)
+
+# Clock trees, then timing repair with the trees in place
+$(DB_DIR)/4_1_cts.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/cts.tcl $(DPLACE_ODB))
+	$(call run_stage,cts)
+
+$(DB_DIR)/4_2_cts_repair.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/cts_repair.tcl $(DB_DIR)/4_1_cts.odb)
+	$(call run_stage,cts_repair)
+
+# Global and detailed routing, then repair on the extracted routes
+$(DB_DIR)/5_1_global_route.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/global_route.tcl $(CTS_ODB))
+	$(call run_stage,global_route)
+
+$(DB_DIR)/5_2_detail_route.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/detail_route.tcl \
+		$(DB_DIR)/5_1_global_route.odb)
+	$(call run_stage,detail_route)
+
+$(DB_DIR)/5_3_route_repair.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/route_repair.tcl \
+		$(DB_DIR)/5_2_detail_route.odb)
+	$(call run_stage,route_repair)
+
+# Filler cells and the final views
+$(DB_DIR)/6_1_fill.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/fill.tcl $(ROUTE_ODB))
+	$(call run_stage,fill)
+
+$(FINAL_ODB): $(call hashes,$(ROUTE_INPUTS) flow/scripts/final.tcl $(DB_DIR)/6_1_fill.odb)
+	$(call run_stage,final)
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB)
+	@test -f $@
+
+# GDS, streamed by KLayout from the final DEF with the kit's cell and SRAM layouts. The
+# technology file names its LEFs relative to the DEF's folder, or the vias are lost.
+FINAL_LYT = $(FINAL_DIR)/$(DESIGN_NAME).lyt
+LAYOUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM).gds
+
+$(FINAL_GDS): $(call hashes,$(FINAL_DEF))
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+		--output $(FINAL_LYT) --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+		--reference-dir $(FINAL_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map
+	/usr/bin/time -f "gds: %e s, %M KB" klayout -zz -rd design_name=$(DESIGN_NAME) \
+		-rd in_def=$(FINAL_DEF) -rd in_files="$(LAYOUTS)" -rd seal_file= \
+		-rd out_file=$@ -rd tech_file=$(FINAL_LYT) -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/gds.log
+
+# Picture of the routed design, wires only, since filler cells cover every row
+$(FINAL_PNG): $(call hashes,$(FINAL_DEF) flow/scripts/image.py)
+	LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" IMAGE_LAYERS="Metal2 Metal3 Metal4 Metal5" \
+		$(PYTHON_EXE) flow/scripts/image.py $(FINAL_DEF) $@
 
 # Floorplan and scan targets, at global and at detailed placement
 check-floorplan: $(PLACE_ODB)
@@ -117,7 +178,8 @@ flow-image: $(DPLACE_ODB)
 		$(PLACED_DEF) $(PLACED_PNG)
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/orfs $(FLOW_DIR)/synth $(DB_DIR) $(LOG_DIR) $(HASH_DIR)
+	rm -rf $(FLOW_DIR)/orfs $(FLOW_DIR)/synth $(DB_DIR) $(LOG_DIR) $(HASH_DIR) $(FINAL_DIR) \
+		$(FLOW_DIR)/reports
 
 # Tests: the model, the cases, sign-off of function and constraints, the flow through placement
 CI_DIR = build/ci
@@ -155,3 +217,50 @@ test-early: $(PLACE_ODB)
 
 scan-sim: $(PLACE_ODB)
 	python3 scripts/scan_shift.py --odb $(PLACE_ODB) --out build/scan
+
+# Scan shift simulation of the final netlist
+scan-sim-final: $(FINAL_ODB)
+	python3 scripts/scan_shift.py --odb $(FINAL_ODB) --out build/own/scan
+
+# Sign-off of the final layout, and the project's own checks beside it. The whole run
+# takes hours, so it stays out of CI. RECORD=--record writes the figures to runs/.
+.PHONY: signoff own-checks power-sources check-power-sources scan-sim-final measure-clocks check-topmetal2
+
+OWN_DIR = build/own
+POWER_SOURCES = signoff/power_sources.toml
+RECORD ?=
+
+signoff: gds $(LOG_DIR)/synth_report.log
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(RECORD) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	echo "signoff: command and own checks ended with status $$status"; \
+	exit $$status
+
+own-checks: test-xprop check-power-sources check-floorplan-final scan-sim-final measure-clocks check-topmetal2
+
+# IR-drop feed points at the chip's assumed TopMetal2 straps, generated from the grid
+power-sources: $(FLOORPLAN_ODB)
+	openroad -python scripts/power_sources.py --odb $(FLOORPLAN_ODB) --out $(POWER_SOURCES)
+
+check-power-sources: $(FLOORPLAN_ODB)
+	mkdir -p $(OWN_DIR)
+	openroad -python scripts/power_sources.py --odb $(FLOORPLAN_ODB) --out $(OWN_DIR)/power_sources.toml
+	diff $(POWER_SOURCES) $(OWN_DIR)/power_sources.toml
+	@echo "check-power-sources: committed feed points match the grid"
+
+check-floorplan-final: $(FINAL_ODB)
+	openroad -python scripts/check_floorplan.py --floorplan $(DB_DIR)/2_1_floorplan.odb \
+		--placed $(FINAL_ODB)
+
+
+# Clock, SRAM lead and ECO path figures, and TopMetal2 spacing, on the final layout
+measure-clocks: $(FINAL_ODB)
+	mkdir -p $(OWN_DIR)
+	ODB=$(FINAL_ODB) SPEF=$(FINAL_DIR)/$(DESIGN_NAME).spef OUT=$(OWN_DIR) \
+		FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+		openroad -exit -no_init -threads 4 scripts/measure_clocks.tcl 2>&1 | tee $(OWN_DIR)/clocks.log
+
+check-topmetal2: $(FINAL_GDS)
+	mkdir -p $(OWN_DIR)
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) 2>&1 | tee $(OWN_DIR)/topmetal2.log

@@ -128,6 +128,40 @@ and to hold margin at the SRAM inputs. The port registers are kept near their
 clock's mean arrival, and the two trees' insertion delays are matched closely
 enough for their single-period crossing.
 
+The SRAM clock pins are taken off ``clk`` before the tree is built, because
+the tree builder would give them a macro tree at an arrival of its own. After
+the tree, each mirrored pair gets a tap buffer in its channel, driven from the
+``clk`` tree net whose arrival comes closest to the 0.4 ns lead at the slow
+corner while tracking the registers at the fast corner. ``axi_aclk`` has far
+fewer registers than ``clk`` and a shallower tree, so a chain of delay buffers
+at its root brings its mean arrival to that of ``clk``. The chain length makes
+the larger of the two corners' offsets least. Clock nets that the tree builder
+leaves above fanout 8 (the gated route-table clocks and the root of
+``axi_aclk``) are split by location. Each clock port drives a root buffer
+placed at its pin.
+
+Spare cells
+-----------
+
+Spare cells for the ECOs are placed after global placement, around the centre
+of each sector summer (26 cells each) and of the squelch loop (104 cells).
+Their gate inputs are tied low and they are marked ``dont_touch``. The spare
+flops sit on the ungated ``clk`` and are stitched into the scan chains like
+every other flop, so that an ECO finds a clock leaf and a chain position in
+place.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5. Global routing keeps 65% of Metal2,
+50% of Metal3 and 15% of Metal4 and Metal5 free, which leaves room for pin
+access and speeds up detailed routing. Wires longer than 800 um get repeaters
+at global route, because a small gate can drive a detour of a millimetre around
+the SRAM column within the slew limit and still miss setup. Antenna diodes
+(``sg13g2_antennanp``) are inserted at global route and after each detailed
+route that leaves a violation. Only filler cells are used, because decap cells
+break the Metal1 spacing rule M1.b here.
+
 Timing budgets
 --------------
 

@@ -33,27 +33,5 @@ export SYNTH_ARGS = -booth
 export ABC_AREA ?= 1
 export ABC_CLOCK_PERIOD_IN_PS = 7233.8
 
-# Floorplan
-export REMOVE_ABC_BUFFERS = 1
-export CORE_UTILIZATION = 46
-export CORE_ASPECT_RATIO = 1.5
-export CORE_MARGIN = 7.5
-
-# SRAM column
-export EAST_STRIP = 130
-export SRAM_CHANNEL = 100
-export SRAM_PAIR_GAP = 15
-export SRAM_HALO = 2
-export DOWNLINK_BAND = 90
-
-# Pins
-export SECTOR_PIN_SPAN = 150
-
-# Placement and scan
-export PLACE_DENSITY = 0.6
-export SCAN_CHAINS = 8
-export SETUP_MARGIN = 0.0
-
-# Routing
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+# Placement settings are in place.mk, and clock tree, routing and GDS settings in route.mk,
+# so that a change there leaves the netlist as it is.

@@ -58,13 +58,14 @@ def read(path):
     return database.getChip().getBlock()
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    with open(path) as config:
-        for line in config:
-            found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if found:
-                settings[found.group(1)] = found.group(2)
+    for path in paths:
+        with open(path) as config:
+            for line in config:
+                found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+                if found:
+                    settings[found.group(1)] = found.group(2)
     return settings
 
 
@@ -429,7 +430,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True, help="database after the floorplan stage")
     parser.add_argument("--placed", required=True, help="placed database")
-    parser.add_argument("--config", default="flow/config.mk", help="flow settings")
+    parser.add_argument("--config", nargs="+", default=["flow/config.mk", "flow/place.mk", "flow/route.mk"],
+                        help="flow settings")
     parser.add_argument("--global-placement", action="store_true",
                         help="the placed database is not legalized yet")
     parser.add_argument("--move-sram", action="store_true", help="move one SRAM before checking")

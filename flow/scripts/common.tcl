@@ -26,6 +26,14 @@ proc save_stage {name} {
     puts "saved $results/$name.odb"
 }
 
+# Leave the scan enable free in the flow. The resizer skips a net under case analysis, so
+# the enable would get no buffer tree and the shift paths no hold repair. Its own setup
+# paths stay untimed, as in sign-off, which holds it at 0 or 1 in each mode.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
+
 # Stop on a constraint that names nothing. OpenSTA only warns.
 proc read_constraints {sdc} {
     utl::teeStringBegin
@@ -116,4 +124,54 @@ proc check_supplies {{stage placed}} {
         check_power_grid -net $net {*}$options
     }
     puts "supplies: every supply pin connected, VDD and VSS grids whole"
+}
+
+# Setup and hold slack at each corner, in one line a corner
+proc report_corners {stage} {
+    foreach corner $::env(CORNERS) {
+        puts [format "%s: %s corner, setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" \
+            $stage $corner [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+            [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+    }
+}
+
+# Repair setup, then remove the chains of rebuffer cells that repair_timing strings up in
+# one spot. They add over a nanosecond to the paths through them, so setup is then repaired
+# again without buffering. remove_buffers strips every buffer, the clock trees too, when no
+# name matches, so each cell is found by itself first.
+proc is_rebuffer {inst} {
+    return [string match rebuffer* [lindex [split [$inst getName] /] end]]
+}
+
+proc repair_setup {} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_rebuffer $inst]} continue
+        set output [[$inst findITerm X] getNet]
+        set source [[[$inst findITerm A] getNet] getFirstOutput]
+        set linked [expr {$source ne "NULL" && [is_rebuffer [$source getInst]]}]
+        foreach term [$output getITerms] {
+            if {![$term isOutputSignal] && [is_rebuffer [$term getInst]]} {
+                set linked 1
+            }
+        }
+        if {$linked && [llength [$output getITerms]] == 2} {
+            lappend chained [$inst getName]
+        }
+    }
+    puts "repair: [llength $chained] chained rebuffer cells"
+    if {![llength $chained]} return
+    set cells {}
+    foreach name $chained {
+        set cell [get_cells -quiet $name]
+        if {[llength $cell] != 1} {
+            error "repair: rebuffer cell $name not found"
+        }
+        lappend cells $cell
+    }
+    remove_buffers {*}$cells
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp \
+        -sequence "unbuffer,sizeup,swap,clone,split"
 }

@@ -101,4 +101,7 @@ foreach inst [concat $stage_1 $stage_2] {
     $inst setPlacementStatus PLACED
 }
 
+# Spare cells beside the sector summers and the squelch loop
+source [file dirname [info script]]/spares.tcl
+
 save_stage 3_1_global_place

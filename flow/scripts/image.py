@@ -23,16 +23,20 @@ view.load_layout(definition, options, True)
 
 view.max_hier()
 
-# Cells, blockages, pins and the upper grid, in that order of weight
+# Cells, blockages, pins and the upper grid by default, or the layers named in IMAGE_LAYERS
 colors = {
     "OUTLINE": 0x3060c0,
     "PLACEMENT_BLK": 0xc04040,
+    "Metal2": 0x4080ff,
+    "Metal3": 0x30a060,
+    "Metal4": 0xc04040,
     "Metal5": 0xd0a000,
     "TopMetal1": 0x40a040,
 }
+shown = os.environ.get("IMAGE_LAYERS", "OUTLINE PLACEMENT_BLK Metal5 TopMetal1").split()
 for layer in view.each_layer():
     name = layer.source.split("@")[0].split(" ")[0]
-    layer.visible = name in colors or name.endswith(".PIN")
+    layer.visible = name in shown or name.endswith(".PIN")
     color = colors.get(name, 0x000000)
     layer.fill_color = color
     layer.frame_color = color

@@ -74,9 +74,45 @@ set_io_pin_constraint -group -order -pin_names {axi_aresetn axi_aclk clk rst_n} 
 set_io_pin_constraint -group -order -pin_names [concat scan_en test_mode [bus scan_in 0 7] [bus scan_out 0 7]] \
     -region [region top [expr {0.55 * $die_width}] [expr {0.75 * $die_width}]]
 
-# Place on Metal3 and Metal5 east and west, Metal2 and Metal4 north. Pins may sit one track
-# apart, which the 160 downlink pins need in their band.
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+# Place on the lower layer of each edge first. Pins may sit one track apart, which the
+# 160 downlink pins need in their band.
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 1 -min_distance_in_tracks
+
+# Find each pin's edge and position along it
+set die_lx [$die xMin]
+set die_ux [$die xMax]
+set edge_pins {east {} west {} north {}}
+foreach port [$block getBTerms] {
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box xMin] == $die_lx} {
+        dict lappend edge_pins west [list [$port getName] $y $x $y]
+    } elseif {[$box xMax] == $die_ux} {
+        dict lappend edge_pins east [list [$port getName] $y $x $y]
+    } else {
+        dict lappend edge_pins north [list [$port getName] $x $x $y]
+    }
+}
+
+# Move every second pin along an edge to the upper layer, so that neighbours alternate
+# between Metal3 and Metal5 east and west, and between Metal2 and Metal4 north. The place
+# along the edge, and with it each group and its order, stays.
+set upper_layer {east Metal5 west Metal5 north Metal4}
+set pin_size {east {0.72 0.2} west {0.72 0.2} north {0.2 0.72}}
+foreach edge {east west north} {
+    set index 0
+    foreach pin [lsort -integer -index 1 [dict get $edge_pins $edge]] {
+        lassign $pin name position x y
+        if {$index % 2} {
+            place_pin -pin_name $name -layer [dict get $upper_layer $edge] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -pin_size [dict get $pin_size $edge] -force_to_die_boundary
+        }
+        incr index
+    }
+    puts "pins: $edge edge, $index pins, [expr {$index / 2}] on [dict get $upper_layer $edge]"
+}
 
 # Fix every pin
 set placed 0

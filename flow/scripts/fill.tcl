@@ -1,0 +1,12 @@
+# Filler cells
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/common.tcl
+load_stage 5_3_route_repair
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_supplies
+
+save_stage 6_1_fill
