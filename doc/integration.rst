@@ -32,10 +32,14 @@ Power
 The block's supply pins are its TopMetal1 stripes, vertical, 2.2 um wide, at a
 pitch of 75.6 um. TopMetal2 is left free for the chip. The chip is expected to
 run horizontal TopMetal2 straps for VDD and VSS across the block at a pitch of
-151.2 um for each net, and the block's IR-drop analysis feeds each rail at the
-crossings of those straps with the block's stripes of the same net. The block
-keeps within 3% per rail on that assumption. The chip's own drop up to those
-crossings adds to the block's.
+151.2 um for each net. The block's IR-drop analysis assumes the VDD straps at
+37.8 um above the die's south edge and every 151.2 um after that, with the VSS
+straps midway between them (113.4 um, then every 151.2 um). Each rail is fed
+at the crossings of its straps with the block's stripes of the same net, which
+gives 238 feed points on VDD and 234 on VSS. The block keeps within 3% per rail
+on that assumption. The chip's own drop up to those crossings adds to the
+block's. If the chip places its straps elsewhere, regenerate the feed points
+with ``make power-sources`` after changing the offsets in the generator.
 
 Downlink
 --------

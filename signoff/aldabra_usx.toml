@@ -1,16 +1,20 @@
 # Aldabra-USX sign-off configuration, revision A
 
-include = "signoff/aldabra_usx.limits.toml"
+# The IR-drop feed points are generated from the grid by make power-sources
+include = ["signoff/aldabra_usx.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
 # axi_aclk is divided from clk outside the block, rising edges aligned
 related_clocks = [["clk", "axi_aclk"]]
 
+[vars]
+final = "build/flow/final"
+
 [files]
 synth = "build/flow/synth/aldabra_usx.v"
-odb = "build/flow/final/aldabra_usx.odb"
-gds = "build/flow/final/aldabra_usx.gds"
+odb = "$final/aldabra_usx.odb"
+gds = "$final/aldabra_usx.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -43,3 +47,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; the ports exist in the RTL, outputs tied low"
+
+# Lockup latches where a scan chain passes from clk to axi_aclk flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each lockup latch holds a chain's data for half a cycle where the chain changes clock, so that shift has hold margin"
+
+# AXI responses are OKAY or SLVERR only
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) and never EXOKAY or DECERR, so bit 0 of each response is always 0"
