@@ -69,7 +69,7 @@ run_stage = mkdir -p $(LOG_DIR) && /usr/bin/time -f "$(1): %e s, %M KB" \
 	$(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(1).log
 
 STAGE_INPUTS = flow/config.mk flow/place.mk flow/scripts/common.tcl $(FUNC_SDC) $(SHIFT_SDC)
-ROUTE_INPUTS = $(STAGE_INPUTS) flow/route.mk
+ROUTE_INPUTS = $(STAGE_INPUTS) flow/route.mk flow/scripts/scale_spef.py
 
 # Synthesis
 $(SYNTH_NETLIST): $(call hashes,flow/config.mk $(FUNC_SDC) $(RTL_FILES))

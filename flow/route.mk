@@ -17,8 +17,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export MAX_WIRE_LENGTH = 800
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 export ANTENNA_DIODE = sg13g2_antennanp
 export DETAILED_ROUTE_ITERATIONS = 64
 
@@ -27,3 +27,6 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Placeholder cells that the SRAM layout leaves empty
 export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# Extracted capacitance at the slow and fast corners, from the nominal rules
+export RC_SCALE = slow 1.12 fast 0.88

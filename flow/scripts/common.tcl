@@ -11,6 +11,7 @@ foreach corner $::env(CORNERS) {
 }
 
 set results $::env(FLOW_DIR)/db
+set scripts [file dirname [file normalize [info script]]]
 
 proc load_stage {name} {
     global results
@@ -24,6 +25,18 @@ proc save_stage {name} {
     file mkdir $results
     write_db $results/$name.odb
     puts "saved $results/$name.odb"
+}
+
+# Read extracted parasitics into each corner. The kit's extraction rules are nominal, so the
+# capacitance is scaled to its maximum at the slow corner and its minimum at the fast one, as
+# sign-off does.
+proc read_corner_parasitics {spef} {
+    global scripts
+    foreach {corner factor} $::env(RC_SCALE) {
+        set scaled "[file rootname $spef]_$corner.spef"
+        puts [exec python3 $scripts/scale_spef.py $spef $scaled $factor]
+        read_spef -corner $corner $scaled
+    }
 }
 
 # Leave the scan enable free in the flow. The resizer skips a net under case analysis, so

@@ -66,7 +66,7 @@ foreach net $crowded {
         insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) \
             -load_pins [lmap load $group {get_pins [lindex $load 0]}] \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name clock_split -net_name clock_split
+            -buffer_name clock_split_buffer -net_name clock_split_net
     }
     puts "cts: [$net getName] split from [llength $loads] loads into [llength $groups] groups"
 }

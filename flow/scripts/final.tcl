@@ -18,9 +18,7 @@ puts "final: $final/$name.odb, .def and .v written"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final/$name.spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $final/$name.spef
-}
+read_corner_parasitics $final/$name.spef
 
 # Timing on the extracted layout
 report_corners "final, extracted"

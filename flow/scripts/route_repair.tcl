@@ -9,9 +9,7 @@ set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 
 # Parasitics of the routed wires at each corner
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(FLOW_DIR)/db/5_2_detail_route.spef
-}
+read_corner_parasitics $::env(FLOW_DIR)/db/5_2_detail_route.spef
 report_corners "detailed route, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -38,7 +36,7 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone,split"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_connect
