@@ -6,6 +6,8 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 300
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_LOCAL_BUF = sg13g2_buf_8
+export CTS_SINK_REACH = 250
 export SRAM_CLOCK_LEAD = 0.4
 export SRAM_CLOCK_TAP = sg13g2_buf_8
 

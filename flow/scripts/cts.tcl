@@ -71,6 +71,40 @@ foreach net $crowded {
     puts "cts: [$net getName] split from [llength $loads] loads into [llength $groups] groups"
 }
 
+# Give clock pins far from their tree buffer a buffer of their own, placed among them. The
+# tree builder hangs a few registers and clock gates on upper tree nets, and the wire to them
+# breaks the limit of 150 ps on clock pin slew at the typical corner.
+set reach [expr {$::env(CTS_SINK_REACH) * $dbu}]
+set distant_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] || [[$term getMTerm] getSigType] ne "CLOCK"} continue
+        lassign [$term getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+            lappend loads [list "[[$term getInst] getName]/[[$term getMTerm] getName]" $x $y]
+        }
+    }
+    if {[llength $loads]} {
+        lappend distant_nets $net $loads
+    }
+}
+set distant_pins 0
+foreach {net loads} $distant_nets {
+    foreach group [load_groups $loads] {
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+        insert_buffer -buffer_cell $::env(CTS_LOCAL_BUF) \
+            -load_pins [lmap load $group {get_pins [lindex $load 0]}] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clock_local_buffer -net_name clock_local_net
+        incr distant_pins [llength $group]
+    }
+}
+puts "cts: $distant_pins clock pins beyond $::env(CTS_SINK_REACH) um of their tree buffer given a local buffer"
+
 # Drive each clock wire from a root buffer at its pin. The tree builder puts the root at the
 # middle of the sinks, and the port's own weak driver then loads a millimetre of wire.
 proc pin_center {port} {
