@@ -1270,11 +1270,15 @@ module aldabra_usx_tb;
       return;
     end
 
-    if (response != expect_response)
+    if (response != expect_response) begin
       error($sformatf("write of %h to %h with strobes %b answered %0d, expected %0d", data, address, strobes,
                       response, expect_response));
-    else if (response == OKAY)
+    end else if (response == OKAY) begin
+      // A later write replaces whatever the cut write left
+      if (uncertain_valid && address == uncertain_address)
+        uncertain_valid = 0;
       model_write(address, data);
+    end
   endfunction
 
   // Checked read against the register map
@@ -1308,8 +1312,11 @@ module aldabra_usx_tb;
       return;
     end
 
+    // The first access after axi_aresetn can reach the register of the cut write
     if (response != OKAY)
       error($sformatf("read of %h answered %0d", address, response));
+    else if (uncertain_valid && address == uncertain_address)
+      settle_uncertain(data);
     else if (data !== expected_read(address))
       error($sformatf("read of %h returned %h, expected %h", address, data, expected_read(address)));
   endfunction
@@ -1318,6 +1325,16 @@ module aldabra_usx_tb;
     logic [31:0] data;
     read_register(address, data);
   endtask
+
+  // Take the value read from the register of a write cut by axi_aresetn
+  function automatic void settle_uncertain(input logic [31:0] data);
+    if (data === uncertain_new)
+      model_write(uncertain_address, uncertain_new);
+    else if (data !== uncertain_old)
+      error($sformatf("register %h reads %h after a write cut by axi_aresetn, expected %h or %h", uncertain_address,
+                      data, uncertain_old, uncertain_new));
+    uncertain_valid = 0;
+  endfunction
 
   // Read back a register whose last write was cut by axi_aresetn
   task automatic resolve_uncertain();
@@ -1330,12 +1347,8 @@ module aldabra_usx_tb;
     axi_read(uncertain_address, data, response, accepted, answered);
     if (response != OKAY)
       error($sformatf("read of %h answered %0d", uncertain_address, response));
-    else if (data === uncertain_new)
-      model_write(uncertain_address, uncertain_new);
-    else if (data !== uncertain_old)
-      error($sformatf("register %h reads %h after a write cut by axi_aresetn, expected %h or %h", uncertain_address,
-                      data, uncertain_old, uncertain_new));
-    uncertain_valid = 0;
+    else
+      settle_uncertain(data);
   endtask
 
   // ---------------------------------------------------------------------------
