@@ -257,7 +257,7 @@ check-floorplan-final: $(FINAL_ODB)
 # Clock, SRAM lead and ECO path figures, and TopMetal2 spacing, on the final layout
 measure-clocks: $(FINAL_ODB)
 	mkdir -p $(OWN_DIR)
-	ODB=$(FINAL_ODB) SPEF=$(FINAL_DIR)/$(DESIGN_NAME).spef OUT=$(OWN_DIR) \
+	ODB=$(FINAL_ODB) SPEF=$(FINAL_DIR)/$(DESIGN_NAME)_CORNER.spef OUT=$(OWN_DIR) \
 		FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
 		openroad -exit -no_init -threads 4 scripts/measure_clocks.tcl 2>&1 | tee $(OWN_DIR)/clocks.log
 

@@ -24,9 +24,14 @@ foreach name {ODB SPEF OUT} {
         exit 1
     }
 }
-foreach name {ODB SPEF} {
-    if {![file readable $::env($name)]} {
-        puts "measure: FAIL $name $::env($name) cannot be read"
+# SPEF may name a file for each corner, with CORNER in its name
+proc corner_spef {corner} {
+    return [string map [list CORNER $corner] $::env(SPEF)]
+}
+set inputs [list $::env(ODB) {*}[lmap corner $corners {corner_spef $corner}]]
+foreach input $inputs {
+    if {![file readable $input]} {
+        puts "measure: FAIL $input cannot be read"
         exit 1
     }
 }
@@ -66,8 +71,8 @@ if {[info exists ::env(MEASURE_MODE)]} {
 
     # Load the layout and its parasitics
     read_db $::env(ODB)
-    read_spef -corner $corner $::env(SPEF)
-    puts "measure: $label, read $::env(ODB) and $::env(SPEF)"
+    read_spef -corner $corner [corner_spef $corner]
+    puts "measure: $label, read $::env(ODB) and [corner_spef $corner]"
 
     # Read the mode's constraints with the tree built, noting any clock-path slew limit
     set slew_limits {}
