@@ -27,7 +27,7 @@ SHIFT_SDC = constraints/shift.sdc
 FLOORPLAN_ODB = $(DB_DIR)/2_5_pdn.odb
 PLACE_ODB = $(DB_DIR)/3_2_scan_chains.odb
 DPLACE_ODB = $(DB_DIR)/3_4_detail_place.odb
-CTS_ODB = $(DB_DIR)/4_2_cts_repair.odb
+CTS_ODB = $(DB_DIR)/4_3_shift_hold.odb
 ROUTE_ODB = $(DB_DIR)/5_3_route_repair.odb
 FINAL_DIR = $(FLOW_DIR)/final
 FINAL_ODB = $(FINAL_DIR)/$(DESIGN_NAME).odb
@@ -118,6 +118,9 @@ $(DB_DIR)/4_1_cts.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/cts.tcl $(DPLA
 
 $(DB_DIR)/4_2_cts_repair.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/cts_repair.tcl $(DB_DIR)/4_1_cts.odb)
 	$(call run_stage,cts_repair)
+
+$(DB_DIR)/4_3_shift_hold.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/shift_hold.tcl $(DB_DIR)/4_2_cts_repair.odb)
+	$(call run_stage,shift_hold)
 
 # Global and detailed routing, then repair on the extracted routes
 $(DB_DIR)/5_1_global_route.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/global_route.tcl $(CTS_ODB))

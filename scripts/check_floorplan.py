@@ -83,7 +83,7 @@ def box_microns(block, box):
 
 
 def is_buffer(inst):
-    return re.match(r"^sg13g2_buf_\d+$", inst.getMaster().getName()) is not None
+    return re.match(r"^sg13g2_(buf_\d+|dlygate\w+)$", inst.getMaster().getName()) is not None
 
 
 def driver(net):
@@ -153,7 +153,7 @@ def scan_successors(net):
             found.append(("flop", inst))
         elif pin == "D" and inst.getMaster().getName().startswith("sg13g2_dllrq"):
             found.append(("latch", inst))
-        elif is_buffer(inst):
+        elif is_buffer(inst) or (inst.getName().startswith("scan_out_gate") and pin == "A"):
             found += scan_successors(inst.findITerm("X").getNet())
     for port in net.getBTerms():
         if port.getName().startswith("scan_out"):
@@ -342,14 +342,15 @@ def check_layers(block, settings):
                     high_signal.append(net.getName())
         wire = net.getWire()
         if wire is not None and not supply:
-            shapes = odb.dbWireShapeItr()
-            shapes.begin(wire)
+            decoder = odb.dbWireDecoder()
+            decoder.begin(wire)
+            segments = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                        odb.dbWireDecoder.VWIRE)
             while True:
-                shape = odb.dbShape()
-                if not shapes.next(shape):
+                step = decoder.next()
+                if step == odb.dbWireDecoder.END_DECODE:
                     break
-                layer = shape.getTechLayer()
-                if layer is not None and layer.getRoutingLevel() > top:
+                if step in segments and decoder.getLayer().getRoutingLevel() > top:
                     high_signal.append(net.getName())
                     break
     for port in block.getBTerms():

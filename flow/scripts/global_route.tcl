@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/common.tcl
-load_stage 4_2_cts_repair
+load_stage 4_3_shift_hold
 free_scan_enable
 
 set reports $::env(FLOW_DIR)/reports

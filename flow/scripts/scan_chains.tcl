@@ -256,12 +256,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous_inst $inst
     }
 
-    # Replace the tie on the scan output with a buffer from the last flop
+    # Replace the tie on the scan output with a gate from the last flop. test_mode holds the
+    # output low in functional mode, as the tie did, so that it never toggles with data.
     set out_net [port_net "scan_out\[$chain\]"]
     remove_driver $out_net
-    set out_buffer [add_cell sg13g2_buf_2 "scan_out_buffer_$chain" {*}[port_location "scan_out\[$chain\]"]]
-    [$out_buffer findITerm A] connect $previous
-    [$out_buffer findITerm X] connect $out_net
+    set out_gate [add_cell sg13g2_and2_2 "scan_out_gate_$chain" {*}[port_location "scan_out\[$chain\]"]]
+    [$out_gate findITerm A] connect $previous
+    [$out_gate findITerm B] connect [port_net test_mode]
+    [$out_gate findITerm X] connect $out_net
 
     puts [format "scan: chain %d, %d flops, %s to %s" $chain [llength $members] \
         [[lindex $members 0] getName] [[lindex $members end] getName]]

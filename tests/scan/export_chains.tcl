@@ -105,6 +105,8 @@ for {set chain 0} {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {incr chai
         if {[is_buffer $master]} {
             set inverted [expr {$inverted ^ [is_inverter $master]}]
             set net [[$inst findITerm A] getNet]
+        } elseif {[string match scan_out_gate_* [$inst getName]]} {
+            set net [[$inst findITerm A] getNet]
         } elseif {[$inst findITerm SCD] ne "NULL"} {
             if {[dict get $scan_flops [$inst getName]]} {
                 fault $chain "[$inst getName] is reached twice"
