@@ -343,3 +343,14 @@ ECO B, fast return
    comparison acts only in a frame whose strobe arrived, so that a held power
    value cannot return an input again once strobes stop.
    ``FASTRET_STATUS`` reads zero in revision A.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 99f7898, with ``LANES = 2``. Its synthesized
+netlist has 64,961 cells (61,227 without buffers) and 878,923 um2 of logic
+beside the eight SRAMs (395,908 um2). At 46% utilization this gives a core of
+1336.32 x 2003.40 um and a die of 1351.68 x 2018.52 um. Detailed placement of
+run r05 has 70,179 instances, spare cells included. From the freeze on, an RTL
+change needs a reason from a report, a review row or a failing test, and goes
+through the same review as the plan.

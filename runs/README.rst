@@ -61,6 +61,30 @@ kept. Every result rebuilds from the commit that a row names.
      - not routed
      - 1,377,453 (51%)
      - 68,689
+   * - r04, first route to GDS
+     - a752b30
+     - GDS, sign-off
+     - -0.683
+     - -9.132
+     - met
+     - 0
+     - not run
+     - 1,493,393 (55.8%)
+     - 73,958
+   * - r05, routed timing as sign-off
+     - 24c7422
+     - GDS, sign-off
+     - -0.416
+     - -1.185
+     - -0.006 (shift)
+     - 0
+     - 0
+     - 1,494,593 (55.8%)
+     - 74,091
+
+From r04 on, WNS, TNS and hold are sign-off's, on the final layout with
+extracted parasitics, and the area counts the SRAMs. Utilization is that of
+the routed core without filler cells.
 
 Records
 -------
@@ -68,3 +92,5 @@ Records
 - *r01, first synthesis and the choice of LANES*
 - *r02, first placement*
 - *r03, placement after the power unit and squelch factor changes*
+- *r04, first route to GDS*
+- *r05, routed timing as sign-off times it*

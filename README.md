@@ -8,44 +8,68 @@ route table that software programs over AXI4-Lite. A 160-bit downlink bus
 crosses the block through two pipeline stages. The block is one flat hardened
 level in IHP SG13G2 at 138.24 MHz with eight 256x32 SRAMs.
 
-<img src="runs/r03_placed.png" width="240" alt="Placed aldabra_usx, run r03">
+<img src="runs/r05_routed.png" width="240" alt="Routed aldabra_usx, run r05">
 
-Placed design of run r03: the SRAM column in four mirrored pairs near the east
-edge, the downlink band along the south edge.
+Routed design of run r05, Metal2 to Metal5: the SRAM column in four mirrored
+pairs near the east edge, the downlink band along the south edge.
 
 ## Targets and results
 
-The design is **not signed off**. No routed database exists yet.
+The design is **not signed off**. Run r05 (commit 24c7422, RTL 99f7898) is
+routed to GDS and was judged by a whole `signoff run` in both modes. Its
+misses are listed in `signoff/pending` and below.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Clock | 138.24 MHz (7.2338 ns) | WNS +0.008 ns placed, slow corner, before the clock tree | r03, e57d886 |
-| Latency, input to sector output | 22 cycles plus 9 x delay | 20 cycles plus 9 x delay | testbench, all nine runs, 1c56f91 |
-| Throughput | 9 cycles per sample | 9.0 | testbench workload run, 1c56f91 |
+| Setup, `func`, slow corner | no violation | WNS -0.416 ns, TNS -1.185 ns, 15 endpoints (open) | r05, 24c7422 |
+| Setup, `shift`; hold, `func` | no violation | met | r05, 24c7422 |
+| Hold, `shift`, fast corner | no violation | -0.006 ns on `rst_n` (open) | r05, 24c7422 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 6 SRAM data pins over their slew limit (open) | r05, 24c7422 |
+| Clock pin slew, port register skew | sign-off's limits | met | r05, 24c7422 |
+| Global route overflow, router violations | none | 0, 0 | r05, 24c7422 |
+| DRC, LVS | clean | DRC clean (no density check), LVS clean | r05, 24c7422 |
+| Equivalence, RTL comparison, crossings, structure | pass | pass | r05, 24c7422 |
+| Gate-level simulation | every run from every start | synthesized netlist passes; final netlist fails on `scan_out` in functional mode (open) | r05, 24c7422 |
+| Static IR drop | 3% per rail | not measured, the workload fails on the final netlist (open) | r05 |
+| Latency, input to sector output | 22 cycles plus 9 x delay | 20 cycles plus 9 x delay | testbench, b57311f |
+| Throughput | 9 cycles per sample | 9.0 | testbench workload run, b57311f |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants`, 1c56f91 |
 | RTL coverage by the bench | 90% of lines and branches | 100% of lines, 99.5% of branches | `signoff run --only coverage`, 1c56f91 |
-| Placed instances | about 33,000 | 68,689 (open) | r03, e57d886 |
-| Synthesized logic cells | at most 99,000 (1.5 x 66,000) | 61,227 without buffers | r03, e57d886 |
-| Utilization at floorplan | 46% | 46.0% | r03, e57d886 |
-| Outline | east and west edges 1.5 x north and south | core 1336.32 x 2003.40 um | r03, e57d886 |
-| Static IR drop | 3% per rail | not measured (open) | |
-| Setup and hold, both modes, slow and fast corners | no violation | not routed (open) | |
-| DRC, LVS | clean | not routed (open) | |
+| Placed instances | about 33,000 | 70,179 after detailed placement (open) | r05, 24c7422 |
+| Synthesized logic cells | at most 99,000 (1.5 x 66,000) | 61,227 without buffers | r05, 99f7898 |
+| Utilization | 46% at floorplan | 46.0% at floorplan, 55.8% routed | r05, 24c7422 |
+| Outline | east and west edges 1.5 x north and south | core 1336.32 x 2003.40 um | r05, 24c7422 |
+| SRAM clock lead, slow corner | about 0.4 ns | -0.124 to 0.358 ns (open) | `make measure-clocks`, r05 |
+| `clk` to `axi_aclk` insertion offset | within 0.15 ns | 0.232 ns, slow corner (open) | `make measure-clocks`, r05 |
+| Scan shift through every chain | 8 chains flushed | pass, 6,743 flops, final netlist | `make scan-sim-final`, r05 |
+
+## RTL freeze
+
+The RTL is frozen at commit 99f7898 with `LANES = 2`: 64,961 synthesized cells
+(61,227 without buffers), 878,923 um2 of logic and 395,908 um2 of SRAM, a core
+of 1336.32 x 2003.40 um and a die of 1351.68 x 2018.52 um at 46% utilization,
+and 70,179 instances after detailed placement (run r05). An RTL change now
+needs a reason from a report, a review row or a failing test.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the reference model
-and its cases; the whole RTL at full size with `LANES = 2`; the testbench,
-whose nine runs all pass, with mutants; the four-state reset check; the scan
-shift simulation through all eight chains of the placed design; constraints
-for `func` and `shift`; the flow through detailed placement with scan
-stitching and the floorplan check.
+and its cases; the whole RTL; the testbench, whose nine runs all pass,
+including the squelch cases for early strobes (review rows C3 to C5); mutants
+and coverage in CI; constraints for `func` and `shift`; the flow from
+synthesis to GDS with scan, clock trees, spare cells, routing, repair on
+parasitics scaled as sign-off scales them, filler cells and GDS; the whole
+sign-off run and the own checks behind `make signoff`.
 
-Open: the clock tree, routing, GDS and the full sign-off run; the ECOs; the
-placed instance count, which is twice the planned 33,000 (run r01 gives the
-cause). The power unit gained a third squarer pair and the capture units a copy
-of the squelch factor after run r02 (review rows C1 to C6). Every open sign-off
-item is listed in `signoff/pending`.
+Open: setup in `func` and one hold path in `shift`; the SRAM data input
+slews; `scan_out` in functional mode on the final netlist, and with it power
+and IR drop; the SRAM clock lead and the clock offset that the tree script sets
+from placement estimates; the placed instance count, twice the planned 33,000
+(run r01 gives the cause); the ECOs; the last violations are not yet fixed by
+an ECO stage on the routed database. Every open item is listed in
+`signoff/pending`, and runs r04 and r05 give the causes.
+
+The block has one level, so no flat timing across a hierarchy applies.
 
 Four mutants survive the bench: the missing resets of two data registers whose
 value is not observed (`u_regs.write_data_q`, `u_power_est.part_slot`), an
@@ -56,6 +80,13 @@ do not change with any of them, and no stimulus that the specification allows
 was found to reach them (the commit-wait path needs a write during a pending
 commit, which the one outstanding write forbids). The one branch that the bench
 does not reach is the reset synchronizer's `test_mode` bypass, which scan uses.
+
+An RTL simulation that starts from random register values with `rst_n`
+already low never applies the asynchronous resets of the registers behind the
+gated route-table clocks, because no reset edge occurs and their clock does not
+run during reset. Some bench seeds then fail early at RTL level. The hardware
+resets on the level, so this is taken as a simulation effect, and it was not
+run on the netlists beyond sign-off's three starts.
 
 ## Using the repository
 
@@ -69,8 +100,24 @@ generator's output, runs the four-state reset check in Icarus, runs
 takes the flow through global placement with its constraint, macro, supply and
 floorplan checks, and runs `signoff run --early` on the placed database.
 
+The whole sign-off, outside CI, takes about three hours from a clean checkout:
+
+    make signoff
+
+It builds every stage to GDS, runs `signoff run signoff/aldabra_usx.toml`
+(`RECORD=--record` writes its figures to `runs/signoff.csv`) and then the own
+checks (`make own-checks`): the four-state reset check, the IR feed points
+against the grid, the floorplan check on the final layout, the scan shift
+simulation of the final netlist, the clock measurements (insertion delay,
+`clk` to `axi_aclk` offset, SRAM clock lead, port register spread, slack of the
+ECO A paths) and the TopMetal2 spacing check. Neither SDC limits the slew on
+clock paths, so no clock slew measurement of the project's own applies. The
+feed points in `signoff/power_sources.toml` are generated by
+`make power-sources`.
+
 Other targets: `make synth`, `make floorplan`, `make place`, `make dplace`,
-`make flow-image`, `make check-floorplan`, `make scan-sim`.
+`make cts`, `make route`, `make gds`, `make flow-image`, `make check-floorplan`,
+`make scan-sim`.
 
 `build/` holds every generated file. It can be a link to a cache folder, and it
 is never committed.
