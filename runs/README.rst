@@ -81,6 +81,16 @@ kept. Every result rebuilds from the commit that a row names.
      - 0
      - 1,494,593 (55.8%)
      - 74,091
+   * - r06, scan outputs gated, shift hold
+     - a84e3d7
+     - GDS, sign-off
+     - -0.500
+     - -3.786
+     - -0.017 (shift)
+     - 0
+     - 0
+     - 1,497,394 (55.9%)
+     - 74,239
 
 From r04 on, WNS, TNS and hold are sign-off's, on the final layout with
 extracted parasitics, and the area counts the SRAMs. Utilization is that of
@@ -94,3 +104,4 @@ Records
 - *r03, placement after the power unit and squelch factor changes*
 - *r04, first route to GDS*
 - *r05, routed timing as sign-off times it*
+- *r06, scan outputs held low and hold repaired in shift*

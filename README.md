@@ -8,47 +8,50 @@ route table that software programs over AXI4-Lite. A 160-bit downlink bus
 crosses the block through two pipeline stages. The block is one flat hardened
 level in IHP SG13G2 at 138.24 MHz with eight 256x32 SRAMs.
 
-<img src="runs/r05_routed.png" width="240" alt="Routed aldabra_usx, run r05">
+<img src="runs/r06_routed.png" width="240" alt="Routed aldabra_usx, run r06">
 
-Routed design of run r05, Metal2 to Metal5: the SRAM column in four mirrored
+Routed design of run r06, Metal2 to Metal5: the SRAM column in four mirrored
 pairs near the east edge, the downlink band along the south edge.
 
 ## Targets and results
 
-The design is **not signed off**. Run r05 (commit 24c7422, RTL 99f7898) is
+The design is **not signed off**. Run r06 (commit a84e3d7, RTL 99f7898) is
 routed to GDS and was judged by a whole `signoff run` in both modes. Its
 misses are listed in `signoff/pending` and below.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Setup, `func`, slow corner | no violation | WNS -0.416 ns, TNS -1.185 ns, 15 endpoints (open) | r05, 24c7422 |
-| Setup, `shift`; hold, `func` | no violation | met | r05, 24c7422 |
-| Hold, `shift`, fast corner | no violation | -0.006 ns on `rst_n` (open) | r05, 24c7422 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 6 SRAM data pins over their slew limit (open) | r05, 24c7422 |
-| Clock pin slew, port register skew | sign-off's limits | met | r05, 24c7422 |
-| Global route overflow, router violations | none | 0, 0 | r05, 24c7422 |
-| DRC, LVS | clean | DRC clean (no density check), LVS clean | r05, 24c7422 |
-| Equivalence, RTL comparison, crossings, structure | pass | pass | r05, 24c7422 |
-| Gate-level simulation | every run from every start | synthesized netlist passes; final netlist fails on `scan_out` in functional mode (open) | r05, 24c7422 |
-| Static IR drop | 3% per rail | not measured, the workload fails on the final netlist (open) | r05 |
-| Latency, input to sector output | 22 cycles plus 9 x delay | 20 cycles plus 9 x delay | testbench, b57311f |
-| Throughput | 9 cycles per sample | 9.0 | testbench workload run, b57311f |
+| Setup, `func`, slow corner | no violation | WNS -0.500 ns, TNS -3.786 ns, 15 endpoints (open) | r06, a84e3d7 |
+| Setup, `shift`; hold, `func` | no violation | met | r06, a84e3d7 |
+| Hold, `shift`, fast corner | no violation | -0.017 ns on `rst_n` (open) | r06, a84e3d7 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 8 SRAM data pins over their slew limit (open) | r06, a84e3d7 |
+| A buffer at every port | every switching port | the eight `scan_out` ports are driven by their AND gates (open) | r06, a84e3d7 |
+| Clock pin slew, port register skew | sign-off's limits | met | r06, a84e3d7 |
+| Global route overflow, router violations | none | 0, 0 | r06, a84e3d7 |
+| DRC, LVS | clean | DRC clean (no density check), LVS clean | r06, a84e3d7 |
+| Equivalence, RTL comparison, crossings, structure | pass | pass | r06, a84e3d7 |
+| Gate-level simulation | every run from every start | pass, synthesized and final netlists | r06, a84e3d7 |
+| Power, workload run, typical corner | reported | 84.0 mW | r06, a84e3d7 |
+| Static IR drop | 3% per rail | 0.18% VDD, 0.19% VSS, fed at the assumed TopMetal2 straps | r06, a84e3d7 |
+| Latency, input to sector output | 22 cycles plus 9 x delay | 20 cycles plus 9 x delay | testbench, r06 sign-off |
+| Throughput | 9 cycles per sample | 9.0 | testbench workload run, r06 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants`, 1c56f91 |
 | RTL coverage by the bench | 90% of lines and branches | 100% of lines, 99.5% of branches | `signoff run --only coverage`, 1c56f91 |
-| Placed instances | about 33,000 | 70,179 after detailed placement (open) | r05, 24c7422 |
-| Synthesized logic cells | at most 99,000 (1.5 x 66,000) | 61,227 without buffers | r05, 99f7898 |
-| Utilization | 46% at floorplan | 46.0% at floorplan, 55.8% routed | r05, 24c7422 |
-| Outline | east and west edges 1.5 x north and south | core 1336.32 x 2003.40 um | r05, 24c7422 |
-| SRAM clock lead, slow corner | about 0.4 ns | -0.124 to 0.358 ns (open) | `make measure-clocks`, r05 |
-| `clk` to `axi_aclk` insertion offset | within 0.15 ns | 0.232 ns, slow corner (open) | `make measure-clocks`, r05 |
-| Scan shift through every chain | 8 chains flushed | pass, 6,743 flops, final netlist | `make scan-sim-final`, r05 |
+| Placed instances | about 33,000 | 70,179 after detailed placement (open) | r06, a84e3d7 |
+| Synthesized logic cells | at most 99,000 (1.5 x 66,000) | 61,227 without buffers | r06, 99f7898 |
+| Utilization | 46% at floorplan | 46.0% at floorplan, 55.9% routed | r06, a84e3d7 |
+| Outline | east and west edges 1.5 x north and south | core 1336.32 x 2003.40 um | r06, a84e3d7 |
+| SRAM clock lead, slow corner | about 0.4 ns | 0.109 to 0.394 ns (open) | `make measure-clocks`, r06 |
+| `clk` to `axi_aclk` insertion offset | within 0.15 ns | 0.200 ns, slow corner (open) | `make measure-clocks`, r06 |
+| ECO A margins, slow corner | 0.5 ns on the clear path, 2 ns at E18 | 3.83 ns, 1.695 ns (open) | `make measure-clocks`, r06 |
+| Scan shift through every chain | 8 chains flushed | pass, 6,743 flops, final netlist | `make scan-sim-final`, r06 |
 
 ## RTL freeze
 
 The RTL is frozen at commit 99f7898 with `LANES = 2`: 64,961 synthesized cells
 (61,227 without buffers), 878,923 um2 of logic and 395,908 um2 of SRAM, a core
 of 1336.32 x 2003.40 um and a die of 1351.68 x 2018.52 um at 46% utilization,
-and 70,179 instances after detailed placement (run r05). An RTL change now
+and 70,179 instances after detailed placement (runs r05 and r06). An RTL change now
 needs a reason from a report, a review row or a failing test.
 
 ## What is closed and what is open
@@ -59,15 +62,18 @@ including the squelch cases for early strobes (review rows C3 to C5); mutants
 and coverage in CI; constraints for `func` and `shift`; the flow from
 synthesis to GDS with scan, clock trees, spare cells, routing, repair on
 parasitics scaled as sign-off scales them, filler cells and GDS; the whole
-sign-off run and the own checks behind `make signoff`.
+sign-off run and the own checks behind `make signoff`. On the routed layout,
+equivalence, the RTL comparison, crossings, structure, gate-level simulation,
+power, IR drop, antenna, routing, LVS and the clock checks pass.
 
-Open: setup in `func` and one hold path in `shift`; the SRAM data input
-slews; `scan_out` in functional mode on the final netlist, and with it power
-and IR drop; the SRAM clock lead and the clock offset that the tree script sets
-from placement estimates; the placed instance count, twice the planned 33,000
-(run r01 gives the cause); the ECOs; the last violations are not yet fixed by
-an ECO stage on the routed database. Every open item is listed in
-`signoff/pending`, and runs r04 and r05 give the causes.
+Open: setup in `func`, from long-wire repeaters that the repair at global
+route places far outside their nets; one hold path in `shift`, repaired only
+before routing; the SRAM data input slews; a buffer behind each `scan_out`
+gate; the SRAM clock lead and the clock offset that the tree script sets from
+placement estimates; the E18 margin for ECO A; the placed instance count, twice
+the planned 33,000 (run r01 gives the cause); the ECOs; and a scripted ECO
+stage for the last violations on the routed database. Every open item is
+listed in `signoff/pending`, and runs r04 to r06 give the causes.
 
 The block has one level, so no flat timing across a hierarchy applies.
 
@@ -100,7 +106,8 @@ generator's output, runs the four-state reset check in Icarus, runs
 takes the flow through global placement with its constraint, macro, supply and
 floorplan checks, and runs `signoff run --early` on the placed database.
 
-The whole sign-off, outside CI, takes about three hours from a clean checkout:
+The whole sign-off, outside CI, takes about two hours from a clean checkout
+(about 80 minutes of flow at 8 threads and 25 of sign-off):
 
     make signoff
 
