@@ -51,8 +51,9 @@ bench, parasitics, grid, corners, equivalence, macros, coverage, exceptions,
 constraints, clocks, SDC, mutants, gate-level simulation, power, routing, the
 RTL comparison, IR drop, LVS and DRC (extra rules included, no density
 check). IR drop was fed at the 238 VDD and 234 VSS crossings of the assumed
-TopMetal2 straps. With the rows of ``signoff/pending`` as they now stand, the
-verdict is open, not failed. Its misses::
+TopMetal2 straps. Its misses follow. Run again with the rows now in
+``signoff/pending`` (``--only electrical,slack,gatesim,power,ir``), electrical
+and slack read open and the other three pass::
 
     fail port_buffers: 8 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], ...
     fail slew/func/slow_1p08V_125C: 8 pins over; worst g_input[2].u_buffer/u_sram/u_macro/A_DIN[19] 0.7161 ns (at most 0.5952)
