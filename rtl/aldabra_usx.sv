@@ -97,7 +97,9 @@ module aldabra_usx #(
   logic [127:0] sector_target;
   logic [71:0]  squelch_factor;
   logic [7:0]   squelch_muted;
+  logic [7:0]   input_strong;
   logic [255:0] input_power;
+  logic [255:0] instant_power;
   logic [127:0] sector_power;
 
   // Uplink datapath
@@ -215,6 +217,7 @@ module aldabra_usx #(
     .sector_target     (sector_target),
     .squelch_factor    (squelch_factor),
     .squelch_muted     (squelch_muted),
+    .input_strong      (input_strong),
     .input_power       (input_power),
     .sector_power      (sector_power)
   );
@@ -361,10 +364,7 @@ module aldabra_usx #(
     .sector_data    (ul_out_data),
     .input_power    (input_power),
     .sector_power   (sector_power),
-    // The instantaneous power is read only by the fast return of revision B
-    // verilator lint_off PINCONNECTEMPTY
-    .instant_power  ()
-    // verilator lint_on PINCONNECTEMPTY
+    .instant_power  (instant_power)
   );
 
   usx_squelch u_squelch (
@@ -374,13 +374,15 @@ module aldabra_usx #(
     .squelch_enable   (squelch_enable),
     .ramp_step        (ramp_step),
     .input_power      (input_power),
+    .instant_power    (instant_power),
     .sector_power     (sector_power),
     .mute_threshold   (mute_threshold),
     .unmute_threshold (unmute_threshold),
     .sector_target    (sector_target),
     .input_sector_map (input_sector_map),
     .squelch_factor   (squelch_factor),
-    .squelch_muted    (squelch_muted)
+    .squelch_muted    (squelch_muted),
+    .input_strong     (input_strong)
   );
 
   // Downlink pass-through

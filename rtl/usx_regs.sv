@@ -46,6 +46,7 @@ module usx_regs #(
   output logic [127:0] sector_target,
   input  logic [71:0]  squelch_factor,
   input  logic [7:0]   squelch_muted,
+  input  logic [7:0]   input_strong,
   input  logic [255:0] input_power,
   input  logic [127:0] sector_power
 );
@@ -249,6 +250,7 @@ module usx_regs #(
             3'd1:    local_word = CONFIG_VALUE;
             3'd2:    local_word = {16'd0, ramp_step, 7'd0, squelch_enable};
             3'd3:    local_word = {22'd0, commit_pending, frame_locked, 6'd0, commit_refused_seen, realign_seen};
+            3'd6:    local_word = {24'd0, input_strong};
             default: local_word = '0;
           endcase
         end

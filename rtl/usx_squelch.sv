@@ -7,13 +7,15 @@ module usx_squelch (
   input  logic         squelch_enable,
   input  logic [7:0]   ramp_step,
   input  logic [255:0] input_power,
+  input  logic [255:0] instant_power,
   input  logic [127:0] sector_power,
   input  logic [255:0] mute_threshold,
   input  logic [255:0] unmute_threshold,
   input  logic [127:0] sector_target,
   input  logic [31:0]  input_sector_map,
   output logic [71:0]  squelch_factor,
-  output logic [7:0]   squelch_muted
+  output logic [7:0]   squelch_muted,
+  output logic [7:0]   input_strong
 );
 
   localparam logic [8:0] FULL_SCALE = 9'd256;
@@ -24,6 +26,7 @@ module usx_squelch (
   logic [7:0]  input_noisy;
   logic [7:0]  muted_next;
   logic [71:0] factor_next;
+  logic [7:0]  strong_next;
 
   // Judge the sectors
   for (genvar k = 0; k < 4; k++) begin : g_sector
@@ -39,6 +42,9 @@ module usx_squelch (
     assign input_active[i] = input_power[32*i +: 32] >= unmute_threshold[32*i +: 32];
     assign input_idle[i]   = input_power[32*i +: 32] < mute_threshold[32*i +: 32];
     assign input_noisy[i]  = |(input_sector_map[4*i +: 4] & sector_noisy);
+
+    // Compare the latest sample's power with four times the unmute threshold
+    assign strong_next[i] = {2'b00, instant_power[32*i +: 32]} > {unmute_threshold[32*i +: 32], 2'b00};
 
     assign muted_next[i] = input_active[i] ? 1'b0
                          : (input_idle[i] && input_noisy[i]) ? 1'b1
@@ -64,6 +70,15 @@ module usx_squelch (
     end else if (decide) begin
       squelch_factor <= factor_next;
       squelch_muted  <= muted_next;
+    end
+  end
+
+  // Strong-input flags, live in every state of the loop
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      input_strong <= '0;
+    end else begin
+      input_strong <= strong_next;
     end
   end
 

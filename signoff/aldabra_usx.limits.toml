@@ -3,7 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Ceiling on the synthesized logic cells: twice the planned 33,000
+# Planned synthesized cells. The first synthesis at the smallest lane count gave 64,961
+# against the 33,000 first estimated; the size check allows 1.5 times this figure.
 cells = 66000
 
 [limits]
@@ -86,3 +87,12 @@ max = 9.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 22.0
+
+# Outline at RTL freeze: 46% starting utilization of the frozen netlist's logic and SRAM area,
+# east and west edges 1.5 times the north and south edges, die 1351.68 x 2018.52 um
+# (2,728,393 um2). The bounds allow rounding to the site grid and the outline of a small RTL
+# change made for closure or for an ECO provision, no more.
+[[goal]]
+figure = "die_area_um2"
+min = 2701000.0
+max = 2742000.0
