@@ -33,14 +33,17 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2" $cell_area $macro_area]
 
-# Size the core for the target utilization and aspect ratio
+# Take the core frozen with the RTL, and stop if the netlist no longer fills it to the
+# target utilization. The outline was sized at RTL freeze for 46% and the aspect ratio.
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {$core_area / $core_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($utilization - $::env(CORE_UTILIZATION)) > $::env(CORE_UTILIZATION_TOLERANCE)} {
+    error [format "floorplan: netlist fills %.1f%% of the frozen core, target %s%%" \
+        $utilization $::env(CORE_UTILIZATION)]
+}
 
 # Keep the rows a few microns inside the die, so that every pin can be reached from them
 set margin $::env(CORE_MARGIN)
