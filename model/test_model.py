@@ -64,23 +64,74 @@ def test_truncation_toward_minus_infinity():
     assert result.sectors[1] == (-1, 0)
 
 
-def test_round_half_even_option():
+def test_rounding_options():
     # Sector 0 holds 2.5 and 3.5, sector 1 holds 32767.5 and -32768.5 in I, -16383.0 in Q
     routes = [(0, 0, 0, 0, 0, 512, 0), (1, 0, 1, 1, 0, 1536, 0), (2, 0, 2, 2, 0, 1024, 512)]
     samples = samples_with({0: (5, 7), 1: (21845, 0), 2: (-32768, 1)})
-    expected = {False: [(2, 3), (32767, 0), (-32768, -16383)],
-                True: [(2, 4), (32767, 0), (-32768, -16383)]}
-    for revision_b in (False, True):
-        model = UsxModel(revision_b=revision_b)
+    expected = {"truncate": [(2, 3), (32767, 0), (-32768, -16383)],
+                "half_even": [(2, 4), (32767, 0), (-32768, -16383)]}
+    for rounding, sectors in expected.items():
+        model = UsxModel(rounding=rounding)
         program(model, routes)
-        result = model.frame(ALL_VALID, samples)
-        assert result.sectors[:3] == expected[revision_b]
-    assert usx.sector_value(2560, True) == 2
-    assert usx.sector_value(3584, True) == 4
-    assert usx.sector_value(33553920, True) == 32767
-    assert usx.sector_value(-33554944, True) == -32768
-    assert usx.sector_value(-2560, True) == -2
-    assert usx.sector_value(-3584, True) == -4
+        assert model.frame(ALL_VALID, samples).sectors[:3] == sectors, rounding
+
+    # Revision B carries ECO A
+    assert UsxModel().rounding == "truncate"
+    assert UsxModel(revision_b=True).rounding == "half_even"
+    try:
+        usx.sector_value(0, "nearest")
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("an unknown rounding was accepted")
+
+
+def test_rounding_ties_and_limits():
+    # Accumulator values in 1/1024 of an output LSB, with the truncated and the rounded result
+    step = 1024
+    half = 512
+    cases = [
+        (0, 0, 0),
+        (1, 0, 0),
+        (-1, -1, 0),
+        (half, 0, 0),
+        (-half, -1, 0),
+        (1 * step + half, 1, 2),
+        (2 * step + half, 2, 2),
+        (3 * step + half, 3, 4),
+        (-1 * step - half, -2, -2),
+        (-2 * step - half, -3, -2),
+        (-3 * step - half, -4, -4),
+        (2 * step + half + 1, 2, 3),
+        (2 * step + half - 1, 2, 2),
+        (-2 * step - half + 1, -3, -2),
+        (-2 * step - half - 1, -3, -3),
+        (32766 * step + half, 32766, 32766),
+        (32767 * step, 32767, 32767),
+        (32767 * step + half - 1, 32767, 32767),
+        (32767 * step + half, 32767, 32767),
+        (32767 * step + half + 1, 32767, 32767),
+        (32768 * step + half, 32767, 32767),
+        (-32766 * step - half, -32767, -32766),
+        (-32767 * step - half, -32768, -32768),
+        (-32768 * step, -32768, -32768),
+        (-32768 * step - half + 1, -32768, -32768),
+        (-32768 * step - half, -32768, -32768),
+        (-32768 * step - half - 1, -32768, -32768),
+        (-32769 * step - half, -32768, -32768),
+    ]
+    for accumulator, truncated, rounded in cases:
+        assert usx.sector_value(accumulator) == truncated, (accumulator, "truncate")
+        assert usx.sector_value(accumulator, "truncate") == truncated, (accumulator, "truncate")
+        assert usx.sector_value(accumulator, "half_even") == rounded, (accumulator, "half_even")
+
+    # Every exact tie inside the range lands on an even value, every other value on the nearest
+    for accumulator in range(-40 * step, 40 * step, 37):
+        value = usx.sector_value(accumulator, "half_even")
+        if accumulator % step == half:
+            assert value % 2 == 0 and abs(value * step - accumulator) == half, accumulator
+        else:
+            assert abs(value * step - accumulator) < half, accumulator
 
 
 def test_squelch_factor_scaling():

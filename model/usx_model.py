@@ -21,6 +21,7 @@ ADDR_CTRL = 0x008
 ADDR_STATUS = 0x00C
 ADDR_COMMIT = 0x010
 ADDR_FASTRET_STATUS = 0x014
+ADDR_STRONG_INPUT = 0x018
 ADDR_SQ_FACTOR = 0x040
 ADDR_IN_POWER = 0x060
 ADDR_MUTE_THR = 0x080
@@ -78,8 +79,13 @@ def complex_product(xi, xq, gi, gq):
     return xi * gi - xq * gq, xi * gq + xq * gi
 
 
-def sector_value(accumulator, round_half_even=False):
-    if not round_half_even:
+ROUNDINGS = ("truncate", "half_even")
+
+
+def sector_value(accumulator, rounding="truncate"):
+    if rounding not in ROUNDINGS:
+        raise ValueError(f"rounding must be one of {', '.join(ROUNDINGS)}")
+    if rounding == "truncate":
         return sat16(accumulator >> 10)
 
     # Preload half an LSB, then break exact ties toward the even value
@@ -138,11 +144,16 @@ class FrameResult:
 
 
 class UsxModel:
-    def __init__(self, lanes=3, revision_b=False):
+    def __init__(self, lanes=3, revision_b=False, rounding=None):
         if lanes not in (2, 3, 4):
             raise ValueError("LANES must be 2, 3 or 4")
         self.lanes = lanes
         self.revision_b = revision_b
+
+        # Revision A truncates, ECO A rounds half to even, and revision B carries ECO A
+        if rounding is None:
+            rounding = "half_even" if revision_b else "truncate"
+        self.rounding = rounding
 
         # Fill the SRAMs with junk, because rst_n clears only their pointers and fill counts
         self.buffers = [[(0x5A5AA5A5 ^ (i << 24) ^ (address * 0x01010101)) & MASK32
@@ -167,6 +178,7 @@ class UsxModel:
         self.factor = [UNITY_FACTOR] * INPUTS
         self.muted = [False] * INPUTS
         self.in_power = [0] * INPUTS
+        self.instant_power = [0] * INPUTS
         self.sec_power = [0] * SECTORS
         self.sec_history = deque([[0] * SECTORS, [0] * SECTORS])
 
@@ -229,6 +241,8 @@ class UsxModel:
                     | (STATUS_COMMIT_PENDING if self.commit_pending else 0))
         if address == ADDR_FASTRET_STATUS:
             return self.fastret_status if self.revision_b else 0
+        if address == ADDR_STRONG_INPUT:
+            return self.strong_inputs()
         if ADDR_SQ_FACTOR <= address < ADDR_SQ_FACTOR + 4 * INPUTS:
             i = (address - ADDR_SQ_FACTOR) // 4
             return (int(self.muted[i]) << 16) | self.factor[i]
@@ -316,6 +330,7 @@ class UsxModel:
         powers = [sample_power(*pair) for pair in raw]
         for i in range(INPUTS):
             self.in_power[i] = update_estimate(self.in_power[i], powers[i])
+        self.instant_power = list(powers)
 
         # Read, multiply and accumulate
         accumulators = [[0, 0] for _ in range(SECTORS)]
@@ -332,8 +347,8 @@ class UsxModel:
         # Emit sectors and update their estimates
         sectors = []
         for k in range(SECTORS):
-            yi = sector_value(accumulators[k][0], self.revision_b)
-            yq = sector_value(accumulators[k][1], self.revision_b)
+            yi = sector_value(accumulators[k][0], self.rounding)
+            yq = sector_value(accumulators[k][1], self.rounding)
             sectors.append((yi, yq))
             self.sec_power[k] = update_estimate(self.sec_power[k], sample_power(yi, yq))
 
@@ -351,6 +366,14 @@ class UsxModel:
     def settle(self, frames=300):
         for _ in range(frames):
             self.idle_frame()
+
+    # Strong-input flags, compared live with the current thresholds
+    def strong_inputs(self):
+        flags = 0
+        for i in range(INPUTS):
+            if self.instant_power[i] > 4 * self.unmute_thr[i]:
+                flags |= 1 << i
+        return flags
 
     # Squelch decision
     def _decide(self, powers):
