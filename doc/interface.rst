@@ -223,6 +223,12 @@ read as zero and ignore writes. RW1C bits are cleared by writing 1.
      - ``0``
      - ``[7:0]`` fast return seen on input ``i`` (revision B), reads zero in
        revision A
+   * - ``0x018``
+     - ``STRONG_INPUT``
+     - RO
+     - ``0``
+     - ``[7:0]`` strong-input flag ``s[i]`` of input ``i``, set while the
+       latest sample's ``p`` exceeds ``4 * UNMUTE_THR[i]``
    * - ``0x040 + 4i``
      - ``SQ_FACTOR[i]``
      - RO
@@ -319,3 +325,11 @@ Requests that meet
    * - A commit whose boundary falls in either ``clk`` cycle of one
        ``axi_aclk`` cycle
      - Takes effect exactly once.
+   * - A read of ``STRONG_INPUT`` while a sample's power is computed
+     - Reports, for each pair of inputs, the new or the previous sample by the
+       handshake edge, as given under Strong-input timing in *Aldabra-USX
+       specification*, "Noise-power estimation and squelch".
+   * - A read of ``STRONG_INPUT`` and a write of ``UNMUTE_THR[i]`` accepted in
+       the same ``axi_aclk`` cycle
+     - The read compares with the old threshold. A read accepted in a later
+       cycle compares with the new one.

@@ -191,6 +191,28 @@ Sector estimate
    Each sector output sample updates ``P_sec[k]`` in the same way, from its
    rounded and saturated value.
 
+Strong input
+   Every ``clk`` cycle the squelch loop registers a flag ``s[i]`` for each
+   input, set when ``p > 4 * UNMUTE_THR[i]`` (6 dB). Here ``p`` is the power
+   of the latest raw sample of input ``i`` that the power unit has taken,
+   zero if its valid was low. The comparison is made at 34 bits, so it
+   cannot wrap, and equality gives 0. The flags run whether or not
+   ``CTRL.SQUELCH_EN`` is set, are cleared by ``rst_n`` and are read in
+   ``STRONG_INPUT``. In revision A nothing else uses them.
+
+Strong-input timing
+   The power unit takes a sample for inputs ``2j`` and ``2j + 1`` by the
+   same rule as the input estimate and registers its ``p`` at edge E3+j
+   after the strobe edge E0. A sample that is left out, or a frame without
+   a strobe, leaves ``p`` as it was. ``s[i]`` is registered one edge after
+   ``p`` or ``UNMUTE_THR[i]`` changes, so the flags of all eight inputs
+   follow a sample from E7 on. A read of ``STRONG_INPUT`` whose address
+   handshake falls on the ``clk`` edge A returns the flags registered at
+   edge A+1. For inputs ``2j`` and ``2j + 1`` it therefore reports the new
+   sample when A is E3+j or later, and the previous one before that. With
+   strobes nine cycles apart, every read with A from E6 to E11 reports one
+   sample on all eight inputs.
+
 Decision
    Once in cycle 7 of every locked frame, and only while ``CTRL.SQUELCH_EN``
    is set, each input ``i`` is judged from the current estimates:
@@ -338,11 +360,13 @@ ECO B, fast return
    while squelch is enabled, returns at full scale on the next sample. This
    overrides the decision of the same frame. Its mute flag clears, its factor
    becomes 256 for the next sample and its bit in ``FASTRET_STATUS`` is set.
-   The instantaneous power of each raw input sample is registered in the power
-   unit by edge E6, so the comparison is ready for the decision in cycle 7. The
-   comparison acts only in a frame whose strobe arrived, so that a held power
-   value cannot return an input again once strobes stop.
-   ``FASTRET_STATUS`` reads zero in revision A.
+   The comparison is live in revision A as the strong-input flag ``s[i]``
+   of the squelch loop (see Noise-power estimation and squelch). It is
+   registered by edge E7 and read in ``STRONG_INPUT``, so it is ready for
+   the decision in cycle 7, and ECO B adds only the bypass, the forced
+   full-scale factor and the sticky bits. The bypass acts only in a frame
+   whose strobe arrived, so that a held power value cannot return an input
+   again once strobes stop. ``FASTRET_STATUS`` reads zero in revision A.
 
 RTL freeze
 ----------
