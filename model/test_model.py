@@ -222,6 +222,58 @@ def test_fast_return_option():
     assert UsxModel().read(usx.ADDR_FASTRET_STATUS) == 0
 
 
+# Sample and UNMUTE_THR for each input, with the flag that they give
+STRONG_CASES = [
+    ((200, 0), 9_999, True),
+    ((200, 0), 10_000, False),
+    ((200, 0), 10_001, False),
+    ((176, 95), 10_000, True),
+    ((176, 95), 10_001, False),
+    ((-160, -120), 10_000, False),
+    ((-32768, -32768), 0x1FFF_FFFF, True),
+    ((-32768, -32768), 0x2000_0000, False),
+]
+
+
+def test_strong_input_flags():
+    # Rotate the cases over the inputs, squelch enabled in every other round
+    model = UsxModel()
+    assert model.read(usx.ADDR_STRONG_INPUT) == 0
+    for turn in range(usx.INPUTS):
+        model.write(usx.ADDR_CTRL, 0x801 if turn % 2 == 0 else 0x800)
+        pairs = {}
+        expected = 0
+        for i in range(usx.INPUTS):
+            sample, threshold, strong = STRONG_CASES[(i + turn) % usx.INPUTS]
+            model.write(usx.ADDR_UNMUTE_THR + 4 * i, threshold)
+            pairs[i] = sample
+            expected |= int(strong) << i
+        model.frame(ALL_VALID, samples_with(pairs))
+        assert model.read(usx.ADDR_STRONG_INPUT) == expected, f"turn {turn}"
+
+    # Compare at 34 bits, and take a sample without valid as zero power
+    thresholds = [0, 0, 0x4000_0000, 0xFFFF_FFFF, 0, 0, 0, 0]
+    for i, threshold in enumerate(thresholds):
+        model.write(usx.ADDR_UNMUTE_THR + 4 * i, threshold)
+    loud = samples_with({i: (-32768, -32768) for i in range(usx.INPUTS)})
+    model.frame(0xFE, loud)
+    assert model.read(usx.ADDR_STRONG_INPUT) == 0xF2
+
+    # Hold the last sample once strobes stop, and follow a new threshold at once
+    model.settle(5)
+    assert model.read(usx.ADDR_STRONG_INPUT) == 0xF2
+    model.write(usx.ADDR_UNMUTE_THR + 4 * 7, 0x2000_0000)
+    assert model.read(usx.ADDR_STRONG_INPUT) == 0x72
+    model.write(usx.ADDR_UNMUTE_THR + 4 * 2, 0x1FFF_FFFF)
+    assert model.read(usx.ADDR_STRONG_INPUT) == 0x76
+
+    # Ignore writes, clear on reset
+    model.write(usx.ADDR_STRONG_INPUT, 0)
+    assert model.read(usx.ADDR_STRONG_INPUT) == 0x76
+    model.reset()
+    assert model.read(usx.ADDR_STRONG_INPUT) == 0
+
+
 def test_conflicting_commit_refused():
     model = UsxModel()
     assert program(model, [(2, 0, 6, 0, 0, 1024, 0)]) == usx.OKAY
