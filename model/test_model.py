@@ -222,6 +222,87 @@ def test_fast_return_option():
     assert UsxModel().read(usx.ADDR_FASTRET_STATUS) == 0
 
 
+def muted_input_one(**options):
+    # Mute input 1 by a noisy sector 0, with 4 * UNMUTE_THR = 10000^2
+    model = UsxModel(**options)
+    model.write(usx.ADDR_SEC_TARGET, 0)
+    model.write(usx.ADDR_MUTE_THR + 4, 4_000_000)
+    model.write(usx.ADDR_UNMUTE_THR + 4, 25_000_000)
+    program(model, [(0, 0, 0, 0, 0, 1024, 0), (0, 1, 1, 0, 0, 1024, 0)], ctrl=0x2001)
+    for _ in range(12):
+        model.frame(ALL_VALID, samples_with({0: (20000, 0), 1: (100, 0)}))
+    assert model.muted[1] and model.factor[1] == 0
+    return model
+
+
+def test_fast_return_threshold():
+    # Equal power is not strong, one more is
+    for pair, returned in (((9999, 0), False), ((10000, 0), False), ((10000, 1), True), ((0, -10000), False)):
+        model = muted_input_one(fast_return=True)
+        result = model.frame(ALL_VALID, samples_with({0: (20000, 0), 1: pair}))
+        assert result.fast_return[1] == returned
+        assert model.read(usx.ADDR_FASTRET_STATUS) == (0x02 if returned else 0)
+        after = model.frame(ALL_VALID, samples_with({0: (20000, 0), 1: (100, 0)}))
+        assert after.factors[1] == (256 if returned else 0)
+        assert after.muted[1] == (not returned)
+
+
+def test_fast_return_then_ramp():
+    # The input mutes again at the next noisy decision and ramps down from 256
+    model = muted_input_one(fast_return=True)
+    model.frame(ALL_VALID, samples_with({0: (20000, 0), 1: (10000, 1)}))
+    factors = [model.frame(ALL_VALID, samples_with({0: (20000, 0), 1: (100, 0)})).factors[1] for _ in range(3)]
+    assert factors == [256, 224, 192]
+
+
+def test_fast_return_flag_rules():
+    # No flag for an input already at full scale, or without a strobe
+    model = muted_input_one(fast_return=True)
+    model.write(usx.ADDR_UNMUTE_THR, 1)
+    result = model.frame(ALL_VALID, samples_with({0: (20000, 0), 1: (100, 0)}))
+    assert not result.fast_return[0] and model.read(usx.ADDR_FASTRET_STATUS) == 0
+    model.settle(5)
+    assert model.read(usx.ADDR_FASTRET_STATUS) == 0 and model.muted[1]
+
+    # A ramping input that is no longer muted still counts as a return
+    model.write(usx.ADDR_UNMUTE_THR + 4, 0)
+    model.settle(1)
+    assert not model.muted[1] and model.factor[1] == 32
+    model.write(usx.ADDR_UNMUTE_THR + 4, 25_000_000)
+    model.frame(ALL_VALID, samples_with({0: (20000, 0), 1: (10000, 1)}))
+    assert model.read(usx.ADDR_FASTRET_STATUS) == 0x02 and model.factor[1] == 256
+
+    # Write 1 to clear, 0 leaves the bit
+    model.write(usx.ADDR_FASTRET_STATUS, 0xFD)
+    assert model.read(usx.ADDR_FASTRET_STATUS) == 0x02
+    model.write(usx.ADDR_FASTRET_STATUS, 0x02)
+    assert model.read(usx.ADDR_FASTRET_STATUS) == 0
+
+    # Nothing while the loop is disabled
+    model = muted_input_one(fast_return=True)
+    model.write(usx.ADDR_CTRL, 0x2000)
+    model.frame(ALL_VALID, samples_with({0: (20000, 0), 1: (20000, 0)}))
+    assert model.read(usx.ADDR_FASTRET_STATUS) == 0
+
+
+def test_fast_return_option_alone():
+    # ECO B alone keeps truncation, and ECO A alone has no fast return
+    model = muted_input_one(fast_return=True)
+    assert model.rounding == "truncate"
+    model = muted_input_one(rounding="half_even")
+    result = model.frame(ALL_VALID, samples_with({0: (20000, 0), 1: (20000, 0)}))
+    assert not result.fast_return[1] and model.read(usx.ADDR_FASTRET_STATUS) == 0
+    assert model.frame(ALL_VALID, samples_with({1: (100, 0)})).factors[1] == 0
+
+    # Several inputs return in one frame
+    model = muted_input_one(fast_return=True)
+    model.muted[3] = True
+    model.factor[3] = 64
+    model.unmute_thr[3] = 1
+    model.frame(ALL_VALID, samples_with({0: (20000, 0), 1: (20000, 0), 3: (3, 0)}))
+    assert model.read(usx.ADDR_FASTRET_STATUS) == 0x0A
+
+
 # Sample and UNMUTE_THR for each input, with the flag that they give
 STRONG_CASES = [
     ((200, 0), 9_999, True),

@@ -144,7 +144,7 @@ class FrameResult:
 
 
 class UsxModel:
-    def __init__(self, lanes=3, revision_b=False, rounding=None):
+    def __init__(self, lanes=3, revision_b=False, rounding=None, fast_return=None):
         if lanes not in (2, 3, 4):
             raise ValueError("LANES must be 2, 3 or 4")
         self.lanes = lanes
@@ -154,6 +154,9 @@ class UsxModel:
         if rounding is None:
             rounding = "half_even" if revision_b else "truncate"
         self.rounding = rounding
+
+        # ECO B returns a strong input at full scale, and revision B carries it too
+        self.fast_return = revision_b if fast_return is None else fast_return
 
         # Fill the SRAMs with junk, because rst_n clears only their pointers and fill counts
         self.buffers = [[(0x5A5AA5A5 ^ (i << 24) ^ (address * 0x01010101)) & MASK32
@@ -240,7 +243,7 @@ class UsxModel:
                     | (STATUS_LOCKED if self.locked else 0)
                     | (STATUS_COMMIT_PENDING if self.commit_pending else 0))
         if address == ADDR_FASTRET_STATUS:
-            return self.fastret_status if self.revision_b else 0
+            return self.fastret_status if self.fast_return else 0
         if address == ADDR_STRONG_INPUT:
             return self.strong_inputs()
         if ADDR_SQ_FACTOR <= address < ADDR_SQ_FACTOR + 4 * INPUTS:
@@ -384,6 +387,7 @@ class UsxModel:
         fast_return = [False] * INPUTS
         if not self.squelch_enabled:
             return fast_return
+        ramped = [self.muted[i] or self.factor[i] < UNITY_FACTOR for i in range(INPUTS)]
 
         for i in range(INPUTS):
             active = self.in_power[i] >= self.unmute_thr[i]
@@ -399,14 +403,16 @@ class UsxModel:
             else:
                 self.factor[i] = min(UNITY_FACTOR, self.factor[i] + self.ramp_step)
 
-        # Let a loud sample override the ramp in revision B
-        if self.revision_b and powers is not None:
+        # Let a strong sample override the decision with ECO B. Only a return from a muted or
+        # ramped state sets the sticky bit.
+        if self.fast_return and powers is not None:
             for i in range(INPUTS):
                 if powers[i] > 4 * self.unmute_thr[i]:
                     self.muted[i] = False
                     self.factor[i] = UNITY_FACTOR
-                    self.fastret_status |= 1 << i
-                    fast_return[i] = True
+                    if ramped[i]:
+                        self.fastret_status |= 1 << i
+                        fast_return[i] = True
         return fast_return
 
     # Values read once the loop has settled
