@@ -227,3 +227,15 @@ as rows C3 to C6.
      - minor
      - The ECO B comparison acts only in a frame whose strobe arrived.
      - ECO B testbench (open)
+   * - C7
+     - In revision A the power unit's instantaneous power drove nothing, so
+       synthesis and the flow could remove its registers and adders, and the
+       comparison with four times ``UNMUTE_THR`` did not exist. ECO B would then
+       add eight 34-bit comparisons and possibly the power registers, several
+       hundred cells against about 80 gates.
+     - moderate
+     - The comparison is live in revision A. Each input's result is registered
+       in the squelch loop every cycle and read as ``STRONG_INPUT``, so that
+       ECO B adds only the bypass, the forced full-scale factor and the sticky
+       bits. The netlist grows by 1,121 cells, within the frozen outline.
+     - ``STRONG_INPUT`` checks in the testbench, synthesis of commit 13550bd

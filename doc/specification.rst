@@ -371,10 +371,26 @@ ECO B, fast return
 RTL freeze
 ----------
 
-The RTL is frozen at commit 99f7898, with ``LANES = 2``. Its synthesized
-netlist has 64,961 cells (61,227 without buffers) and 878,923 um2 of logic
-beside the eight SRAMs (395,908 um2). At 46% utilization this gives a core of
-1336.32 x 2003.40 um and a die of 1351.68 x 2018.52 um. Detailed placement of
-run r05 has 70,179 instances, spare cells included. From the freeze on, an RTL
-change needs a reason from a report, a review row or a failing test, and goes
-through the same review as the plan.
+The RTL was frozen at commit 99f7898, with ``LANES = 2``, and the outline was
+frozen with it: a core of 1336.32 x 2003.40 um and a die of 1351.68 x 2018.52 um
+(2,728,393 um2), sized for 46% utilization at an aspect ratio of 1.5. One change
+was made after the freeze, with the failing case of the design review's row C7
+as its reason: the ECO B comparison became live in revision A (commit 13550bd).
+That netlist has 66,082 synthesized cells (62,321 without buffers) and 888,376
+um2 of logic at synthesis, 845,674 um2 once the synthesis buffers are removed,
+so it fills the frozen core to 46.4% with the eight SRAMs (395,908 um2). The
+floorplan keeps the frozen outline and stops if the netlist leaves 46 +- 0.5%.
+From the freeze on, an RTL change needs a reason from a report, a review row or
+a failing test, and goes through the same review as the plan.
+
+Planned size
+------------
+
+The requirements estimated about 33,000 placed instances. At ``LANES = 2``, the
+smallest allowed, the design synthesizes to about 66,000 cells and places about
+70,000 instances (runs r01, r05 and r06). The kit has no full-adder cell, so the
+multipliers and squarers map to about three times the cells that the estimate
+allowed, and the squelch loop's comparators and threshold registers were not
+in the estimate. The planned size is therefore corrected to 66,000 synthesized
+cells, which the sign-off limits now state, and about 70,000 placed instances.
+The function was neither cut nor padded to move the count.
