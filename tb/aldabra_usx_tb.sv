@@ -59,6 +59,15 @@ module aldabra_usx_tb;
   localparam int MAX_CASE_FRAMES = 4096;
   localparam int MAX_CASE_WRITES = 1024;
 
+  // ECO A rounds the sector outputs half to even, which changes the cases' outputs and end state
+`ifdef USX_ECO_A
+  localparam bit ROUND_HALF_EVEN = 1'b1;
+  localparam string CASE_RESULTS = "tests/cases/eco_a/";
+`else
+  localparam bit ROUND_HALF_EVEN = 1'b0;
+  localparam string CASE_RESULTS = "tests/cases/";
+`endif
+
   // Ports
   logic clk;
   logic rst_n;
@@ -357,6 +366,19 @@ module aldabra_usx_tb;
     return value[15:0];
   endfunction
 
+  // Sector output of an accumulator: truncated, or rounded half to even
+  function automatic logic [15:0] sector_value(input longint accumulator);
+    longint preloaded;
+    longint value;
+    if (!ROUND_HALF_EVEN)
+      return sat16(accumulator >>> 10);
+    preloaded = accumulator + 512;
+    value = preloaded >>> 10;
+    if (preloaded[9:0] == 10'd0 && value >= -32768 && value <= 32767)
+      value[0] = 1'b0;
+    return sat16(value);
+  endfunction
+
   function automatic logic [31:0] power_step(input logic [31:0] estimate, input logic [31:0] sample);
     longint i;
     longint q;
@@ -404,7 +426,7 @@ module aldabra_usx_tb;
       sum_q[sector] += xi * gq + xq * gi;
     end
     for (int k = 0; k < 4; k++)
-      result[32*k +: 32] = {sat16(sum_i[k] >>> 10), sat16(sum_q[k] >>> 10)};
+      result[32*k +: 32] = {sector_value(sum_i[k]), sector_value(sum_q[k])};
     return result;
   endfunction
 
@@ -1665,6 +1687,7 @@ module aldabra_usx_tb;
 
   task automatic run_case(input string name);
     string stem;
+    string results;
     int frames;
     int settle_frames;
     int step;
@@ -1674,8 +1697,9 @@ module aldabra_usx_tb;
       case_cfg[i] = '1;
     foreach (case_end[i])
       case_end[i] = 'x;
+    results = {CASE_RESULTS, name};
     if (!file_exists({stem, ".meta.mem"}) || !file_exists({stem, ".cfg.mem"}) || !file_exists({stem, ".in.mem"})
-        || !file_exists({stem, ".out.mem"}) || !file_exists({stem, ".end.mem"})) begin
+        || !file_exists({results, ".out.mem"}) || !file_exists({results, ".end.mem"})) begin
       error($sformatf("case %s is missing a file", name));
       return;
     end
@@ -1687,8 +1711,8 @@ module aldabra_usx_tb;
       return;
     end
     $readmemh({stem, ".in.mem"}, case_in, 0, frames - 1);
-    $readmemh({stem, ".out.mem"}, case_out, 0, frames - 1);
-    $readmemh({stem, ".end.mem"}, case_end);
+    $readmemh({results, ".out.mem"}, case_out, 0, frames - 1);
+    $readmemh({results, ".end.mem"}, case_end);
     $display("cases: %s, %0d frames", name, frames);
 
     // Configure from reset
@@ -1754,6 +1778,88 @@ module aldabra_usx_tb;
   task automatic test_cases();
     run_case("squelch_ramp");
     run_case("routes_mixed");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: rounding at the sector outputs
+
+  // Sector k adds input 2k at unity gain and input 2k + 1 at a gain of one LSB, so each
+  // accumulator holds 1024 times the first sample plus the second
+  task automatic test_rounding();
+    longint cases [32][3];
+    logic [255:0] frames [$];
+    logic [255:0] data;
+    int frames_before;
+
+    // Accumulator in 1/1024 of an output LSB, truncated result, rounded result
+    cases = '{
+      '{0, 0, 0}, '{1, 0, 0}, '{-1, -1, 0}, '{512, 0, 0}, '{-512, -1, 0}, '{1536, 1, 2}, '{2560, 2, 2},
+      '{3584, 3, 4}, '{-1536, -2, -2}, '{-2560, -3, -2}, '{-3584, -4, -4}, '{2561, 2, 3}, '{2559, 2, 2},
+      '{-2559, -3, -2}, '{-2561, -3, -3}, '{1049088, 1024, 1024}, '{1050112, 1025, 1026},
+      '{-1049088, -1025, -1024}, '{-1050112, -1026, -1026},
+      '{33552896, 32766, 32766}, '{33553408, 32767, 32767}, '{33553919, 32767, 32767},
+      '{33553920, 32767, 32767}, '{33553921, 32767, 32767}, '{33554944, 32767, 32767},
+      '{-33552896, -32767, -32766}, '{-33553920, -32768, -32768}, '{-33554432, -32768, -32768},
+      '{-33554943, -32768, -32768}, '{-33554944, -32768, -32768}, '{-33554945, -32768, -32768},
+      '{-33555968, -32768, -32768}
+    };
+    $display("rounding: %0d accumulator values, %s", $size(cases),
+             ROUND_HALF_EVEN ? "rounded half to even" : "truncated");
+
+    // Check the bench's own arithmetic against the table first
+    foreach (cases[n]) begin
+      longint expected;
+      expected = ROUND_HALF_EVEN ? cases[n][2] : cases[n][1];
+      if (sector_value(cases[n][0]) !== 16'(expected))
+        error($sformatf("bench rounds %0d to %0d, the table gives %0d", cases[n][0],
+                        $signed(sector_value(cases[n][0])), expected));
+    end
+
+    // Split each value into 1024 times a whole part plus a remainder, eight values a frame
+    data = '0;
+    foreach (cases[n]) begin
+      longint whole;
+      longint remainder;
+      int sector;
+      int part;
+      whole = cases[n][0] >>> 10;
+      if (whole > 32767)
+        whole = 32767;
+      if (whole < -32768)
+        whole = -32768;
+      remainder = cases[n][0] - 1024 * whole;
+      sector = (n / 2) % 4;
+      part = n % 2 == 0 ? 16 : 0;
+      data[64*sector + part +: 16] = 16'(whole);
+      data[64*sector + 32 + part +: 16] = 16'(remainder);
+      if (n % 8 == 7) begin
+        frames.push_back(data);
+        data = '0;
+      end
+    end
+
+    // Route both inputs of every sector, then send one frame of values per strobe
+    for (int sector = 0; sector < 4; sector++) begin
+      set_entry(4 * sector, route_word(1, sector, 2 * sector, 0), {4'b0, 12'h400, 4'b0, 12'h000});
+      set_entry(4 * sector + 1, route_word(1, sector, 2 * sector + 1, 0), {4'b0, 12'h001, 4'b0, 12'h000});
+    end
+    commit_table();
+    check_active_table();
+    frames_before = frames_output;
+    data_source = DATA_FIXED;
+    fixed_valid = 8'hFF;
+    fixed_data = frames[0];
+    start_strobes(frames.size());
+    for (int n = 1; n < frames.size(); n++) begin
+      longint strobe_edge;
+      wait_strobe(strobe_edge);
+      fixed_data = frames[n];
+    end
+    wait (!strobe_on);
+    drain();
+    if (frames_output - frames_before != frames.size())
+      error($sformatf("rounding: %0d frames output of %0d", frames_output - frames_before, frames.size()));
+    data_source = DATA_RANDOM;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3342,6 +3448,7 @@ module aldabra_usx_tb;
       "delays": test_delays();
       "registers": test_registers();
       "squelch": test_squelch();
+      "rounding": test_rounding();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -41,8 +41,8 @@ def route_writes(routes):
     return writes
 
 
-def run_model(config, frames):
-    model = UsxModel(lanes=LANES)
+def run_model(config, frames, rounding="truncate"):
+    model = UsxModel(lanes=LANES, rounding=rounding)
     for address, data in config:
         response = model.write(address, data)
         if response != usx.OKAY:
@@ -52,7 +52,7 @@ def run_model(config, frames):
     return model, results
 
 
-def save_case(directory, name, config, frames, model, results):
+def save_case(directory, name, config, frames, model, results, kinds=None):
     end = model.end_state()
 
     # Check that every factor has settled to its end of the range
@@ -71,7 +71,10 @@ def save_case(directory, name, config, frames, model, results):
         "meta": [f"{len(frames):08X}"],
     }
 
+    directory.mkdir(parents=True, exist_ok=True)
     for kind, lines in files.items():
+        if kinds is not None and kind not in kinds:
+            continue
         path = directory / f"{name}.{kind}.mem"
         path.write_text("\n".join(lines) + "\n")
         print(f"  wrote {path.name}: {len(lines)} lines, {path.stat().st_size} bytes")
@@ -224,6 +227,11 @@ def main():
         config, frames, model, results = build(random.Random(seed))
         print(f"  {len(config)} register writes, {len(frames)} frames")
         save_case(args.out, name, config, frames, model, results)
+
+        # ECO A rounds half to even, which changes only the outputs and the end state
+        model, results = run_model(config, frames, rounding="half_even")
+        print("  ECO A, rounded half to even")
+        save_case(args.out / "eco_a", name, config, frames, model, results, kinds=("out", "end"))
     print("all cases written")
 
 
