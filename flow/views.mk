@@ -1,0 +1,102 @@
+# Aldabra-USX hand-off views
+
+# Revision A is read from the final stage. An ECO revision passes its own database, DEF, GDS,
+# nominal extraction, revision name and committed folder on the command line.
+VIEWS_REVISION ?= A
+VIEWS_ODB ?= $(FINAL_ODB)
+VIEWS_DEF ?= $(FINAL_DEF)
+VIEWS_GDS ?= $(FINAL_GDS)
+VIEWS_SPEF ?= $(FINAL_DIR)/$(DESIGN_NAME).spef
+VIEWS_DIR ?= build/views/$(VIEWS_REVISION)
+VIEWS_COMMITTED ?= views/$(DESIGN_NAME)
+VIEWS_THREADS ?= 2
+export VIEWS_THREADS
+
+# Typical corner, for the views alone
+export TYPICAL_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# Name the inputs by absolute path. The flow's rules name the same files by relative path, so
+# make then takes them as they are and never rebuilds the flow for a view.
+VIEWS_INPUT_ODB = $(abspath $(VIEWS_ODB))
+VIEWS_INPUT_DEF = $(abspath $(VIEWS_DEF))
+VIEWS_INPUT_GDS = $(abspath $(VIEWS_GDS))
+VIEWS_INPUT_SPEF = $(abspath $(VIEWS_SPEF))
+
+VIEWS_NAME = $(VIEWS_DIR)/$(DESIGN_NAME)
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_CORNERS = slow typical fast
+VIEWS_MODES = func shift
+VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).spef)
+VIEWS_SMALL = $(VIEWS_NAME).lef $(VIEWS_NAME)_pins.csv \
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_NAME)_$(mode).sdc) \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).lib)
+VIEWS_LARGE = $(VIEWS_NAME).gds $(VIEWS_NAME).def $(VIEWS_NAME).v $(VIEWS_NAME)_power.v $(VIEWS_SPEFS)
+VIEWS_OPENROAD = /usr/bin/time -f "$$(basename $@): %e s, %M KB" openroad -exit -no_init -threads $(VIEWS_THREADS)
+
+.PHONY: views views-update
+.NOTPARALLEL: views
+
+views: $(VIEWS_LARGE) $(VIEWS_SMALL)
+	@echo "views: revision $(VIEWS_REVISION) written to $(VIEWS_DIR)"
+
+# Copy the small views into the repository, to be committed with the revision
+views-update: $(VIEWS_SMALL)
+	mkdir -p $(VIEWS_COMMITTED)
+	cp $^ $(VIEWS_COMMITTED)/
+	@echo "views: $(words $^) views copied to $(VIEWS_COMMITTED)"
+
+# Layout and DEF
+$(VIEWS_NAME).gds: $(VIEWS_INPUT_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_NAME).def: $(VIEWS_INPUT_DEF)
+	mkdir -p $(@D)
+	cp $< $@
+
+# Parasitics, nominal at the typical corner and scaled by RC_SCALE at the others, as the final stage does
+$(VIEWS_NAME)_typical.spef: $(VIEWS_INPUT_SPEF)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_NAME)_%.spef: $(VIEWS_INPUT_SPEF) flow/scripts/scale_spef.py
+	mkdir -p $(@D)
+	factor=$$(echo $(RC_SCALE) | awk -v corner=$* '{for (i = 1; i < NF; i += 2) if ($$i == corner) print $$(i + 1)}'); \
+	test -n "$$factor" || { echo "views: no factor for $* in RC_SCALE"; exit 1; }; \
+	python3 flow/scripts/scale_spef.py $< $@ $$factor
+
+# Netlists and abstract
+$(VIEWS_NAME).v $(VIEWS_NAME)_power.v $(VIEWS_WORK)/$(DESIGN_NAME)_bloated.lef &: $(VIEWS_INPUT_ODB) flow/scripts/views.tcl
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_ODB=$< VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+		$(VIEWS_OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(VIEWS_WORK)/views.log
+
+$(VIEWS_NAME).lef: $(VIEWS_WORK)/$(DESIGN_NAME)_bloated.lef flow/scripts/abstract_obs.py
+	python3 flow/scripts/abstract_obs.py $< $@
+
+# Pin list
+$(VIEWS_NAME)_pins.csv: $(VIEWS_INPUT_DEF) flow/scripts/pin_list.py
+	mkdir -p $(@D)
+	python3 flow/scripts/pin_list.py $< $@
+
+# Constraints of each mode, resolved on this revision's layout
+$(VIEWS_NAME)_%.sdc: constraints/%.sdc $(VIEWS_INPUT_ODB) $(VIEWS_SPEFS) flow/scripts/view_sdc.tcl
+	mkdir -p $(VIEWS_WORK)
+	MODE=$* MODE_SDC=$< VIEWS_ODB=$(VIEWS_INPUT_ODB) VIEWS_SPEF=$(VIEWS_NAME)_CORNER.spef VIEWS_OUT=$@ \
+		$(VIEWS_OPENROAD) flow/scripts/view_sdc.tcl 2>&1 | tee $(VIEWS_WORK)/sdc_$*.log
+
+# Functional constraints for the timing models. The driving cell is dropped from the clock
+# ports, since write_timing_model would add its delay to every arc.
+$(VIEWS_WORK)/func_model.sdc: $(FUNC_SDC)
+	mkdir -p $(@D)
+	sed 's/^\(set_driving_cell .*\) \[all_inputs\]$$/\1 [all_inputs -no_clocks]/' $< >$@
+	test $$(diff $< $@ | grep -c '^>') -eq 1 || { echo "views: no driving cell line changed in $@"; exit 1; }
+
+# Timing model of each corner, in a session of its own
+$(VIEWS_NAME)_%.lib: $(VIEWS_WORK)/func_model.sdc $(VIEWS_NAME)_%.spef $(VIEWS_INPUT_ODB) flow/scripts/timing_model.tcl
+	CORNER=$* MODEL_SDC=$< CORNER_SPEF=$(VIEWS_NAME)_$*.spef VIEWS_ODB=$(VIEWS_INPUT_ODB) VIEWS_OUT=$@ \
+		$(VIEWS_OPENROAD) flow/scripts/timing_model.tcl 2>&1 | tee $(VIEWS_WORK)/lib_$*.log
+
+# Build the views ahead of sign-off, whose rebuilt check compares them with the committed copies
+signoff: views
