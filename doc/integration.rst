@@ -18,13 +18,160 @@ Both clocks must run while either reset is asserted. ``rst_n`` must stay low
 for at least 8 ``clk`` cycles and ``axi_aresetn`` for at least 4 ``axi_aclk``
 cycles. Either may be asserted alone.
 
-Timing views
-------------
+Each reset port is asynchronous at the pin. In functional mode it drives only
+the first stage of its own two-stage synchronizer, and the constraints bound
+that wire to 3.0 ns from the port with no hold check. In ``test_mode``
+the synchronizers are bypassed and the reset ports reach every reset of their
+domain directly, so in ``shift`` they are timed as ordinary inputs on their
+clocks.
+
+The insertion delay from each clock port to the block's registers is given in
+the Liberty views as the minimum and maximum clock tree path of that port. The
+0.1 ns allowed above between the two clocks applies at the ports, and the
+block's own trees are timed inside it.
+
+Hand-off views
+--------------
 
 The block is signed off flat, with port budgets measured from the mean clock
 arrival at its registers. It has no inner partition, so no flat timing across
-a hierarchy applies inside it. The top level times it from its Liberty views,
-one for each corner, each written in a session of its own.
+a hierarchy applies inside it. You receive it as the views below, all written
+from the final routed database of one revision by ``make views``. The command
+takes about three minutes and writes them to ``build/views/A`` for revision A.
+For an ECO revision, pass its database, DEF, GDS and nominal SPEF as
+``VIEWS_ODB``, ``VIEWS_DEF``, ``VIEWS_GDS`` and ``VIEWS_SPEF``, with its own
+``VIEWS_REVISION`` and ``VIEWS_COMMITTED``. ``make views-update`` copies the
+small views into ``views/aldabra_usx``, where they are committed, and the
+sign-off checks that they equal a fresh build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Kept
+   * - Layout
+     - ``aldabra_usx.gds``
+     - built
+   * - DEF
+     - ``aldabra_usx.def``
+     - built
+   * - Netlist, without and with supply pins (filler cells removed)
+     - ``aldabra_usx.v``, ``aldabra_usx_power.v``
+     - built
+   * - Parasitics, one for each corner
+     - ``aldabra_usx_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - built
+   * - Abstract
+     - ``aldabra_usx.lef``
+     - committed
+   * - Liberty, one for each corner
+     - ``aldabra_usx_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - committed
+   * - Constraints, one for each mode
+     - ``aldabra_usx_func.sdc``, ``aldabra_usx_shift.sdc``
+     - committed
+   * - Pin list
+     - ``aldabra_usx_pins.csv``
+     - committed
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAM
+     - Capacitance
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - nominal times 1.12
+   * - typical
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - nominal
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - nominal times 0.88
+
+The kit's extraction rules are nominal. The typical SPEF is the final stage's
+extraction as written, and the slow and fast SPEFs scale every ground and
+coupling capacitance of it by the factors above, as the final stage does for
+its own timing. Resistance is not scaled.
+
+Constraints
+   Each SDC is the committed constraint file of its mode, read on the routed
+   database with its clock trees and written out again with every name
+   resolved, so you can read it without the block's scripts. The clocks are
+   defined on ``clk`` and ``axi_aclk`` and propagated through the block's own
+   trees. Every port budget counts from the clock pin of one register, named
+   by ``-reference_pin``, which is the register nearest the mean clock arrival
+   at all three corners. An SDC therefore belongs to the netlist of the same
+   revision. Every input is driven by ``sg13g2_buf_4`` and every output is
+   loaded with 20 fF, in place of the chip's own drivers and loads. Both modes
+   carry 5% derates, 0.22 ns of setup and 0.05 ns of hold uncertainty, and
+   0.1 ns more between the two clocks. ``func`` holds ``test_mode`` and
+   ``scan_en`` at 0, and ``shift`` holds both at 1 with both clocks at 40 ns.
+   Names are written as OpenSTA reads them, with the brackets of bus bits and
+   register names taken literally.
+
+Liberty
+   Each view is written by ``write_timing_model`` in a session that loads only
+   its own corner's libraries and SPEF. Its constraints are those of ``func``
+   without a driving cell on the clock ports, because the model would
+   otherwise add that cell's delay to every arc. A view contains the setup and
+   hold arcs of every input against its clock, the clock-to-output delay of
+   every output as a table over load, and the clock tree path of each clock
+   port. Its delays include the block's 5% derates. It leaves out the clock
+   uncertainty and the port budgets, which your constraints supply, the
+   ``shift`` mode, the paths inside the block and any power data. Because
+   ``func`` holds ``test_mode`` and ``scan_en`` at 0, those two ports and
+   ``scan_out`` have no arcs, and ``scan_in`` has only the setup and hold of
+   the scan flops. ``VDD`` and ``VSS`` appear as input pins without arcs.
+
+Abstract
+   The LEF obstructs Metal1 to Metal5 over the whole die area, with the
+   signal pins on their own layers at the edges. The ``VDD`` and ``VSS`` pins are the
+   TopMetal1 stripes described under *Power*, and TopMetal1 is obstructed
+   between, above and below them but not over them, so your TopMetal2 vias can
+   land on the stripes. Nothing is drawn or obstructed on TopMetal2.
+
+Pins
+----
+
+The pin list gives every signal port with its direction, edge, order along the
+edge, layer and centre in micrometres from the die's lower left corner. Order
+counts from the south end of the east and west edges and from the west end of
+the north edge. Within a group, neighbouring pins are one routing track apart
+(0.42 um on the east and west edges, 0.48 um on the north edge). Along each
+edge the pins alternate between the two layers in the table. No pin is on the
+south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports in order
+     - Layers
+   * - north
+     - every ``s_axi_*`` port in dictionary order of name and bit (from about
+       558 um), then ``axi_aresetn``, ``axi_aclk``, ``clk`` and ``rst_n`` (about
+       674 um), then ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[7]`` and
+       ``scan_out[0]`` to ``[7]`` (from about 744 um)
+     - Metal2, Metal4
+   * - east
+     - ``dl_out[0]`` to ``[159]`` in the downlink band (about 2 to 68 um), then
+       for each SRAM pair ``j`` (0 to 3), at the height of its channel,
+       ``ul_in_valid[2j]``, ``ul_in_valid[2j+1]`` and ``ul_in_data[64j]`` to
+       ``[64j+63]``, with ``ul_in_frame`` alone between pairs 1 and 2 (about
+       1046 um)
+     - Metal3, Metal5
+   * - west
+     - ``dl_in[0]`` to ``[159]`` in the downlink band (about 31 to 97 um), then
+       ``ul_out_valid[0]`` to ``[3]`` and ``ul_out_data[0]`` to ``[127]`` at
+       mid-height (about 1029 to 1084 um)
+     - Metal3, Metal5
 
 Power
 -----
@@ -47,3 +194,42 @@ Downlink
 ``dl_in`` enters on the west edge and ``dl_out`` leaves on the east edge, both
 in the band along the south edge. The two stages inside the block have no
 reset, and the chip's timing plan fixes their count.
+
+Known misses
+------------
+
+The block is not signed off. The last whole sign-off run (r06) left the items
+below open, and the views you receive carry them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (r06)
+     - What it means for the chip
+   * - Setup in ``func`` at the slow corner
+     - WNS -0.500 ns, TNS -3.786 ns over 15 endpoints inside the capture units
+       and the squelch loop
+     - The paths are internal, so the Liberty views do not show them
+   * - Hold in ``shift`` at the fast corner
+     - -0.017 ns from ``rst_n`` to the core reset synchronizer
+     - Change ``rst_n`` no earlier than 0.017 ns after the mean clock arrival
+       in ``shift``
+   * - Slew at SRAM data inputs
+     - 8 pins up to 0.716 ns against the Liberty's 0.595 ns at the slow corner
+     - None at the ports
+   * - ``scan_out`` ports
+     - driven by the AND gates that hold them low in ``func``, with no port
+       buffer
+     - Keep the ``scan_out`` loads small
+   * - SRAM clock lead and clock offset
+     - SRAM pairs 1 and 2 clocked 0.201 and 0.109 ns ahead of the registers'
+       mean against the project's 0.25 to 0.55 ns, ``clk`` reaching the
+       registers 0.200 ns ahead of ``axi_aclk`` against 0.15 ns
+     - None at the ports, since the block's timing includes both
+   * - Margin kept for ECO A at the saturation stage
+     - 1.695 ns against 2.0 ns
+     - None in revision A
+   * - Placed instances
+     - 70,179 against about 33,000 planned
+     - None, the outline is frozen
