@@ -123,12 +123,22 @@ Liberty
    otherwise add that cell's delay to every arc. A view contains the setup and
    hold arcs of every input against its clock, the clock-to-output delay of
    every output as a table over load, and the clock tree path of each clock
-   port. Its delays include the block's 5% derates. It leaves out the clock
-   uncertainty and the port budgets, which your constraints supply, the
-   ``shift`` mode, the paths inside the block and any power data. Because
-   ``func`` holds ``test_mode`` and ``scan_en`` at 0, those two ports and
-   ``scan_out`` have no arcs, and ``scan_in`` has only the setup and hold of
-   the scan flops. ``VDD`` and ``VSS`` appear as input pins without arcs.
+   port. Its figures are the corner's delays without derates, because
+   ``write_timing_model`` does not apply the SDC's derates or clock
+   uncertainty. It also leaves out the port budgets, which your constraints
+   supply, the ``shift`` mode, the paths inside the block and any power data.
+   Because ``func`` holds ``test_mode`` and ``scan_en`` at 0, those two ports
+   and ``scan_out`` have no arcs, and ``scan_in`` has only the setup and hold
+   of the scan flops. ``VDD`` and ``VSS`` appear as input pins without arcs.
+
+   Since the derates inside the block are missing, the views are optimistic
+   at the inputs. On the layout of run r06, with 5% derates set at the chip,
+   the views gave more slack than flat timing of the block under the same
+   constraints at every input, by up to 0.18 ns in setup and 0.23 ns in hold
+   at the slow corner, and up to 0.08 and 0.09 ns at the fast corner. At the
+   outputs they gave up to 0.11 ns less setup slack and up to 0.09 ns more
+   hold slack. Keep that much margin at the ports, or time the block flat from
+   its netlist and SPEF where a port path is tight.
 
 Abstract
    The LEF obstructs Metal1 to Metal5 over the whole die area, with the
