@@ -28,7 +28,7 @@ FLOORPLAN_ODB = $(DB_DIR)/2_5_pdn.odb
 PLACE_ODB = $(DB_DIR)/3_2_scan_chains.odb
 DPLACE_ODB = $(DB_DIR)/3_4_detail_place.odb
 CTS_ODB = $(DB_DIR)/4_3_shift_hold.odb
-ROUTE_ODB = $(DB_DIR)/5_3_route_repair.odb
+ROUTE_ODB = $(DB_DIR)/5_4_shift_hold_route.odb
 FINAL_DIR = $(FLOW_DIR)/final
 FINAL_ODB = $(FINAL_DIR)/$(DESIGN_NAME).odb
 FINAL_DEF = $(FINAL_DIR)/$(DESIGN_NAME).def
@@ -133,6 +133,10 @@ $(DB_DIR)/5_2_detail_route.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/detai
 $(DB_DIR)/5_3_route_repair.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/route_repair.tcl \
 		$(DB_DIR)/5_2_detail_route.odb)
 	$(call run_stage,route_repair)
+
+$(DB_DIR)/5_4_shift_hold_route.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/shift_hold_route.tcl \
+		$(DB_DIR)/5_3_route_repair.odb)
+	$(call run_stage,shift_hold_route)
 
 # Filler cells and the final views
 $(DB_DIR)/6_1_fill.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/fill.tcl $(ROUTE_ODB))
@@ -267,3 +271,6 @@ measure-clocks: $(FINAL_ODB)
 check-topmetal2: $(FINAL_GDS)
 	mkdir -p $(OWN_DIR)
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) 2>&1 | tee $(OWN_DIR)/topmetal2.log
+
+# ECO revisions and hand-off views
+-include flow/eco_a.mk flow/eco_b.mk flow/views.mk

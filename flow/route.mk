@@ -18,7 +18,6 @@ export HOLD_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
-export MAX_WIRE_LENGTH = 800
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 30
 export ANTENNA_DIODE = sg13g2_antennanp

@@ -235,8 +235,10 @@ if {[info exists ::env(MEASURE_MODE)]} {
             set slack [expr {[[lindex $paths 0] slack] * 1e9}]
             lappend rows [list clear_slack $name $slack ns ">= $clear_slack_min" \
                 [expr {$slack >= $clear_slack_min ? "pass" : "fail"}]]
-            set paths [find_timing_paths -to [dict get $roles saturated] -path_delay max \
-                -group_path_count 1]
+            # Count the data inputs only. The recovery checks of the core reset tree end on the
+            # same registers, and ECO A leaves them as they are.
+            set data_pins [lmap cell [dict get $roles saturated] {get_pins [get_full_name $cell]/D}]
+            set paths [find_timing_paths -to $data_pins -path_delay max -group_path_count 1]
             if {![llength $paths]} {
                 error "no timed path into the E18 registers of $name"
             }

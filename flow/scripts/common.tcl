@@ -188,3 +188,58 @@ proc repair_setup {} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp \
         -sequence "unbuffer,sizeup,swap,clone,split"
 }
+
+# Pins of every signal net with their places, to find the nets that a repair changes
+proc net_pins {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set pins {}
+        foreach term [$net getITerms] {
+            lappend pins [list [[$term getInst] getName] [[$term getMTerm] getName] {*}[[$term getInst] getLocation]]
+        }
+        dict set found [$net getName] [lsort $pins]
+    }
+    return $found
+}
+
+# Remove the wires of every net whose pins changed or moved since the snapshot, route those
+# nets again, repair antennas on them, and stop on a net left open. The incremental global
+# route must have been started before the changes.
+proc reroute_changed_nets {before stage} {
+    set reports $::env(FLOW_DIR)/reports
+    set changed 0
+    dict for {name pins} [net_pins] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [[ord::get_db_block] findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr changed
+    }
+    puts "$stage: $changed nets to route again"
+    global_route -end_incremental -congestion_report_file $reports/congestion_$stage.rpt
+    set route_options [list -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+        -output_drc $reports/${stage}_drc.rpt -verbose 1]
+    detailed_route {*}$route_options
+
+    # Antennas on the routes that changed
+    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+        repair_antennas $::env(ANTENNA_DIODE) -iterations 1
+        global_connect
+        detailed_route {*}$route_options
+    }
+    check_antennas -report_file $reports/${stage}_antennas.rpt
+
+    # Violations left by the router, and open nets
+    set markers 0
+    if {[file exists $reports/${stage}_drc.rpt]} {
+        set report [open $reports/${stage}_drc.rpt]
+        set markers [regexp -all -line {^\s*violation type:} [read $report]]
+        close $report
+    }
+    puts "$stage: $markers violations left by the router"
+    if {![design_is_routed]} {
+        error "$stage: some nets are not routed"
+    }
+}

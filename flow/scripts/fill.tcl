@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/common.tcl
-load_stage 5_3_route_repair
+load_stage 5_4_shift_hold_route
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -25,15 +25,15 @@ estimate_parasitics -global_routing
 report_corners "global route"
 
 # Repair on the global route parasitics, which see the detours around the SRAM column that
-# the placement estimate misses. Wires longer than MAX_WIRE_LENGTH get repeaters, since a
-# small gate can drive a detour of a millimetre within the slew limit and still miss setup
-# by a nanosecond. Slew and capacitance keep a margin for the detailed routes. Setup is then
-# repaired without new buffers, because rebuffering here strung chains of dozens of buffers
-# that cannot be removed on global routes. Removing buffers raises fanout again, so the
-# design rules are repaired once more at the end. Each round ends with the changed nets
-# routed again.
+# the placement estimate misses. Long nets were given repeaters along their placement
+# before the tree. Repeaters added here for wire length followed the global routes round the
+# column, up to 550 um outside their nets, so this repair keeps to slew and capacitance, with
+# a margin for the detailed routes. Setup is then repaired without new buffers, because
+# rebuffering here strung chains of dozens of buffers that cannot be removed on global
+# routes. Removing buffers raises fanout again, so the design rules are repaired once more
+# at the end. Each round ends with the changed nets routed again.
 set design_margins [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) {*}$design_margins
+repair_design {*}$design_margins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt

@@ -7,8 +7,10 @@ free_scan_enable
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 
-# Slew, capacitance and fanout, the scan enable tree included
-repair_design
+# Slew, capacitance and fanout, the scan enable tree included. Long nets get repeaters here,
+# along the straight line that placement gives, and not at global route, where they would
+# follow detours around the SRAM column.
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 
 # Legalize first, so that setup repair sees the wires that detailed placement leaves
 detailed_placement

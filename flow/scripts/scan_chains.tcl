@@ -263,7 +263,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set out_gate [add_cell sg13g2_and2_2 "scan_out_gate_$chain" {*}[port_location "scan_out\[$chain\]"]]
     [$out_gate findITerm A] connect $previous
     [$out_gate findITerm B] connect [port_net test_mode]
-    [$out_gate findITerm X] connect $out_net
+
+    # Drive the port from a buffer of its own, like every other output
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$out_gate findITerm X] connect $gated_net
+    set out_buffer [add_cell sg13g2_buf_4 "scan_out_buffer_$chain" {*}[port_location "scan_out\[$chain\]"]]
+    [$out_buffer findITerm A] connect $gated_net
+    [$out_buffer findITerm X] connect $out_net
 
     puts [format "scan: chain %d, %d flops, %s to %s" $chain [llength $members] \
         [[lindex $members 0] getName] [[lindex $members end] getName]]

@@ -5,12 +5,14 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 
-# Gates and flops of each cluster. ECO A needs about 15 gates at each sector summer, ECO B
-# about 80 gates and eight status flops at the squelch loop.
-set summer_mix {sg13g2_nand2_1 6 sg13g2_nor2_1 6 sg13g2_xor2_1 4 sg13g2_inv_1 4 sg13g2_mux2_1 4
-    sg13g2_sdfrbpq_1 2}
-set squelch_mix {sg13g2_nand2_1 24 sg13g2_nor2_1 24 sg13g2_xor2_1 16 sg13g2_inv_1 16
-    sg13g2_mux2_1 12 sg13g2_sdfrbpq_1 12}
+# Gates and flops of each cluster. ECO A needs seven gates on each of the two
+# accumulators of a sector summer (tie detect over ten bits, the LSB clear and the preload
+# bit). ECO B needs about 90 gates and eight status flops at the squelch loop for its
+# status register and decode, and places its 80 forcing gates beside the squelch flops.
+set summer_mix {sg13g2_nand2_1 6 sg13g2_nor2_1 6 sg13g2_nor4_1 4 sg13g2_nand3_1 4 sg13g2_and2_1 4
+    sg13g2_or2_1 4 sg13g2_inv_1 4 sg13g2_xor2_1 2 sg13g2_mux2_1 2 sg13g2_a21oi_1 2 sg13g2_sdfrbpq_1 2}
+set squelch_mix {sg13g2_nand2_1 36 sg13g2_nor2_1 36 sg13g2_and2_1 16 sg13g2_or2_1 8 sg13g2_inv_1 16
+    sg13g2_xor2_1 4 sg13g2_mux2_1 12 sg13g2_a21oi_1 10 sg13g2_sdfrbpq_1 12}
 set clusters {}
 for {set sector 0} {$sector < 4} {incr sector} {
     lappend clusters "g_sector\\\[$sector\\\].u_sector_sum" "spare_sector_$sector" $summer_mix

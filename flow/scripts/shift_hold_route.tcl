@@ -1,0 +1,39 @@
+# Hold repair in the shift constraints, on the routed design
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/common.tcl
+read_db $results/5_3_route_repair.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Extract the repaired routes. The placement estimate comes first, so that the nets the
+# repair changes are estimated from their placement and the rest keep their extraction.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/5_3_route_repair.spef
+estimate_parasitics -placement
+read_corner_parasitics $results/5_3_route_repair.spef
+
+# The repair before routing read the reset ports' hold paths on placement estimates, and
+# rst_n ended 17 ps short once routed. Repair them again on the extracted wires.
+read_constraints $::env(SHIFT_SDC_FILE)
+report_corners "shift, routed, before hold repair"
+set before [net_pins]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Route the changed nets again
+reroute_changed_nets $before shift_hold_route
+report_corners "shift, routed, hold repaired"
+
+check_supplies
+report_design_area
+
+save_stage 5_4_shift_hold_route
