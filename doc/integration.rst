@@ -138,7 +138,9 @@ Liberty
    at the slow corner, and up to 0.08 and 0.09 ns at the fast corner. At the
    outputs they gave up to 0.11 ns less setup slack and up to 0.09 ns more
    hold slack. Keep that much margin at the ports, or time the block flat from
-   its netlist and SPEF where a port path is tight.
+   its netlist and SPEF where a port path is tight. ``make views-compare``
+   repeats this comparison for a revision at all three corners in about a
+   minute, and fails if a port is timed in only one of the two.
 
 Abstract
    The LEF obstructs Metal1 to Metal5 over the whole die area, with the

@@ -34,7 +34,7 @@ VIEWS_SMALL = $(VIEWS_NAME).lef $(VIEWS_NAME)_pins.csv \
 VIEWS_LARGE = $(VIEWS_NAME).gds $(VIEWS_NAME).def $(VIEWS_NAME).v $(VIEWS_NAME)_power.v $(VIEWS_SPEFS)
 VIEWS_OPENROAD = /usr/bin/time -f "$$(basename $@): %e s, %M KB" openroad -exit -no_init -threads $(VIEWS_THREADS)
 
-.PHONY: views views-update
+.PHONY: views views-update views-compare
 .NOTPARALLEL: views
 
 views: $(VIEWS_LARGE) $(VIEWS_SMALL)
@@ -97,6 +97,11 @@ $(VIEWS_WORK)/func_model.sdc: $(FUNC_SDC)
 $(VIEWS_NAME)_%.lib: $(VIEWS_WORK)/func_model.sdc $(VIEWS_NAME)_%.spef $(VIEWS_INPUT_ODB) flow/scripts/timing_model.tcl
 	CORNER=$* MODEL_SDC=$< CORNER_SPEF=$(VIEWS_NAME)_$*.spef VIEWS_ODB=$(VIEWS_INPUT_ODB) VIEWS_OUT=$@ \
 		$(VIEWS_OPENROAD) flow/scripts/timing_model.tcl 2>&1 | tee $(VIEWS_WORK)/lib_$*.log
+
+# Port slack through the Liberty views against flat timing of the same layout
+views-compare: $(VIEWS_LARGE) $(VIEWS_SMALL) scripts/compare_views.py scripts/compare_views.tcl
+	python3 scripts/compare_views.py --views $(VIEWS_DIR) --odb $(VIEWS_INPUT_ODB) --out $(VIEWS_WORK)/compare \
+		2>&1 | tee $(VIEWS_WORK)/compare.log
 
 # Build the views ahead of sign-off, whose rebuilt check compares them with the committed copies
 signoff: views
