@@ -146,8 +146,8 @@ The accumulators are 36 bits wide, so they never overflow. The sector output is
 ``yi = sat16(Ai >>> 10)`` and ``yq = sat16(Aq >>> 10)``
 
 where ``sat16`` clamps to -32768 and 32767. Revision A truncates (``>>>`` rounds
-toward minus infinity). Revision B rounds half to even, as described under ECO
-provisions. All four sectors emit the frame in the same cycle with
+toward minus infinity). ECO A and revision B round half to even, as described under ECO
+revisions. All four sectors emit the frame in the same cycle with
 ``ul_out_valid[k]`` high for exactly one cycle. A sector that no entry names
 emits zero.
 
@@ -350,9 +350,9 @@ ECO A, round half to even
    Each of the eight accumulators (I and Q of four sectors) loads half an output
    LSB (512) at its clear in place of zero, and the saturation stage clears the
    output LSB of an exact tie (the ten discarded bits all zero after the
-   preload) that is not saturated. Revision A keeps the clear value as a gate of
-   its own and at least 0.5 ns of setup slack on the clear path. Examples:
-   2.5 gives 2, 3.5 gives 4, 32767.5 gives 32767 and -32768.5 gives -32768.
+   preload) that is not saturated. The RTL keeps the clear value as a signal of
+   its own (``clear_value``), and revision A keeps at least 0.5 ns of setup
+   slack on the clear path. ECO revisions gives the exact rule.
 
 ECO B, fast return
    An input that is muted or below full scale, and whose instantaneous power
@@ -367,6 +367,154 @@ ECO B, fast return
    full-scale factor and the sticky bits. The bypass acts only in a frame
    whose strobe arrived, so that a held power value cannot return an input
    again once strobes stop. ``FASTRET_STATUS`` reads zero in revision A.
+
+ECO revisions
+-------------
+
+Each ECO is made on revision A's routed and signed-off database and gives a
+revision of its own, with its own sign-off configuration. Revision A's RTL,
+scripts and database stay as they are, so that ``make`` still rebuilds it.
+
+ECO A, round half to even
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each accumulator is cleared to 512 in place of zero, so that it holds
+``A + 512`` at E18, where ``A`` is the sum of the sector's products. The E18
+stage forms ``v = (A + 512) >>> 10``. If ``v`` lies within -32768 to 32767 and
+the ten bits that the shift discards are all zero (an exact tie), bit 0 of
+``v`` is cleared. The output is then ``sat16(v)``. A positive tie above the
+range saturates to 32767 and keeps its LSB. A negative tie below the range
+saturates to -32768, whose LSB is zero already.
+
+.. list-table:: Sector outputs, with ``A`` in output LSBs
+   :header-rows: 1
+
+   * - ``A``
+     - Revision A
+     - ECO A
+   * - 2.5
+     - 2
+     - 2
+   * - 3.5
+     - 3
+     - 4
+   * - -0.5
+     - -1
+     - 0
+   * - -2.5
+     - -3
+     - -2
+   * - -3.5
+     - -4
+     - -4
+   * - 32766.5
+     - 32766
+     - 32766
+   * - 32767.5
+     - 32767
+     - 32767
+   * - -32767.5
+     - -32768
+     - -32768
+   * - -32768.5
+     - -32768
+     - -32768
+
+The change is metal-only. Revision A's netlist has no gate of its own for the
+clear value, because synthesis merges the constant zero into the last stage of
+the adder: bit 9's D input is ``(p xor g) and not tree_clear``, formed by one
+``a21oi`` and one ``o21ai``. That input is zero whenever ``tree_clear`` is
+high, so an OR gate with ``tree_clear`` between it and the register loads 512
+and leaves the sum unchanged otherwise. The E18 stage already has its
+out-of-range signal (bits 35 to 25 not all equal) on a net of its own, and the
+LSB clear uses it.
+
+.. list-table:: Cells of ECO A, for each accumulator
+   :header-rows: 1
+
+   * - Function
+     - Cells
+   * - Preload of bit 9
+     - 1 ``or2``
+   * - Tie detect over bits 9 to 0
+     - 2 ``nor4``, 1 ``nor2``, 1 ``nand3``
+   * - LSB clear at E18
+     - 1 ``or2`` (not tie, or out of range), 1 ``and2`` (with bit 0's D input)
+
+This makes 7 cells for each accumulator, 14 for each summer and 56 in all. No
+flop is added. The cells are spares placed beside each summer.
+
+.. list-table:: Spare cells beside each summer
+   :header-rows: 1
+
+   * - Kind
+     - Placed
+     - Used by ECO A
+     - Left
+   * - ``nor4``
+     - 4
+     - 4
+     - 0
+   * - ``or2``
+     - 4
+     - 4
+     - 0
+   * - ``nand3``
+     - 4
+     - 2
+     - 2
+   * - ``nor2``
+     - 6
+     - 2
+     - 4
+   * - ``and2``
+     - 4
+     - 2
+     - 2
+   * - ``nand2``
+     - 6
+     - 0
+     - 6
+   * - ``inv``
+     - 4
+     - 0
+     - 4
+   * - ``xor2``, ``mux2``, ``a21oi``, ``sdfrbpq``
+     - 2 each
+     - 0
+     - 2 each
+
+Note that ``or2`` and ``nor4`` have none to spare. If one of them cannot be
+used, an ``or2`` can be made from a ``nor2`` and an ``inv``, and up to two
+``nor4`` of a summer from two ``nor2`` and an ``and2`` each. A database placed
+before this mix (run r06 and earlier) has no ``nor4``, ``nand3``, ``and2`` or
+``or2`` spares, and ECO A cannot be made metal-only on it.
+
+The layout script finds every spare by its kind and place, taking the nearest
+free one to the summer's registers that the change touches. It finds the
+out-of-range net by its logic function, because placement buffers it, and
+stops if bit 9's D input is not zero while ``tree_clear`` is high. The touched
+nets are routed again, and antennas are repaired with jumpers only, because a
+diode would change the base layers.
+
+An instance is a placed cell of revision A's routed database other than a
+filler cell. The SRAMs, tie cells, antenna diodes and spare cells count. At
+most 1% of them may move, and the sign-off configuration bounds
+``cells_moved`` at 701, 1% of the 70,179 instances after detailed placement,
+which lies below 1% of the routed count. It also freezes the placement, the
+base layers (every cell and its place, the SRAMs and fill included), the clock
+tree, the pins, the pin order and the outline.
+
+To build ECO A, run ``make eco-a`` after revision A's GDS. It patches a copy
+of the RTL in ``build/eco_a/rtl`` with ``eco/eco_a/round_half_even.patch``,
+synthesizes it with revision A's settings, runs the layout script on revision
+A's routed database at two threads, and writes the database, DEF, netlist and
+GDS to ``build/eco_a/final``. To sign it off, run ``make eco-a-signoff``,
+which runs ``signoff run signoff/aldabra_usx_eco_a.toml``. That configuration
+includes revision A's limits unchanged and compares the ECO netlist with the
+resynthesized changed RTL. The ECO's bench runs revision A's runs with the
+``USX_ECO_A`` define, which rounds every expected output half to even and
+reads the ECO A results of the model cases, and adds the ``rounding`` run.
 
 RTL freeze
 ----------
