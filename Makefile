@@ -36,7 +36,8 @@ FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN_NAME).v
 FINAL_GDS = $(FINAL_DIR)/$(DESIGN_NAME).gds
 FINAL_PNG = $(FINAL_DIR)/$(DESIGN_NAME).png
 
-.PHONY: synth floorplan place dplace cts route gds ci-flow check-floorplan check-floorplan-dplace flow-image clean-flow
+.PHONY: synth floorplan place dplace cts route gds ci-flow check-floorplan check-floorplan-dplace flow-image \
+	congestion-image clean-flow
 
 synth: $(SYNTH_NETLIST) $(LOG_DIR)/synth_report.log
 floorplan: $(FLOORPLAN_ODB)
@@ -166,6 +167,16 @@ $(FINAL_GDS): $(call hashes,$(FINAL_DEF))
 $(FINAL_PNG): $(call hashes,$(FINAL_DEF) flow/scripts/image.py)
 	LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" IMAGE_LAYERS="Metal2 Metal3 Metal4 Metal5" \
 		$(PYTHON_EXE) flow/scripts/image.py $(FINAL_DEF) $@
+
+# Global-route congestion picture, from the routes stored with the global route stage. The
+# map is read through the GUI's heat map, which runs offscreen.
+CONGESTION_CSV = $(FLOW_DIR)/reports/congestion_map.csv
+CONGESTION_PNG = $(FLOW_DIR)/reports/congestion.png
+congestion-image: $(DB_DIR)/5_1_global_route.odb
+	mkdir -p $(FLOW_DIR)/reports
+	CONGESTION_ODB=$< CONGESTION_CSV=$(CONGESTION_CSV) QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init -threads 2 -exit flow/scripts/congestion_map.tcl
+	python3 flow/scripts/congestion_image.py $(CONGESTION_CSV) $(CONGESTION_PNG)
 
 # Floorplan and scan targets, at global and at detailed placement
 check-floorplan: $(PLACE_ODB)

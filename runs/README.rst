@@ -91,6 +91,16 @@ kept. Every result rebuilds from the commit that a row names.
      - 0
      - 1,497,394 (55.9%)
      - 74,239
+   * - r07, capture regions
+     - 287adcd
+     - detailed placement, stopped
+     - -1.621
+     -
+     - not repaired
+     - not routed
+     - not routed
+     -
+     -
 
 From r04 on, WNS, TNS and hold are sign-off's, on the final layout with
 extracted parasitics, and the area counts the SRAMs. Utilization is that of
@@ -105,3 +115,4 @@ Records
 - *r04, first route to GDS*
 - *r05, routed timing as sign-off times it*
 - *r06, scan outputs held low and hold repaired in shift*
+- *r07, capture units held at their pair's height*
