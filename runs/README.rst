@@ -92,7 +92,7 @@ kept. Every result rebuilds from the commit that a row names.
      - 1,497,394 (55.9%)
      - 74,239
    * - r07, capture regions
-     - 287adcd
+     - ba67257, regions not kept
      - detailed placement, stopped
      - -1.621
      -

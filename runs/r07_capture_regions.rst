@@ -6,8 +6,10 @@ The multiplier gate at the end of that path sat above the upper SRAM of pair 3
 and the register in the pair's channel, and the repeater that the repair at
 global route put on the wire lay west of the column. Run r07 tried to hold each
 pair's two capture units at the pair's height with a placement region, on the
-netlist of commit 13550bd (66,082 cells). It went as far as detailed placement
-and was stopped there. The flow of the next run does not use regions.
+netlist of commit 13550bd (66,082 cells). It ran from commit ba67257 with the
+region script added to global placement, went as far as detailed placement and
+was stopped there. The region script was not kept, and the flow of the next run
+does not use regions.
 
 .. image:: r07_placed.png
    :width: 300
