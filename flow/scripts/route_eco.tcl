@@ -11,6 +11,7 @@ set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_5_ro
 set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 read_db $results/$input.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+set input_cells [llength [[ord::get_db_block] getInsts]]
 
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
@@ -341,24 +342,28 @@ proc delay_endpoint {pin_name slack reason} {
 
 # Hold in func by the resizer, then by delay cells where it leaves endpoints. Func hold is
 # read again here, since the edits above can speed up a short path. Hold in shift is mended
-# by delay cells alone, because this session times func.
+# by delay cells alone, because this session times func, and only at endpoints that the
+# func repair has not already taken.
 proc mend_hold {violations} {
     set count 0
     set failing {}
     foreach corner $::env(CORNERS) {
         set failing [concat $failing [failing_endpoints min $corner]]
     }
+    set done {}
     if {[llength $failing]} {
         repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
         incr count [llength $failing]
+        foreach row $failing {
+            dict set done [lindex $row 0] 1
+        }
     }
-    set done {}
+    set delayed {}
     foreach corner $::env(CORNERS) {
         foreach row [failing_endpoints min $corner] {
-            lassign $row pin slack
-            if {[dict exists $done $pin]} continue
-            dict set done $pin 1
-            delay_endpoint $pin $slack "func hold left by repair_timing"
+            if {[dict exists $delayed [lindex $row 0]]} continue
+            dict set delayed [lindex $row 0] 1
+            delay_endpoint {*}$row "func hold left by repair_timing"
         }
     }
     foreach corner $::env(CORNERS) {
@@ -490,4 +495,5 @@ check_supplies
 report_design_area
 report_cell_usage
 file copy -force $best_odb $results/$output.odb
+puts "route_eco: $input_cells cells in $input, [llength [$block getInsts]] after the last round"
 puts "route_eco: $best_total violations left, [file tail $best_odb] saved as $results/$output.odb"
