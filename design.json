@@ -32,7 +32,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=cases", "+test=resets", "+test=lock", "+test=realign", "+test=tables",
-                 "+test=delays", "+test=registers", "+test=squelch"]
+                 "+test=delays", "+test=registers", "+test=squelch",
+                 "+test=strong"]
   },
   "spec": "doc/specification.rst",
   "model": "model/usx_model.py",

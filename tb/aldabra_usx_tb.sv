@@ -11,6 +11,7 @@ module aldabra_usx_tb;
   localparam logic [11:0] ADDR_STATUS = 12'h00C;
   localparam logic [11:0] ADDR_COMMIT = 12'h010;
   localparam logic [11:0] ADDR_FASTRET = 12'h014;
+  localparam logic [11:0] ADDR_STRONG = 12'h018;
   localparam logic [11:0] ADDR_SQ_FACTOR = 12'h040;
   localparam logic [11:0] ADDR_IN_POWER = 12'h060;
   localparam logic [11:0] ADDR_MUTE_THR = 12'h080;
@@ -225,6 +226,15 @@ module aldabra_usx_tb;
   int realign_count;
   int dropped_count;
 
+  // Raw power of each input's sample as the power unit registers it, valid from the entry's edge on
+  typedef struct {
+    longint from_edge;
+    logic [31:0] power;
+  } power_entry_t;
+
+  power_entry_t instant_power [8][$];
+  logic [7:0] strong_accepted;
+
   // Squelch loop, followed exactly while the strobes are regular
   bit squelch_exact;
   int factor [8];
@@ -387,6 +397,28 @@ module aldabra_usx_tb;
     q = $signed(sample[15:0]);
     power = 32'(i * i + q * q);
     return estimate - (estimate >> 6) + (power >> 6);
+  endfunction
+
+  function automatic logic [31:0] raw_power(input logic [31:0] sample);
+    longint i;
+    longint q;
+    i = $signed(sample[31:16]);
+    q = $signed(sample[15:0]);
+    return 32'(i * i + q * q);
+  endfunction
+
+  // Strong-input flags that a read reports when its address handshake falls on the given edge
+  function automatic logic [7:0] strong_flags(input longint handshake_edge);
+    logic [7:0] flags;
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0] power;
+      power = 0;
+      foreach (instant_power[i][n])
+        if (instant_power[i][n].from_edge <= handshake_edge)
+          power = instant_power[i][n].power;
+      flags[i] = {2'b00, power} > {reg_unmute[i], 2'b00};
+    end
+    return flags;
   endfunction
 
   function automatic logic [127:0] sector_outputs(input bit use_pending);
@@ -570,8 +602,10 @@ module aldabra_usx_tb;
       // Take back the inputs that the previous sample never reached: inputs 2j and 2j + 1
       // count only if this strobe comes more than j cycles after the previous one
       for (int i = 0; i < 8; i++)
-        if (strobe_edge - last_strobe_edge <= i / 2)
+        if (strobe_edge - last_strobe_edge <= i / 2) begin
           power_in[i] = power_before[i];
+          void'(instant_power[i].pop_back());
+        end
     end
     last_strobe_edge = strobe_edge;
 
@@ -582,6 +616,11 @@ module aldabra_usx_tb;
       history[i][write_pointer] = scale(raw, factor[i]);
       power_before[i] = power_in[i];
       power_in[i] = power_step(power_in[i], raw);
+
+      // Keep the entry in force now and the ones still to come
+      while (instant_power[i].size() > 1 && instant_power[i][1].from_edge < strobe_edge)
+        void'(instant_power[i].pop_front());
+      instant_power[i].push_back('{strobe_edge + 3 + i / 2, raw_power(raw)});
     end
     write_pointer = (write_pointer + 1) % 256;
     if (fill < 256)
@@ -656,6 +695,8 @@ module aldabra_usx_tb;
     reset_registers();
     squelch_release();
     recent_outputs.delete();
+    foreach (instant_power[i])
+      instant_power[i].delete();
     for (int k = 0; k < 4; k++)
       decision_power[k] = 0;
     checks_on = 1;
@@ -1105,6 +1146,8 @@ module aldabra_usx_tb;
         continue;
       end
       request.accepted = cycle;
+      if (request.address[11:2] == ADDR_STRONG[11:2])
+        strong_accepted = strong_flags(cycle);
       read_accepted.push_back(request);
       read_accepted_count++;
     end
@@ -1159,6 +1202,8 @@ module aldabra_usx_tb;
       return reg_ctrl;
     if (word == 3)
       return status_value();
+    if (word == 6)
+      return {24'b0, strong_accepted};
     if (word >= 'h10 && word < 'h18)
       return {15'b0, mute_flags[word - 'h10], 7'b0, 9'(factor[word - 'h10])};
     if (word >= 'h18 && word < 'h20)
@@ -1313,6 +1358,10 @@ module aldabra_usx_tb;
     core_before = core_epoch;
     old_value = expected_read(address);
     axi_read(address, data, response, accepted, answered);
+
+    // The flags move with the strobes, so a read cut by rst_n is held to their value at its handshake
+    if (address[11:2] == ADDR_STRONG[11:2])
+      old_value = {24'b0, strong_accepted};
     judge_read(address, data, old_value, core_before, response, accepted, answered);
   endtask
 
@@ -1622,7 +1671,7 @@ module aldabra_usx_tb;
     endcase
   endfunction
 
-  // Random address whose value does not move with traffic
+  // Random address whose value the bench follows under traffic
   function automatic logic [11:0] random_read_address();
     case ($urandom_range(5))
       0: return ADDR_ID;
@@ -2971,7 +3020,7 @@ module aldabra_usx_tb;
 
     // Unmapped addresses read zero and ignore writes
     $display("registers: unmapped addresses");
-    for (int word = 6; word < 'h10; word++) begin
+    for (int word = 7; word < 'h10; word++) begin
       write_register(12'(4 * word), $urandom());
       check_register(12'(4 * word));
     end
@@ -3275,6 +3324,327 @@ module aldabra_usx_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: strong-input flags
+
+  localparam int STRONG_KINDS = 9;
+  localparam logic [7:0] SWEEP_MASK = 8'h96;
+
+  // Expected flags and raw powers of the last strong round
+  logic [7:0] strong_expected;
+  longint strong_power [8];
+
+  // Strobe edges of the sweep and the pattern each one carried
+  longint sweep_edge [$];
+  bit sweep_pattern [$];
+  bit sweep_done;
+  logic [255:0] sweep_data [2];
+
+  // Sample and UNMUTE_THR of one input with p just above, at or just below 4 * UNMUTE_THR
+  task automatic strong_pick(input int kind, input int round, input int magnitude, input int smallest,
+                             output bit valid, output logic [31:0] sample, output logic [31:0] threshold,
+                             output bit is_strong, output longint power);
+    longint i_part;
+    longint q_part;
+    i_part = longint'($urandom_range((1 << (magnitude - 1)) - 1, smallest));
+    q_part = longint'($urandom_range((1 << (magnitude - 1)) - 1, 0));
+    if ($urandom_range(1))
+      i_part = -i_part;
+    if ($urandom_range(1))
+      q_part = -q_part;
+
+    // Set the parities that give p modulo 4
+    if (kind <= 2) begin
+      i_part -= i_part & 1;
+      q_part -= q_part & 1;
+      if (i_part == 0 && q_part == 0)
+        i_part = 2;
+    end else if (kind <= 4) begin
+      i_part |= 1;
+      q_part -= q_part & 1;
+    end else if (kind <= 6) begin
+      i_part |= 1;
+      q_part |= 1;
+    end else if (kind == 8) begin
+      i_part = -32768;
+      q_part = -32768;
+    end
+    power = i_part * i_part + q_part * q_part;
+    sample = {16'(i_part), 16'(q_part)};
+    valid = 1;
+    is_strong = 0;
+
+    // Place the threshold against p
+    case (kind)
+      0: begin
+        threshold = 32'(power / 4 - 1);
+        is_strong = 1;
+      end
+      1: threshold = 32'(power / 4);
+      2: threshold = 32'(power / 4 + 1);
+      3: begin
+        threshold = 32'((power - 1) / 4);
+        is_strong = 1;
+      end
+      4: threshold = 32'((power + 3) / 4);
+      5: begin
+        threshold = 32'((power - 2) / 4);
+        is_strong = 1;
+      end
+      6: threshold = 32'((power + 2) / 4);
+      7: begin
+        valid = 0;
+        sample = $urandom();
+        threshold = 0;
+        power = 0;
+      end
+      default: begin
+        // Full scale gives p = 2^31, where a 32-bit product of the threshold would wrap
+        case (round % 4)
+          0: begin
+            threshold = 32'h1FFF_FFFF;
+            is_strong = 1;
+          end
+          1: threshold = 32'h2000_0000;
+          2: threshold = 32'h4000_0000;
+          default: threshold = 32'h4000_0001;
+        endcase
+      end
+    endcase
+  endtask
+
+  // Send one strobe with the given data and let its flags settle
+  task automatic strobe_once(input logic [7:0] valid, input logic [255:0] data);
+    fixed_valid = valid;
+    fixed_data = data;
+    data_source = DATA_FIXED;
+    start_strobes(1);
+    wait (!strobe_on);
+    wait_clk(FRAME);
+  endtask
+
+  // One sample on every input with a known flag, kinds rotated over the inputs. A low magnitude of 12 keeps
+  // |I| at 1024 or more, so that every threshold stays far above P_in.
+  task automatic strong_round(input int round, input int kinds, input int low_magnitude);
+    logic [7:0] valid;
+    logic [255:0] data;
+    logic [31:0] value;
+    for (int i = 0; i < 8; i++) begin
+      bit sample_valid;
+      bit is_strong;
+      logic [31:0] sample;
+      logic [31:0] threshold;
+      strong_pick((i + round) % kinds, round, $urandom_range(16, low_magnitude),
+                  low_magnitude > 1 ? 1 << (low_magnitude - 2) : 0, sample_valid, sample, threshold, is_strong,
+                  strong_power[i]);
+      valid[i] = sample_valid;
+      data[32*i +: 32] = sample;
+      strong_expected[i] = is_strong;
+      write_register(ADDR_UNMUTE_THR + 12'(4 * i), threshold);
+    end
+    strobe_once(valid, data);
+    read_register(ADDR_STRONG, value);
+    if (value !== {24'b0, strong_expected})
+      error($sformatf("round %0d: STRONG_INPUT reads %h, expected %h", round, value, strong_expected));
+  endtask
+
+  // Read the flags in the axi_aclk cycle of an UNMUTE_THR write, then once more
+  task automatic strong_same_cycle(input int index, input logic [31:0] threshold);
+    logic [31:0] old_flags;
+    logic [31:0] data;
+    int write_response;
+    int read_response;
+    longint write_accepted;
+    longint read_accepted;
+    longint answered;
+    read_register(ADDR_STRONG, old_flags);
+    fork
+      axi_write(ADDR_UNMUTE_THR + 12'(4 * index), threshold, 4'hF, write_response, write_accepted, answered);
+      axi_read(ADDR_STRONG, data, read_response, read_accepted, answered);
+    join
+    if (write_accepted != read_accepted)
+      error($sformatf("UNMUTE_THR write and STRONG_INPUT read accepted at %0d and %0d, not together",
+                      write_accepted, read_accepted));
+    if (write_response != OKAY || read_response != OKAY)
+      error("same-cycle threshold write and flag read failed");
+    model_write(ADDR_UNMUTE_THR + 12'(4 * index), threshold);
+    if (data !== old_flags)
+      error($sformatf("STRONG_INPUT read with a write of UNMUTE_THR[%0d] returned %h, expected the old %h", index,
+                      data, old_flags));
+    strong_expected[index] = {2'b00, 32'(strong_power[index])} > {threshold, 2'b00};
+    read_register(ADDR_STRONG, data);
+    if (data !== {24'b0, strong_expected})
+      error($sformatf("STRONG_INPUT reads %h after UNMUTE_THR[%0d] became %h, expected %h", data, index, threshold,
+                      strong_expected));
+  endtask
+
+  // Flip the sweep's pattern after each strobe
+  task automatic sweep_flipper();
+    longint strobe_edge;
+    bit pattern;
+    pattern = 0;
+    while (!sweep_done) begin
+      wait_strobe(strobe_edge);
+      if (sweep_done)
+        break;
+      sweep_edge.push_back(strobe_edge);
+      sweep_pattern.push_back(pattern);
+      pattern = !pattern;
+      fixed_data = sweep_data[pattern];
+    end
+  endtask
+
+  // Reads at every offset from the strobe while the inputs change between strong and not strong in every frame
+  task automatic strong_sweep();
+    logic [7:0] pattern_mask [2];
+    bit offset_seen [FRAME];
+    logic [31:0] data;
+    int response;
+    longint accepted;
+    longint answered;
+
+    // Strong means 40004 against 40000, and not strong exactly 40000
+    pattern_mask[0] = SWEEP_MASK;
+    pattern_mask[1] = ~SWEEP_MASK;
+    for (int i = 0; i < 8; i++) begin
+      write_register(ADDR_UNMUTE_THR + 12'(4 * i), 32'd10000);
+      for (int p = 0; p < 2; p++)
+        sweep_data[p][32*i +: 32] = pattern_mask[p][i] ? {16'd200, 16'd2} : {16'd200, 16'd0};
+    end
+    $display("strong: reads swept over the frame, flags %h and %h in turn", pattern_mask[0], pattern_mask[1]);
+
+    sweep_edge.delete();
+    sweep_pattern.delete();
+    sweep_done = 0;
+    fixed_valid = 8'hFF;
+    fixed_data = sweep_data[0];
+    data_source = DATA_FIXED;
+    start_strobes();
+    fork
+      sweep_flipper();
+    join_none
+    wait_frames(3);
+
+    // Each pair of inputs reports the new sample from its edge E3+j on
+    foreach (offset_seen[n])
+      offset_seen[n] = 0;
+    for (int n = 0; n < 48; n++) begin
+      logic [7:0] expected;
+      int latest;
+      wait_clk($urandom_range(FRAME - 1));
+      axi_read(ADDR_STRONG, data, response, accepted, answered);
+      latest = -1;
+      foreach (sweep_edge[k])
+        if (sweep_edge[k] <= accepted)
+          latest = k;
+      if (response != OKAY || latest < 1) begin
+        error($sformatf("sweep read at %0d answered %0d", accepted, response));
+        continue;
+      end
+      offset_seen[accepted - sweep_edge[latest]] = 1;
+      for (int i = 0; i < 8; i++) begin
+        int k;
+        k = sweep_edge[latest] + 3 + i / 2 <= accepted ? latest : latest - 1;
+        expected[i] = pattern_mask[sweep_pattern[k]][i];
+      end
+      if (data !== {24'b0, expected})
+        error($sformatf("STRONG_INPUT read at E%0d reads %h, expected %h", accepted - sweep_edge[latest], data,
+                        expected));
+      if (data !== {24'b0, strong_accepted})
+        error($sformatf("STRONG_INPUT read at E%0d reads %h, the bench model gives %h", accepted - sweep_edge[latest],
+                        data, strong_accepted));
+    end
+    sweep_done = 1;
+    drain();
+    foreach (offset_seen[n])
+      if (!offset_seen[n])
+        error($sformatf("the sweep never read at E%0d", n));
+  endtask
+
+  task automatic test_strong();
+    int muted_round;
+
+    // Clear after reset, and clear without valid or power
+    $display("strong: reset value");
+    check_register(ADDR_STRONG);
+    axi_read_expect(ADDR_STRONG, 32'h0, "STRONG_INPUT", 0);
+    strobe_once(8'h0F, '0);
+    axi_read_expect(ADDR_STRONG, 32'h0, "STRONG_INPUT", 0);
+
+    // Every kind on every input, squelch enabled in every other round
+    for (int round = 0; round < 2 * STRONG_KINDS; round++) begin
+      write_register(ADDR_CTRL, round % 2 ? CTRL_RESET | 32'h1 : CTRL_RESET);
+      if (round % 2)
+        $display("strong: round %0d, squelch enabled", round);
+      else
+        $display("strong: round %0d, squelch disabled", round);
+      strong_round(round, STRONG_KINDS, 1);
+    end
+    write_register(ADDR_CTRL, CTRL_RESET);
+
+    // Held without strobes, following a new threshold from the next read
+    $display("strong: threshold changes on held samples");
+    for (int i = 0; i < 8; i++)
+      if (strong_expected[i]) begin
+        strong_same_cycle(i, 32'hFFFF_FFFF);
+        break;
+      end
+    for (int i = 0; i < 8; i++)
+      if (!strong_expected[i] && strong_power[i] > 0) begin
+        strong_same_cycle(i, 32'(strong_power[i] / 4 - (strong_power[i] % 4 == 0)));
+        break;
+      end
+
+    // Exact edge from which each pair of inputs reports a new sample
+    strong_sweep();
+
+    // axi_aresetn alone keeps the flags, rst_n alone clears them
+    $display("strong: resets at their minimum length");
+    strong_round(0, STRONG_KINDS, 1);
+    @(negedge clk);
+    pulse_reset(AXI, AXI_RESET_MIN);
+    wait_clk(RELEASE_EDGES + 2);
+    axi_read_expect(ADDR_STRONG, {24'b0, strong_expected}, "STRONG_INPUT after axi_aresetn", 0);
+    @(negedge clk);
+    pulse_reset(CORE, CORE_RESET_MIN);
+    wait_clk(RELEASE_EDGES + 2);
+    axi_read_expect(ADDR_STRONG, 32'h0, "STRONG_INPUT after rst_n", 0);
+    check_register(ADDR_STRONG);
+    strong_round(1, STRONG_KINDS, 1);
+
+    // Flags of raw samples on inputs muted to factor 0
+    for (muted_round = 0; muted_round < 2; muted_round++) begin
+      $display("strong: every input muted, squelch enabled, round %0d", muted_round);
+      reset_block();
+      for (int e = 0; e < 32; e++)
+        if (e % 4 < lanes)
+          set_entry(e, e % 4 == 0 ? route_word(1, (e / 4) % 4, e / 4, 0) : 32'h0, {4'b0, 12'd1024, 4'b0, 12'd0});
+      commit_table();
+      set_all(ADDR_SEC_TARGET, 4, 32'h0);
+      set_all(ADDR_MUTE_THR, 8, 32'hFFFF_FFFF);
+      set_all(ADDR_UNMUTE_THR, 8, 32'hFFFF_FFFF);
+      write_register(ADDR_CTRL, 32'h0000_FF01);
+      data_known = 0;
+      for (int i = 0; i < 8; i++)
+        envelope[i] = 8;
+      data_source = DATA_ENVELOPE;
+      valid_percent = 100;
+      start_strobes(6);
+      wait (!strobe_on);
+      wait_frames(2);
+
+      // Thresholds far above P_in keep every input muted up to its sample
+      for (int i = 0; i < 8; i++)
+        write_register(ADDR_UNMUTE_THR + 12'(4 * i), 32'h0010_0000);
+      wait_frames(2);
+      expect_factors(8'hFF);
+      strong_round(muted_round, 7, 12);
+      write_register(ADDR_CTRL, CTRL_RESET);
+      data_known = 1;
+    end
+    reset_block();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run control
 
   task automatic finish_run();
@@ -3448,6 +3818,7 @@ module aldabra_usx_tb;
       "delays": test_delays();
       "registers": test_registers();
       "squelch": test_squelch();
+      "strong": test_strong();
       "rounding": test_rounding();
       default: error($sformatf("unknown test %s", test_name));
     endcase
