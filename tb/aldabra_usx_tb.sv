@@ -64,6 +64,9 @@ module aldabra_usx_tb;
 `ifdef USX_ECO_A
   localparam bit ROUND_HALF_EVEN = 1'b1;
   localparam string CASE_RESULTS = "tests/cases/eco_a/";
+`elsif USX_ECO_B
+  localparam bit ROUND_HALF_EVEN = 1'b0;
+  localparam string CASE_RESULTS = "tests/cases/eco_b/";
 `else
   localparam bit ROUND_HALF_EVEN = 1'b0;
   localparam string CASE_RESULTS = "tests/cases/";
@@ -244,6 +247,9 @@ module aldabra_usx_tb;
   logic [127:0] recent_outputs [$];
   logic [31:0] decision_power [4];
   int envelope [8];
+`ifdef USX_ECO_B
+  logic [7:0] fastret_flags;
+`endif
 
   // Squelch loop through early strobes, judged in cycle 7 of the model's frame count
   typedef struct {
@@ -553,6 +559,29 @@ module aldabra_usx_tb;
       factor_words[decision_count][i] = {15'b0, mute_flags[i], 7'b0, 9'(factor[i])};
   endfunction
 
+`ifdef USX_ECO_B
+  // Decide, then return every strong input at full scale. Only a return from a muted or ramped state is flagged.
+  function automatic void fast_decide(input logic [7:0] valid, input logic [255:0] data);
+    logic [7:0] ramped;
+    for (int i = 0; i < 8; i++)
+      ramped[i] = mute_flags[i] || factor[i] != 256;
+    squelch_decide(decision_power);
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0] raw;
+      longint i_part;
+      longint q_part;
+      raw = valid[i] ? data[32*i +: 32] : 32'd0;
+      i_part = $signed(raw[31:16]);
+      q_part = $signed(raw[15:0]);
+      if (34'(i_part * i_part + q_part * q_part) > {reg_unmute[i], 2'b00}) begin
+        fastret_flags[i] |= ramped[i];
+        mute_flags[i] = 1'b0;
+        factor[i] = 256;
+      end
+    end
+  endfunction
+`endif
+
   function automatic void squelch_release();
     for (int i = 0; i < 8; i++)
       factor[i] = 256;
@@ -657,7 +686,11 @@ module aldabra_usx_tb;
         for (int k = 0; k < 4; k++)
           decision_power[k] = power_step(decision_power[k], older[32*k +: 32]);
       end
+`ifdef USX_ECO_B
+      fast_decide(valid, data);
+`else
       squelch_decide(decision_power);
+`endif
     end
   endfunction
 
@@ -681,6 +714,9 @@ module aldabra_usx_tb;
     status_realign = 0;
     status_refused = 0;
     squelch_known = 1;
+`ifdef USX_ECO_B
+    fastret_flags = 0;
+`endif
   endfunction
 
   // Clear the model where rst_n has surely acted on the block
@@ -1202,6 +1238,10 @@ module aldabra_usx_tb;
       return reg_ctrl;
     if (word == 3)
       return status_value();
+`ifdef USX_ECO_B
+    if (word == 5)
+      return {24'b0, fastret_flags};
+`endif
     if (word == 6)
       return {24'b0, strong_accepted};
     if (word >= 'h10 && word < 'h18)
@@ -1259,6 +1299,10 @@ module aldabra_usx_tb;
         status_realign = 0;
       if (data[1])
         status_refused = 0;
+`ifdef USX_ECO_B
+    end else if (word == 5) begin
+      fastret_flags &= ~data[7:0];
+`endif
     end else if (word >= 'h20 && word < 'h28) begin
       reg_mute[word - 'h20] = data;
     end else if (word >= 'h28 && word < 'h30) begin
@@ -3644,6 +3688,271 @@ module aldabra_usx_tb;
     reset_block();
   endtask
 
+`ifdef USX_ECO_B
+  // ---------------------------------------------------------------------------
+  // Run: fast_return
+
+  // 4 * FAST_THRESHOLD is 10000^2, so a sample of I 10000 is exactly at the level
+  localparam logic [31:0] FAST_THRESHOLD = 32'd25_000_000;
+  localparam logic [31:0] FAST_QUIET = 32'h000A_0000;
+  localparam logic [31:0] FAST_ABOVE = 32'h2710_0001;
+  localparam logic [31:0] FAST_AT = 32'h2710_0000;
+  localparam logic [31:0] FAST_LOUD = 32'h4E20_0000;
+  localparam logic [31:0] RAMP_THRESHOLD = 32'd15_000;
+  localparam logic [31:0] RAMP_RISE = 32'h0096_0096;
+  localparam logic [31:0] RAMP_STRONG = 32'h00C8_00C8;
+  localparam int FAST_STEP = 64;
+
+  // Parity of the axi_aclk edges, and cycles from presenting a request to its handshake
+  int axi_parity;
+  int write_lag;
+  int read_lag;
+
+  task automatic fast_quiet();
+    for (int i = 0; i < 8; i++)
+      fixed_data[32*i +: 32] = FAST_QUIET;
+  endtask
+
+  // Send one frame of the given data, then quiet frames, and return its strobe edge. The strobe is the first one
+  // whose edge has the given parity, or the next one for a parity of -1.
+  task automatic fast_frame(input logic [255:0] data, input int parity, output longint strobe_edge);
+    longint seen;
+    wait_strobe(seen);
+    while (parity >= 0 && (seen + FRAME) % 2 != parity)
+      wait_strobe(seen);
+    fixed_data = data;
+    wait_strobe(strobe_edge);
+    fast_quiet();
+  endtask
+
+  // Read SQ_FACTOR while it holds the decision of the given frame, before the next decision
+  task automatic fast_factor(input int index, input longint strobe_edge, input logic [31:0] value);
+    logic [31:0] data;
+    int response;
+    longint accepted;
+    longint answered;
+    while (cycle < strobe_edge + DECISION_PHASE - read_lag)
+      @(negedge clk);
+    axi_read(ADDR_SQ_FACTOR + 12'(4 * index), data, response, accepted, answered);
+    if (accepted + 1 < strobe_edge + DECISION_PHASE + 1 || accepted + 1 >= strobe_edge + FRAME + DECISION_PHASE + 1)
+      error($sformatf("SQ_FACTOR[%0d] read at edge %0d, outside the frame of strobe %0d", index, accepted,
+                      strobe_edge));
+    if (response != OKAY || data !== value)
+      error($sformatf("SQ_FACTOR[%0d] reads %h after the strobe at %0d, expected %h", index, data, strobe_edge,
+                      value));
+  endtask
+
+  // Mute every input by a noisy sector, with input 2 never idle and input 4 ready to ramp back
+  task automatic fast_setup();
+    reset_block();
+    for (int e = 0; e < 32; e++)
+      if (e % 4 < lanes)
+        set_entry(e, e % 4 == 0 ? route_word(1, (e / 4) % 4, e / 4, 0) : 32'h0, UNITY_GAIN);
+    commit_table();
+    set_all(ADDR_SEC_TARGET, 4, 32'h0);
+    set_all(ADDR_MUTE_THR, 8, 32'h4000_0000);
+    set_all(ADDR_UNMUTE_THR, 8, FAST_THRESHOLD);
+    write_register(ADDR_MUTE_THR + 12'd8, 32'h0);
+    write_register(ADDR_UNMUTE_THR + 12'd16, RAMP_THRESHOLD);
+    write_register(ADDR_UNMUTE_THR + 12'd24, FAST_THRESHOLD + 1);
+    write_register(ADDR_CTRL, {16'b0, 8'(FAST_STEP), 8'h01});
+    squelch_exact = 1;
+    data_known = 1;
+    data_source = DATA_FIXED;
+    fixed_valid = 8'hFF;
+    fast_quiet();
+    start_strobes();
+    wait_frames(8);
+    for (int i = 0; i < 8; i++)
+      if (i != 2 && !(mute_flags[i] && factor[i] == 0))
+        error($sformatf("fast_return: input %0d is not muted at 0 after the setup", i));
+    if (mute_flags[2] || factor[2] != 256)
+      error("fast_return: input 2 left full scale in the setup");
+  endtask
+
+  // Strong samples on several inputs at once, from muted, ramping and full-scale states
+  task automatic fast_several();
+    logic [255:0] data;
+    longint strobe_edge;
+    logic [7:0] expected_flags;
+    $display("fast_return: inputs above, at and below the level, muted, ramping and at full scale, in one frame");
+
+    // Bring input 4 back up slowly, so that it ramps without being strong
+    fixed_data[32*4 +: 32] = RAMP_RISE;
+    for (int n = 0; n < 80 && (mute_flags[4] || factor[4] == 0); n++)
+      wait_strobe(strobe_edge);
+    if (mute_flags[4] || factor[4] == 0 || factor[4] > 256 - 2 * FAST_STEP)
+      error($sformatf("fast_return: input 4 did not start its ramp (factor %0d)", factor[4]));
+
+    // Inputs 0 and 7 loud, 1 just above, 3 at, 6 four below, 2 at full scale, 4 ramping, 5 quiet
+    data = {FAST_LOUD, FAST_AT, FAST_QUIET, RAMP_STRONG, FAST_AT, FAST_LOUD, FAST_ABOVE, FAST_LOUD};
+    fast_frame(data, -1, strobe_edge);
+    expected_flags = 8'b1001_0011;
+    if (fastret_flags != expected_flags)
+      error($sformatf("fast_return: the model flagged %b, the case needs %b", fastret_flags, expected_flags));
+    for (int i = 0; i < 8; i++)
+      if ((factor[i] == 256) != (expected_flags[i] || i == 2))
+        error($sformatf("fast_return: the model scales the next sample of input %0d by %0d", i, factor[i]));
+
+    // Input 7, the last that the power unit reaches, reads full scale in the frame after its strong sample
+    fast_factor(7, strobe_edge, UNITY_FACTOR);
+    fast_factor(3, strobe_edge + 2 * FRAME, 32'h0001_0000);
+    wait_frames(2);
+    check_register(ADDR_FASTRET);
+
+    // Write 1 clears, 0 keeps
+    write_register(ADDR_FASTRET, 32'hFFFF_FF6C);
+    check_register(ADDR_FASTRET);
+    write_register(ADDR_FASTRET, 32'h0000_0093);
+    check_register(ADDR_FASTRET);
+  endtask
+
+  // Once strobes stop, a held strong power returns nothing again
+  task automatic fast_without_strobes();
+    logic [255:0] data;
+    longint strobe_edge;
+    $display("fast_return: strong last samples, then no strobes");
+    for (int i = 0; i < 8; i++)
+      data[32*i +: 32] = i == 2 ? FAST_QUIET : FAST_LOUD;
+    fast_frame(data, -1, strobe_edge);
+    wait_frames(2);
+    write_register(ADDR_FASTRET, 32'hFF);
+    drain();
+    wait_frames(256 / FAST_STEP + 8);
+    for (int n = 0; n < 256 / FAST_STEP + 2; n++)
+      squelch_decide(power_sector);
+    squelch_known = 1;
+    for (int i = 0; i < 8; i++)
+      check_register(ADDR_SQ_FACTOR + 12'(4 * i));
+    check_register(ADDR_FASTRET);
+  endtask
+
+  // A clear of FASTRET_STATUS meets the return that sets the bit. A write whose handshake is at edge A acts at
+  // A + 2, and a return in that cycle wins.
+  task automatic fast_race();
+    logic [255:0] data;
+    longint strobe_edge;
+    longint set_edge;
+    longint target;
+    int response;
+    longint accepted;
+    longint answered;
+    int input_index;
+    int muted_inputs [5];
+    muted_inputs = '{0, 1, 7, 3, 5};
+    $display("fast_return: clears presented around the return");
+    for (int lead = 0; lead < 5; lead++) begin
+      input_index = muted_inputs[lead];
+      fast_quiet();
+      wait_frames(2);
+      if (!mute_flags[input_index])
+        error($sformatf("fast_return: input %0d is not muted before the race", input_index));
+      data = {8{FAST_QUIET}};
+      data[32*input_index +: 32] = FAST_LOUD;
+
+      // Present the clear while the strong frame is sent, since the earliest clears come before its strobe
+      wait_strobe(strobe_edge);
+      while ((strobe_edge + FRAME) % 2 != (axi_parity + lead) % 2)
+        wait_strobe(strobe_edge);
+      fixed_data = data;
+      set_edge = strobe_edge + FRAME + DECISION_PHASE + 1;
+      target = set_edge - lead - write_lag;
+      fork
+        begin
+          while (cycle < target - 1)
+            @(negedge clk);
+          axi_write(ADDR_FASTRET, 32'(1 << input_index), 4'hF, response, accepted, answered);
+        end
+        begin
+          wait_strobe(strobe_edge);
+          fast_quiet();
+        end
+      join
+      if (strobe_edge + DECISION_PHASE + 1 != set_edge)
+        error($sformatf("fast_return: strong strobe at %0d, planned %0d", strobe_edge, set_edge - DECISION_PHASE - 1));
+      if (response != OKAY || accepted != set_edge - lead)
+        error($sformatf("fast_return: clear accepted at %0d (response %0d), planned %0d", accepted, response,
+                        set_edge - lead));
+      fastret_flags[input_index] = accepted + 2 <= set_edge;
+      $display("fast_return: clear acting %0d cycles from the return of input %0d leaves %0d", accepted + 2 - set_edge,
+               input_index, fastret_flags[input_index]);
+      while (cycle < set_edge + 2)
+        @(negedge clk);
+      check_register(ADDR_FASTRET);
+      write_register(ADDR_FASTRET, 32'hFF);
+    end
+
+    // A read accepted with the clear returns the flags from before it
+    fast_frame({FAST_LOUD, {7{FAST_QUIET}}}, -1, strobe_edge);
+    wait_frames(1);
+    same_cycle(ADDR_FASTRET, 32'h80);
+  endtask
+
+  task automatic test_fast_return();
+    logic [31:0] data;
+    int response;
+    longint accepted;
+    longint answered;
+    longint strobe_edge;
+    data_source = DATA_FIXED;
+    valid_percent = 100;
+    check_register(ADDR_FASTRET);
+    fast_setup();
+    axi_write(ADDR_FASTRET, 32'h0, 4'hF, response, accepted, answered);
+    axi_parity = int'(accepted % 2);
+    write_lag = int'(accepted - wr_issue_edge);
+    axi_read(ADDR_FASTRET, data, response, accepted, answered);
+    read_lag = int'(accepted - rd_issue_edge);
+    $display("fast_return: requests reach their handshake %0d (write) and %0d (read) cycles after they are presented",
+             write_lag, read_lag);
+    fast_several();
+    fast_race();
+
+    // Squelch disabled, strong samples return nothing. The outputs are not compared while the write lands.
+    $display("fast_return: squelch disabled");
+    data_known = 0;
+    write_register(ADDR_CTRL, CTRL_RESET);
+    wait_frames(2);
+    data_known = 1;
+    fast_frame({8{FAST_LOUD}}, -1, strobe_edge);
+    wait_frames(2);
+    check_register(ADDR_FASTRET);
+    drain();
+    fast_setup();
+    fast_without_strobes();
+
+    // axi_aresetn alone keeps the flags, rst_n clears them
+    $display("fast_return: flags across each reset at its minimum length");
+    fast_setup();
+    fast_frame({FAST_LOUD, {7{FAST_QUIET}}}, -1, strobe_edge);
+    wait_frames(2);
+    check_register(ADDR_FASTRET);
+    if (fastret_flags != 8'h80)
+      error($sformatf("fast_return: the model flagged %b before the resets, expected input 7", fastret_flags));
+    drain();
+    @(negedge clk);
+    pulse_reset(AXI, AXI_RESET_MIN);
+    wait_clk(RELEASE_EDGES + 2);
+    check_register(ADDR_FASTRET);
+    pulse_reset(CORE, CORE_RESET_MIN);
+    wait_clk(RELEASE_EDGES + 2);
+    check_register(ADDR_FASTRET);
+    for (int i = 0; i < 8; i++)
+      check_register(ADDR_SQ_FACTOR + 12'(4 * i));
+
+    // And the loop returns inputs again after rst_n
+    fast_setup();
+    fast_frame({FAST_QUIET, FAST_LOUD, {6{FAST_QUIET}}}, -1, strobe_edge);
+    wait_frames(2);
+    check_register(ADDR_FASTRET);
+    if (fastret_flags != 8'h40)
+      error($sformatf("fast_return: the model flagged %b after rst_n, expected input 6", fastret_flags));
+    drain();
+    squelch_exact = 0;
+    data_source = DATA_RANDOM;
+  endtask
+`endif
+
   // ---------------------------------------------------------------------------
   // Run control
 
@@ -3818,6 +4127,9 @@ module aldabra_usx_tb;
       "delays": test_delays();
       "registers": test_registers();
       "squelch": test_squelch();
+`ifdef USX_ECO_B
+      "fast_return": test_fast_return();
+`endif
       "strong": test_strong();
       "rounding": test_rounding();
       default: error($sformatf("unknown test %s", test_name));

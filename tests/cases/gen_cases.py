@@ -41,8 +41,8 @@ def route_writes(routes):
     return writes
 
 
-def run_model(config, frames, rounding="truncate"):
-    model = UsxModel(lanes=LANES, rounding=rounding)
+def run_model(config, frames, rounding="truncate", fast_return=False):
+    model = UsxModel(lanes=LANES, rounding=rounding, fast_return=fast_return)
     for address, data in config:
         response = model.write(address, data)
         if response != usx.OKAY:
@@ -232,6 +232,11 @@ def main():
         model, results = run_model(config, frames, rounding="half_even")
         print("  ECO A, rounded half to even")
         save_case(args.out / "eco_a", name, config, frames, model, results, kinds=("out", "end"))
+
+        # ECO B returns strong inputs at full scale, which changes the outputs and the end state
+        model, results = run_model(config, frames, fast_return=True)
+        print("  ECO B, fast return of strong inputs")
+        save_case(args.out / "eco_b", name, config, frames, model, results, kinds=("out", "end"))
     print("all cases written")
 
 
