@@ -88,7 +88,7 @@ First round
      - The strip is about 130 um and the power unit has two squarer pairs,
        later three (row C1).
      - density of the first placement, ``test=cases`` (powers of every input
-       and sector after each run), ECO B testbench (open)
+       and sector after each run), ``test=fast_return`` of the ECO B bench
    * - R10
      - The SRAM address hold is 1.02 ns slow and 0.43 ns fast, and the early
        SRAM clock shrinks to 0.17 ns at the fast corner.
@@ -226,7 +226,8 @@ as rows C3 to C6.
        frame, against the model.
      - minor
      - The ECO B comparison acts only in a frame whose strobe arrived.
-     - ECO B testbench (open)
+     - ``test=fast_return`` of the ECO B bench (strong last samples, then no
+       strobes)
    * - C7
      - In revision A the power unit's instantaneous power drove nothing, so
        synthesis and the flow could remove its registers and adders, and the

@@ -221,8 +221,8 @@ read as zero and ignore writes. RW1C bits are cleared by writing 1.
      - ``FASTRET_STATUS``
      - RW1C
      - ``0``
-     - ``[7:0]`` fast return seen on input ``i`` (revision B), reads zero in
-       revision A
+     - ``[7:0]`` input ``i`` returned at full scale from a muted or ramped
+       state (ECO B), reads zero in revision A
    * - ``0x018``
      - ``STRONG_INPUT``
      - RO
@@ -333,3 +333,10 @@ Requests that meet
        the same ``axi_aclk`` cycle
      - The read compares with the old threshold. A read accepted in a later
        cycle compares with the new one.
+   * - A write of ``FASTRET_STATUS`` in the cycle in which a fast return sets
+       a bit (ECO B)
+     - The bit ends set. The edges are given under ECO revisions in
+       *Aldabra-USX specification*.
+   * - A strong sample while ``CTRL.SQUELCH_EN`` is clear, or a decision in a
+       frame without a strobe (ECO B)
+     - Returns no input and sets no bit.

@@ -355,12 +355,10 @@ ECO A, round half to even
    slack on the clear path. ECO revisions gives the exact rule.
 
 ECO B, fast return
-   An input that is muted or below full scale, and whose instantaneous power
-   ``p`` exceeds four times its ``UNMUTE_THR`` (6 dB, compared at 34 bits)
-   while squelch is enabled, returns at full scale on the next sample. This
-   overrides the decision of the same frame. Its mute flag clears, its factor
-   becomes 256 for the next sample and its bit in ``FASTRET_STATUS`` is set.
-   The comparison is live in revision A as the strong-input flag ``s[i]``
+   An input whose strong-input flag ``s[i]`` is set skips the squelch ramp
+   and returns at full scale on the next sample, and a return from a muted
+   or ramped state sets its bit in ``FASTRET_STATUS``. ECO revisions gives
+   the exact rule. The comparison is live in revision A as the strong-input flag ``s[i]``
    of the squelch loop (see Noise-power estimation and squelch). It is
    registered by edge E7 and read in ``STRONG_INPUT``, so it is ready for
    the decision in cycle 7, and ECO B adds only the bypass, the forced
@@ -515,6 +513,92 @@ includes revision A's limits unchanged and compares the ECO netlist with the
 resynthesized changed RTL. The ECO's bench runs revision A's runs with the
 ``USX_ECO_A`` define, which rounds every expected output half to even and
 reads the ECO A results of the model cases, and adds the ``rounding`` run.
+
+ECO B, fast return
+~~~~~~~~~~~~~~~~~~
+
+ECO B acts in the squelch decision of a locked frame whose strobe arrived,
+while ``CTRL.SQUELCH_EN`` is set. Every input whose strong-input flag ``s[i]``
+is set (``p > 4 * UNMUTE_THR[i]`` at 34 bits, so a power of exactly four
+times the threshold does not count) gets a mute flag of 0 and a factor of 256,
+whatever the rest of the decision gives. The decision is registered at E8, and
+with strobes nine cycles apart the next sample is the first that it scales, so
+that sample passes at full scale. This holds for input 7 as well, because the
+flags of all eight inputs are registered by E7.
+
+From the next decision on, the input is judged as in revision A. If it is still
+idle and a sector that it feeds is still above its target, it is muted again
+and ramps down by ``CTRL.RAMP_STEP`` from 256, and its next strong sample
+returns it again. A decision in a frame without a strobe returns no input, so
+a held ``p`` cannot return an input again once strobes stop. Frames cut short
+by an early strobe get no decision, as in revision A.
+
+Bit ``i`` of ``FASTRET_STATUS`` is set by the decision that returns input ``i``
+if the input was muted, or its factor was below 256, before that decision. A
+strong sample of an input that is already unmuted at full scale keeps it there
+and sets no bit, and no bit is set while squelch is disabled. You clear a bit by
+writing 1 to it. A write whose address handshake falls on the ``clk`` edge A
+acts at edge A+2, and if a return sets the same bit at that edge (E8 of its
+frame), the bit stays set. ``rst_n`` clears the bits, the factors and the mute
+flags. ``axi_aresetn`` alone leaves them.
+
+.. list-table:: Cells of ECO B
+   :header-rows: 1
+
+   * - Function
+     - Cells
+   * - Decision window (``decide``, ``frame_sampled``, ``squelch_enable``)
+     - 1 ``nand2``, 1 ``inv``, 2 ``nor2``
+   * - Strong flag in the window, two per input for fanout
+     - 16 ``nand2``
+   * - Return forced on the ten state registers of each input
+     - 80 ``and2``
+   * - Return from a muted or ramped state
+     - 16 ``nor2``
+   * - Status bits and their RW1C logic
+     - 8 ``sdfrbpq``, 8 ``nand2``, 8 ``a21oi``, 8 ``inv``, 1 ``buf`` (reset)
+   * - Write decode of ``0x014``
+     - 6 ``nor2``, 4 ``nand2``, 1 ``and2``
+   * - Read of ``0x014`` into ``rd_resp_data[7:0]``
+     - 6 ``nor2``, 4 ``nand2``, 8 ``mux2``
+
+This makes 178 cells. The ten state registers of an input (nine factor bits and
+the mute flag) all reset to the state that a return loads, factor 256 and
+unmuted. Bit 8 of the factor is held inverted, so each of these flops resets to
+Q = 0, and one ``and2`` in front of its D input forces it there. In revision A
+address ``0x014`` reads zero, so a ``mux2`` on each low bit of the read data
+register adds the status bits without changing any other read.
+
+The status bits are eight of the twelve spare ``sdfrbpq`` flops at the squelch
+loop, which are on the ungated ``clk`` tree and in the scan chains already.
+Their D and ``RESET_B`` pins leave their ties, and ``RESET_B`` is driven from a
+core reset leaf at the squelch registers through a buffer of its own, so that
+the leaf gains one load. The flops are renamed ``u_regs/fastret_seen[i]``,
+after the registers of the changed RTL. The layout script takes a spare gate of
+the right kind where one lies within 120 um of the place that the gate serves,
+and places a new cell there otherwise. The squelch spares lie at the centre of
+the loop's cells, while the squelch registers spread over about 350 um and the
+register file lies about 500 um north, so most gates are new cells placed
+beside the registers that they feed. ECO B belongs to the next stepping, so
+the base layers may change.
+
+Instances are counted as for ECO A, and the sign-off configuration bounds
+``cells_moved`` at 701. It freezes the clock tree, the pins, the pin order and
+the outline. The SRAM places are checked on the ECO layout by ``make
+eco-b-check-floorplan``, and the layout script stops if an SRAM has moved.
+
+To build ECO B, run ``make eco-b`` after revision A's GDS. It patches a copy
+of the RTL in ``build/eco_b/rtl`` with ``eco/eco_b/fast_return.patch``,
+synthesizes it with revision A's settings, runs ``flow/scripts/eco_b.tcl`` on
+revision A's routed database at two threads, writes the database, DEF, netlist
+and GDS to ``build/eco_b/final``, runs the scan shift simulation of the ECO
+netlist through all eight chains and checks the floorplan. To sign it off, run
+``make eco-b-signoff``, which runs ``signoff run
+signoff/aldabra_usx_eco_b.toml``. That configuration includes revision A's
+limits unchanged and compares the ECO netlist with the resynthesized changed
+RTL. The ECO's bench runs revision A's runs with the ``USX_ECO_B`` define,
+which follows the fast return in the squelch model and the register map and
+reads the ECO B results of the model cases, and adds the ``fast_return`` run.
 
 RTL freeze
 ----------
