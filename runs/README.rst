@@ -115,4 +115,5 @@ Records
 - *r04, first route to GDS*
 - *r05, routed timing as sign-off times it*
 - *r06, scan outputs held low and hold repaired in shift*
+- *r06, route ECO stage on the routed database*
 - *r07, capture units held at their pair's height*
