@@ -112,7 +112,12 @@ The stronger SRAM input drivers left two data inputs of SRAM 5 0.016 ns short
 of hold at the fast corner, and one of them 0.003 ns over its slew limit.
 Round 2 mended them with a size-up, 7 hold buffers and 2 delay cells, and left
 no violation. The stage now reads func hold again after its own edits, so
-that these hold misses are mended in the round that causes them.
+that these hold misses are mended in the round that causes them. Run again in
+that form, it needed one round (26 cells added, sized or moved, 39 nets and one
+antenna diode routed again, 0 router violations) and left no violation in
+1,576 s. Setup in ``func`` then read +0.016 ns at the slow corner, hold
++0.051 ns in ``func`` and +0.016 ns in ``shift`` at the fast corner, and the
+layout held 74,254 cells against r06's 74,239.
 
 Parasitics of the changed nets
 ------------------------------
