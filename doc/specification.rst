@@ -488,12 +488,12 @@ used, an ``or2`` can be made from a ``nor2`` and an ``inv``, and up to two
 before this mix (run r06 and earlier) has no ``nor4``, ``nand3``, ``and2`` or
 ``or2`` spares, and ECO A cannot be made metal-only on it.
 
-The layout script finds every spare by its kind and place, taking the nearest
-free one to the summer's registers that the change touches. It finds the
+The layout script finds every spare by its kind and place, taking for each gate
+the nearest free one to the registers that it joins. It finds the
 out-of-range net by its logic function, because placement buffers it, and
 stops if bit 9's D input is not zero while ``tree_clear`` is high. The touched
-nets are routed again, and antennas are repaired with jumpers only, because a
-diode would change the base layers.
+nets are routed again, and antennas are repaired with jumpers to a higher
+layer only, because a diode would change the base layers.
 
 An instance is a placed cell of revision A's routed database other than a
 filler cell. The SRAMs, tie cells, antenna diodes and spare cells count. At
@@ -560,14 +560,16 @@ flags. ``axi_aresetn`` alone leaves them.
    * - Write decode of ``0x014``
      - 6 ``nor2``, 4 ``nand2``, 1 ``and2``
    * - Read of ``0x014`` into ``rd_resp_data[7:0]``
-     - 6 ``nor2``, 4 ``nand2``, 8 ``mux2``
+     - 6 ``nor2``, 4 ``nand2``, 8 ``and2``, 8 ``or2``
 
-This makes 178 cells. The ten state registers of an input (nine factor bits and
+This makes 186 cells. The ten state registers of an input (nine factor bits and
 the mute flag) all reset to the state that a return loads, factor 256 and
 unmuted. Bit 8 of the factor is held inverted, so each of these flops resets to
 Q = 0, and one ``and2`` in front of its D input forces it there. In revision A
-address ``0x014`` reads zero, so a ``mux2`` on each low bit of the read data
-register adds the status bits without changing any other read.
+address ``0x014`` reads zero, so the D input of each low bit of the read data
+register is zero for that read, and an ``or2`` with the selected status bit
+adds it without changing any other read. An ``or2`` is used in place of a
+``mux2`` because that D input arrives late.
 
 The status bits are eight of the twelve spare ``sdfrbpq`` flops at the squelch
 loop, which are on the ungated ``clk`` tree and in the scan chains already.

@@ -25,6 +25,8 @@ gds = "$final/aldabra_usx.gds"
 [frozen]
 start = "$start"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
+except = ["spare_squelch_*", "u_regs/fastret_seen*"]
+reason = "the eight spare flops that hold FASTRET_STATUS keep their clock leaves, places and scan positions, and are renamed after the registers of the changed RTL"
 
 # At most 1% of revision A's 70,179 placed instances may move
 [[goal]]

@@ -1,0 +1,451 @@
+# ECO B, fast return of a strong input
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/common.tcl
+set_thread_count $::env(ECO_B_THREADS)
+
+set eco $::env(FLOW_DIR)
+set reports $eco/reports
+file mkdir $reports $eco/db $eco/start
+
+read_db $::env(ECO_B_START)
+read_constraints $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# A spare is taken only this close to where its gate belongs. The squelch cluster sits
+# between the loop's flops, and the register file lies 500 um north of it.
+set spare_reach [expr {120 * $dbu}]
+
+# Read parasitics of the start, copied so that the scaled files stay in this folder
+set start_spef [file rootname $::env(ECO_B_START)].spef
+if {[file exists $start_spef]} {
+    file copy -force $start_spef $eco/start/start.spef
+    read_corner_parasitics $eco/start/start.spef
+} else {
+    puts "eco_b: no parasitics beside the start, timing before the ECO is estimated"
+    estimate_parasitics -placement
+}
+
+# Find the one flop whose name matches, with its reset polarity
+proc flop {pattern} {
+    global block
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[regexp "^$pattern\\\$_DFFE?_PN(\[01\])P?_\$" [$inst getName] -> level]} {
+            lappend found [list $inst $level]
+        }
+    }
+    if {[llength $found] != 1} {
+        error "eco_b: [llength $found] flops match $pattern"
+    }
+    return [lindex $found 0]
+}
+
+# Flop that holds its value uninverted, with its output net
+proc true_flop {pattern} {
+    lassign [flop $pattern] inst level
+    if {$level ne "0"} {
+        error "eco_b: [$inst getName] is stored inverted"
+    }
+    return $inst
+}
+
+proc output_of {inst} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+        error "eco_b: [$inst getName] drives nothing"
+    }
+    return $net
+}
+
+proc bit {name index} {
+    return "$name\\\\\\\[$index\\\\\\\]"
+}
+
+proc center_of {insts} {
+    set x 0
+    set y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] ix iy
+        incr x $ix
+        incr y $iy
+    }
+    return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# Measure the changed endpoints before the edit
+proc slack_line {label pins} {
+    set fields [list $label]
+    foreach corner $::env(CORNERS) {
+        foreach delay {max min} {
+            set ends [find_timing_paths -to $pins -path_delay $delay -corner $corner -group_path_count 1]
+            lappend fields [expr {[llength $ends] ? [format %.3f [get_property [lindex $ends 0] slack]] : "none"}]
+        }
+    }
+    return $fields
+}
+
+# Collect the squelch state, the window and the register fields. Synthesis names the write
+# data register after the table port that it also drives.
+set window_flops [list [true_flop u_frame_timer/decide] [true_flop u_frame_timer/frame_sampled] \
+    [true_flop u_regs/squelch_enable]]
+set state {}
+set strong {}
+for {set input 0} {$input < 8} {incr input} {
+    lappend strong [true_flop [bit u_squelch/input_strong $input]]
+    set flops {}
+    for {set index [expr {9 * $input}]} {$index < 9 * $input + 8} {incr index} {
+        lappend flops [true_flop [bit u_squelch/squelch_factor $index]]
+    }
+    lassign [flop [bit u_squelch/squelch_factor [expr {9 * $input + 8}]]] inst level
+    if {$level ne "1"} {
+        error "eco_b: [$inst getName] should hold factor bit 8 inverted"
+    }
+    lappend flops $inst [true_flop [bit u_squelch/squelch_muted $input]]
+    lappend state $flops
+}
+set write_go [true_flop u_regs/write_go]
+set write_full [true_flop u_regs/write_full_q]
+set read_go [true_flop u_regs/read_go]
+foreach field {write_addr_q read_addr_q} {
+    for {set index 2} {$index < 12} {incr index} {
+        dict set address $field $index [true_flop [bit u_regs/$field $index]]
+    }
+}
+set write_data {}
+set read_data {}
+for {set index 0} {$index < 8} {incr index} {
+    lappend write_data [true_flop [bit {u_regs/(?:write_data_q|table_wdata)} $index]]
+    lappend read_data [true_flop [bit u_regs/rd_resp_data $index]]
+}
+puts "eco_b: found the window, 8 strong flags, 80 squelch state flops and the register fields"
+
+set state_pins [lmap inst [concat {*}$state] {get_pins "[$inst getName]/D"}]
+set read_pins [lmap inst $read_data {get_pins "[$inst getName]/D"}]
+set before_timing [list [slack_line "squelch state D" $state_pins] [slack_line "rd_resp_data\[7:0\] D" $read_pins]]
+
+# Snapshot places and pins, then free the rows
+set start_places {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    dict set start_places [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus] [$inst getOrient]]
+}
+remove_fillers
+set before [net_pins]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Spares of the squelch cluster by master
+set spares {}
+foreach inst [$block getInsts] {
+    if {[string match spare_squelch_* [$inst getName]]} {
+        dict lappend spares [[$inst getMaster] getName] $inst
+    }
+}
+set used_spares {}
+set new_cells {}
+set new_count 0
+
+# Take the nearest free spare within reach, else make a cell at the spot
+proc gate {master name x y {reach ""}} {
+    global block db spares spare_reach used_spares new_cells new_count
+    set best ""
+    set best_distance [expr {$reach eq "" ? $spare_reach : $reach}]
+    if {[dict exists $spares $master]} {
+        foreach inst [dict get $spares $master] {
+            lassign [$inst getLocation] sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$distance <= $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best ne ""} {
+        dict set spares $master [lsearch -all -inline -not -exact [dict get $spares $master] $best]
+
+        # Free the spare and its tie nets from dont_touch, then cut its ties
+        $best setDoNotTouch 0
+        foreach term [$best getITerms] {
+            if {[[$term getMTerm] getSigType] eq "SIGNAL" && [$term getNet] ne "NULL"
+                && [[$term getMTerm] getName] ni {CLK SCD SCE Q}} {
+                [$term getNet] setDoNotTouch 0
+                $term disconnect
+            }
+        }
+        lappend used_spares $best
+        return $best
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend new_cells $inst
+    incr new_count
+    return $inst
+}
+
+proc new_net {name} {
+    global block
+    return [odb::dbNet_create $block $name]
+}
+
+# Connect pins by name, {pin net pin net ...}
+proc wire {inst pins} {
+    foreach {pin net} $pins {
+        set term [$inst findITerm $pin]
+        if {[$term getNet] ne "NULL"} {
+            $term disconnect
+        }
+        $term connect $net
+    }
+}
+
+proc output_pin {inst} {
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getIoType] eq "OUTPUT"} {
+            return [[$term getMTerm] getName]
+        }
+    }
+    error "eco_b: [$inst getName] has no output"
+}
+
+# Gate of one or two inputs near a place, driving a new net
+proc gate2 {master name x y a b} {
+    set inst [gate $master $name $x $y]
+    set net [new_net ${name}_net]
+    wire $inst [list A $a B $b [output_pin $inst] $net]
+    return $net
+}
+
+proc gate1 {master name x y a} {
+    set inst [gate $master $name $x $y]
+    set net [new_net ${name}_net]
+    wire $inst [list A $a [output_pin $inst] $net]
+    return $net
+}
+
+# Build the window, decide and frame_sampled and squelch_enable, twice for fanout
+lassign [center_of [concat {*}$state]] state_x state_y
+lassign [lmap inst $window_flops {output_of $inst}] decide_net sampled_net enable_net
+set strobe_decision [gate2 sg13g2_nand2_1 eco_b_decision $state_x $state_y $decide_net $sampled_net]
+set enable_low [gate1 sg13g2_inv_1 eco_b_enable_low $state_x $state_y $enable_net]
+set windows [list [gate2 sg13g2_nor2_1 eco_b_window_0 $state_x $state_y $strobe_decision $enable_low] \
+    [gate2 sg13g2_nor2_1 eco_b_window_1 $state_x $state_y $strobe_decision $enable_low]]
+
+# Force each input's state to its reset value, factor 256 and unmuted, when it is strong.
+# Every one of these flops resets to Q = 0, bit 8 of the factor being held inverted.
+set returns {}
+for {set input 0} {$input < 8} {incr input} {
+    set flops [lindex $state $input]
+    lassign [center_of $flops] x y
+    set strong_net [output_of [lindex $strong $input]]
+    set window [lindex $windows [expr {$input / 4}]]
+    set fast_low [list [gate2 sg13g2_nand2_1 eco_b_fast_low_${input}_0 $x $y $strong_net $window] \
+        [gate2 sg13g2_nand2_1 eco_b_fast_low_${input}_1 $x $y $strong_net $window]]
+    foreach inst $flops {
+        set index [lsearch $flops $inst]
+        set data [[$inst findITerm D] getNet]
+        lassign [$inst getLocation] fx fy
+        set force [gate sg13g2_and2_1 eco_b_force_${input}_$index $fx $fy]
+        set forced [new_net eco_b_force_${input}_${index}_net]
+        wire $force [list A $data B [lindex $fast_low [expr {$index / 5}]] X $forced]
+        wire $inst [list D $forced]
+    }
+
+    # Flag a return from a muted or ramped state
+    set muted_net [output_of [lindex $flops 9]]
+    set below_net [output_of [lindex $flops 8]]
+    set settled [gate2 sg13g2_nor2_1 eco_b_settled_$input $x $y $muted_net $below_net]
+    lappend returns [gate2 sg13g2_nor2_1 eco_b_return_$input $x $y [lindex $fast_low 0] $settled]
+}
+puts "eco_b: 80 state flops forced by their input's strong flag"
+
+# Decode a write of FASTRET_STATUS, address bits 11:2 equal to 5
+proc address_zero {field prefix x y} {
+    global address
+    set pairs {{11 10} {9 8} {7 6} {5 3}}
+    set low {}
+    foreach pair $pairs {
+        lassign $pair first second
+        lappend low [gate2 sg13g2_nor2_1 ${prefix}_zero_$first $x $y \
+            [output_of [dict get $address $field $first]] [output_of [dict get $address $field $second]]]
+    }
+    set upper [gate2 sg13g2_nand2_1 ${prefix}_zero_upper $x $y [lindex $low 0] [lindex $low 1]]
+    set lower [gate2 sg13g2_nand2_1 ${prefix}_zero_lower $x $y [lindex $low 2] [lindex $low 3]]
+    return [gate2 sg13g2_nor2_1 ${prefix}_zero $x $y $upper $lower]
+}
+
+lassign [center_of [dict values [dict get $address write_addr_q]]] x y
+set write_zero [address_zero write_addr_q eco_b_write $x $y]
+set write_word [gate2 sg13g2_nand2_1 eco_b_write_word $x $y \
+    [output_of [dict get $address write_addr_q 4]] [output_of [dict get $address write_addr_q 2]]]
+set write_full_go [gate2 sg13g2_nand2_1 eco_b_write_enable $x $y [output_of $write_go] [output_of $write_full]]
+set write_word_go [gate2 sg13g2_nor2_1 eco_b_write_word_go $x $y $write_word $write_full_go]
+set write_select [gate2 sg13g2_and2_1 eco_b_write_select $x $y $write_zero $write_word_go]
+
+# Decode a read of FASTRET_STATUS
+lassign [center_of [dict values [dict get $address read_addr_q]]] x y
+set read_zero [address_zero read_addr_q eco_b_read $x $y]
+set read_word [gate2 sg13g2_nand2_1 eco_b_read_word $x $y \
+    [output_of [dict get $address read_addr_q 4]] [output_of [dict get $address read_addr_q 2]]]
+set read_zero_go [gate2 sg13g2_nand2_1 eco_b_read_enable $x $y $read_zero [output_of $read_go]]
+set read_select [gate2 sg13g2_nor2_1 eco_b_read_select $x $y $read_word $read_zero_go]
+
+# Status flops from the spare flops, which are already on clk leaves and in the chains.
+# A return wins over a clear in the same cycle.
+set status_flops {}
+set status_nets {}
+for {set input 0} {$input < 8} {incr input} {
+    lassign [center_of [lindex $state $input]] x y
+    set status [gate sg13g2_sdfrbpq_1 eco_b_status_$input $x $y [expr {2000 * $dbu}]]
+    if {[lsearch $used_spares $status] < 0} {
+        error "eco_b: no spare flop within reach for input $input"
+    }
+    lappend status_flops $status
+    lappend status_nets [output_of $status]
+}
+lassign [center_of $status_flops] status_x status_y
+for {set input 0} {$input < 8} {incr input} {
+    set status [lindex $status_flops $input]
+    lassign [$status getLocation] x y
+    set clear_low [gate2 sg13g2_nand2_1 eco_b_clear_low_$input $x $y $write_select \
+        [output_of [lindex $write_data $input]]]
+    set hold [gate sg13g2_a21oi_1 eco_b_next_low_$input $x $y]
+    set next_low [new_net eco_b_next_low_${input}_net]
+    wire $hold [list A1 [lindex $status_nets $input] A2 $clear_low B1 [lindex $returns $input] Y $next_low]
+    set next [gate1 sg13g2_inv_1 eco_b_next_$input $x $y $next_low]
+    wire $status [list D $next]
+}
+
+# Reset the status flops from the core reset leaf with the most room, through a buffer of
+# their own so that the leaf gains one load
+set reset_leaf ""
+set reset_loads 8
+foreach flops $state {
+    set net [[[lindex $flops 9] findITerm RESET_B] getNet]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads < $reset_loads} {
+        set reset_leaf $net
+        set reset_loads $loads
+    }
+}
+if {$reset_leaf eq ""} {
+    error "eco_b: every core reset leaf at the squelch flops has eight loads"
+}
+set reset_net [gate1 sg13g2_buf_1 eco_b_reset $status_x $status_y $reset_leaf]
+foreach status $status_flops {
+    wire $status [list RESET_B $reset_net]
+}
+
+# Read FASTRET_STATUS through the low bits of the read data. Their D input is zero for a
+# read of 0x014, so an OR adds the status bits with less delay than a mux on a path that
+# has little slack.
+for {set index 0} {$index < 8} {incr index} {
+    set flop [lindex $read_data $index]
+    lassign [$flop getLocation] x y
+    set status_read [gate2 sg13g2_and2_1 eco_b_status_read_$index $x $y $read_select [lindex $status_nets $index]]
+    set merge [gate sg13g2_or2_1 eco_b_read_$index $x $y]
+    set merged [new_net eco_b_read_${index}_net]
+    wire $merge [list A [[$flop findITerm D] getNet] B $status_read X $merged]
+    wire $flop [list D $merged]
+}
+puts "eco_b: [llength $used_spares] spares used, $new_count cells added"
+
+# Legalize the new cells alone, every other cell held where it is
+global_connect
+set held {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells $inst] >= 0 || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route the changed nets and fill the rows again
+reroute_changed_nets $before eco_b
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_supplies
+
+# Count moved start cells and check the SRAMs
+set moved 0
+set macros_moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_places $name]} continue
+    lassign [dict get $start_places $name] place status orient
+    if {$place ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        incr moved
+        if {[[$inst getMaster] isBlock]} {
+            incr macros_moved
+        }
+    }
+}
+if {$macros_moved} {
+    error "eco_b: $macros_moved SRAMs moved"
+}
+
+# Name the status flops after the registers they implement
+for {set input 0} {$input < 8} {incr input} {
+    [lindex $status_flops $input] rename "u_regs/fastret_seen\\\[$input\\\]\$_DFFE_PN0P_"
+}
+save_stage 6_1_fill
+
+# Write the final views, as the main flow does
+set final $eco/final
+file mkdir $final
+set name $::env(DESIGN_NAME)
+write_db $final/$name.odb
+write_def $final/$name.def
+write_verilog -remove_cells $::env(FILL_CELLS) $final/$name.v
+puts "eco_b: $final/$name.odb, .def and .v written"
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $final/$name.spef
+read_corner_parasitics $final/$name.spef
+report_corners "eco_b, extracted"
+
+# Report the changed paths at each corner, before and after
+set status_pins [lmap inst $status_flops {get_pins "[$inst getName]/D"}]
+set after_timing [list [slack_line "squelch state D" $state_pins] [slack_line "rd_resp_data\[7:0\] D" $read_pins] \
+    [slack_line "FASTRET_STATUS D" $status_pins]]
+set summary [open $reports/eco_b_summary.txt w]
+puts $summary "cells added: $new_count"
+puts $summary "spares used: [llength $used_spares]"
+foreach master [lsort -unique [lmap inst $used_spares {[$inst getMaster] getName}]] {
+    puts $summary "  $master [llength [lsearch -all [lmap inst $used_spares {[$inst getMaster] getName}] $master]]"
+}
+foreach master [lsort -unique [lmap inst $new_cells {[$inst getMaster] getName}]] {
+    puts $summary "new $master [llength [lsearch -all [lmap inst $new_cells {[$inst getMaster] getName}] $master]]"
+}
+puts $summary "start cells moved: $moved of [dict size $start_places]"
+puts $summary "worst slack, ns: endpoints [join [lmap corner $::env(CORNERS) {format "%s setup, %s hold" $corner $corner}] {, }]"
+foreach line $before_timing {
+    puts $summary "before: [join $line {, }]"
+}
+foreach line $after_timing {
+    puts $summary "after: [join $line {, }]"
+}
+close $summary
+puts [exec cat $reports/eco_b_summary.txt]
+
+foreach corner $::env(CORNERS) {
+    report_checks -path_delay max -corner $corner -to [concat $state_pins $status_pins $read_pins] -digits 3
+    report_checks -path_delay min -corner $corner -to [concat $state_pins $status_pins $read_pins] -digits 3
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
