@@ -3382,6 +3382,8 @@ module aldabra_usx_tb;
   bit sweep_pattern [$];
   bit sweep_done;
   logic [255:0] sweep_data [2];
+  int burst_gap;
+  bit burst_done;
 
   // Sample and UNMUTE_THR of one input with p just above, at or just below 4 * UNMUTE_THR
   task automatic strong_pick(input int kind, input int round, input int magnitude, input int smallest,
@@ -3604,6 +3606,55 @@ module aldabra_usx_tb;
         error($sformatf("the sweep never read at E%0d", n));
   endtask
 
+  // Hold the strobes burst_gap cycles apart until the burst is done
+  task automatic burst_keeper();
+    longint strobe_edge;
+    while (!burst_done) begin
+      wait_strobe(strobe_edge);
+      if (burst_done)
+        break;
+      next_strobe = strobe_edge + burst_gap;
+    end
+  endtask
+
+  // Strobes fewer than four cycles apart leave the later pairs out, so those keep the sample from before
+  task automatic strong_burst();
+    logic [7:0] expected;
+    logic [31:0] data;
+    int response;
+    longint accepted;
+    longint answered;
+    for (burst_gap = 1; burst_gap <= 4; burst_gap++) begin
+      $display("strong: strobes %0d cycles apart", burst_gap);
+      strobe_once(8'hFF, sweep_data[0]);
+      check_register(ADDR_STRONG);
+      for (int i = 0; i < 8; i++)
+        expected[i] = i / 2 < burst_gap ? ~SWEEP_MASK[i] : SWEEP_MASK[i];
+      burst_done = 0;
+      fixed_data = sweep_data[1];
+      start_strobes();
+      fork
+        burst_keeper();
+      join_none
+      wait_clk(2 * FRAME);
+      for (int n = 0; n < 6; n++) begin
+        wait_clk($urandom_range(FRAME - 1));
+        axi_read(ADDR_STRONG, data, response, accepted, answered);
+        if (response != OKAY || data !== {24'b0, expected})
+          error($sformatf("STRONG_INPUT reads %h in strobes %0d cycles apart, expected %h", data, burst_gap,
+                          expected));
+        if (data !== {24'b0, strong_accepted})
+          error($sformatf("STRONG_INPUT reads %h in strobes %0d cycles apart, the bench model gives %h", data,
+                          burst_gap, strong_accepted));
+      end
+      burst_done = 1;
+      drain();
+
+      // The last strobe of the burst reaches every pair
+      axi_read_expect(ADDR_STRONG, {24'b0, ~SWEEP_MASK}, "STRONG_INPUT after the burst", burst_gap);
+    end
+  endtask
+
   task automatic test_strong();
     int muted_round;
 
@@ -3640,6 +3691,7 @@ module aldabra_usx_tb;
 
     // Exact edge from which each pair of inputs reports a new sample
     strong_sweep();
+    strong_burst();
 
     // axi_aresetn alone keeps the flags, rst_n alone clears them
     $display("strong: resets at their minimum length");
