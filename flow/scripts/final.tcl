@@ -2,7 +2,8 @@
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/common.tcl
-load_stage 6_1_fill
+read_db $results/6_1_fill.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 set final $::env(FLOW_DIR)/final
 file mkdir $final
@@ -19,6 +20,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final/$name.spef
 read_corner_parasitics $final/$name.spef
+
+# Read the constraints after the parasitics, because the port delays refer to the
+# registers' mean clock arrival
+read_constraints $::env(SDC_FILE)
 
 # Timing on the extracted layout
 report_corners "final, extracted"

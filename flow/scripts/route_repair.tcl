@@ -2,17 +2,20 @@
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/common.tcl
-load_stage 5_2_detail_route
-free_scan_enable
+read_db $results/5_2_detail_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 
 # Parasitics of the routed wires at each corner. The placement estimate is made first, so
 # that the resizer estimates the nets it changes from their placement, while every other
-# net keeps its extracted parasitics.
+# net keeps its extracted parasitics. The constraints come after the parasitics, because
+# the port delays refer to the registers' mean clock arrival.
 estimate_parasitics -placement
 read_corner_parasitics $::env(FLOW_DIR)/db/5_2_detail_route.spef
+read_constraints $::env(SDC_FILE)
+free_scan_enable
 report_corners "detailed route, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
