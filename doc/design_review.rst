@@ -240,3 +240,16 @@ as rows C3 to C6.
        ECO B adds only the bypass, the forced full-scale factor and the sticky
        bits. The netlist grows by 1,121 cells, within the frozen outline.
      - ``STRONG_INPUT`` checks in the testbench, synthesis of commit 13550bd
+   * - C8
+     - Each capture unit synthesizes to 22,571 um2, so a pair needs 45,142 um2
+       against the 45,800 um2 of a 130 um strip at the pair's height. The placer
+       spread the units up and down the strip, input 6's multiplier landed north
+       of the column, and its wire to the write data register in the channel
+       went round an SRAM (setup -0.500 ns in r06, -1.576 ns at global route in
+       the first r08 placement).
+     - serious
+     - The east strip is widened to 219.84 um, which moves the column 89.76 um
+       west inside the frozen outline. Regions that held each pair's units at
+       the pair's height overfilled the channels and were dropped (run r07).
+     - run r08 (-0.726 ns at global route before repair, against -1.576 ns with
+       the 130 um strip)

@@ -12,13 +12,16 @@ the flow's scripts from the outline and found by query.
 Outline
 -------
 
-The synthesized logic at ``LANES = 2`` occupies 836,600 um2 once the ABC
-buffers are removed, and the eight SRAMs (416.64 by 118.78 um) take 395,908
-um2. At 46% utilization the core needs 2,679,000 um2. With the east and west
-edges 1.5 times the north and south edges, the core is 1336.32 by 2003.40 um,
-rounded to the site grid. A margin of about 7.6 um on each side gives a die of
-1351.68 by 2018.52 um. Scan replacement and repair buffers raise the
-utilization to 51% after placement, before the clock tree.
+The outline was sized at RTL freeze, when the synthesized logic at ``LANES = 2``
+occupied 836,600 um2 once the ABC buffers were removed, beside the eight SRAMs
+(416.64 by 118.78 um, 395,908 um2). At 46% utilization the core needed
+2,679,000 um2. With the east and west edges 1.5 times the north and south
+edges, the core is 1336.32 by 2003.40 um, rounded to the site grid. A margin of
+about 7.6 um on each side gives a die of 1351.68 by 2018.52 um. The outline is
+frozen there. The netlist of commit 13550bd (845,674 um2 without the ABC
+buffers) fills it to 46.4%, and the floorplan stops if a netlist leaves 46 +-
+0.5%. Scan replacement and repair buffers raise the utilization to about 54%
+after placement, before the clock tree.
 
 SRAM column
 -----------
@@ -30,9 +33,9 @@ SRAM column
      - Size
      - Reason
    * - east strip
-     - 130.08 um
-     - capture registers and squelch multipliers of each pair, about 83,000 um2
-       at 66% of a 90 um strip before the clock tree
+     - 219.84 um
+     - capture units of each pair (45,142 um2 at synthesis), with the channel's
+       spare room, at about 60% density level with the pair
    * - channel between the two SRAMs of a pair
      - 100 um
      - address, write data and read data registers of two buffers, hold cells
@@ -49,7 +52,7 @@ SRAM column
 
 The lower SRAM of each pair is mirrored (``MX``) so that both pin edges face
 the shared channel. The column is centred vertically above the downlink band.
-Its west edge lies at x = 797.28 um, and the lower SRAMs stand at y = 355.32,
+Its west edge lies at x = 707.52 um, and the lower SRAMs stand at y = 355.32,
 707.88, 1060.44 and 1413.00 um.
 
 Pins

@@ -10,7 +10,7 @@ export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 7.5
 
 # SRAM column
-export EAST_STRIP = 130
+export EAST_STRIP = 220
 export SRAM_CHANNEL = 100
 export SRAM_PAIR_GAP = 15
 export SRAM_HALO = 2
