@@ -54,6 +54,63 @@ proc true_flop {pattern} {
     return $inst
 }
 
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return ""
+}
+
+proc is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc loads_of {net} {
+    set loads 0
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# Net that carries a signal with room for one more load, within the fanout limit of 8: the
+# net itself, a buffered copy of it, or a new buffer that takes over one of its loads
+set splits 0
+proc tap {net} {
+    global block db splits new_cells new_count
+    if {[loads_of $net] < 8} {
+        return $net
+    }
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal] && [is_buffer [$term getInst]]} {
+            set copy [[[$term getInst] findITerm X] getNet]
+            if {[loads_of $copy] < 8} {
+                return $copy
+            }
+        }
+    }
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set name eco_b_split_$splits
+        incr splits
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] $name]
+        $buffer setLocation {*}[[$term getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        set copy [odb::dbNet_create $block ${name}_net]
+        $term disconnect
+        $term connect $copy
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $copy
+        lappend new_cells $buffer
+        incr new_count
+        return $copy
+    }
+}
+
 proc output_of {inst} {
     set net [[$inst findITerm Q] getNet]
     if {$net eq "NULL"} {
@@ -197,12 +254,15 @@ proc new_net {name} {
     return [odb::dbNet_create $block $name]
 }
 
-# Connect pins by name, {pin net pin net ...}
+# Connect pins by name, {pin net pin net ...}. An input joins a net with room for it.
 proc wire {inst pins} {
     foreach {pin net} $pins {
         set term [$inst findITerm $pin]
         if {[$term getNet] ne "NULL"} {
             $term disconnect
+        }
+        if {[[$term getMTerm] getIoType] eq "INPUT"} {
+            set net [tap $net]
         }
         $term connect $net
     }
@@ -325,21 +385,41 @@ for {set input 0} {$input < 8} {incr input} {
     wire $status [list D $next]
 }
 
-# Reset the status flops from the core reset leaf with the most room, through a buffer of
-# their own so that the leaf gains one load
+# Reset the status flops from the nearest net of the core reset tree with fewer than eight
+# loads, through a buffer of their own so that the net gains one load. The tree is traced
+# through its buffers from the reset pin of a squelch flop.
+set root [[[lindex $state 0 9] findITerm RESET_B] getNet]
+while {[set source [driver_of $root]] ne "" && [is_buffer $source]} {
+    set root [[$source findITerm A] getNet]
+}
 set reset_leaf ""
-set reset_loads 8
-foreach flops $state {
-    set net [[[lindex $flops 9] findITerm RESET_B] getNet]
-    set loads [expr {[llength [$net getITerms]] - 1}]
-    if {$loads < $reset_loads} {
+set reset_distance ""
+set pending [list $root]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads 0
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        incr loads
+        if {[is_buffer [$term getInst]]} {
+            lappend pending [[[$term getInst] findITerm X] getNet]
+        }
+    }
+    set source [driver_of $net]
+    if {$loads >= 8 || $source eq ""} continue
+    lassign [$source getLocation] x y
+    set distance [expr {abs($x - $status_x) + abs($y - $status_y)}]
+    if {$reset_distance eq "" || $distance < $reset_distance} {
         set reset_leaf $net
-        set reset_loads $loads
+        set reset_distance $distance
     }
 }
 if {$reset_leaf eq ""} {
-    error "eco_b: every core reset leaf at the squelch flops has eight loads"
+    error "eco_b: every net of the core reset tree has eight loads"
 }
+puts [format "eco_b: status flops reset from %s, %.0f um away" [$reset_leaf getName] \
+    [expr {$reset_distance / double($dbu)}]]
 set reset_net [gate1 sg13g2_buf_1 eco_b_reset $status_x $status_y $reset_leaf]
 foreach status $status_flops {
     wire $status [list RESET_B $reset_net]
@@ -357,7 +437,7 @@ for {set index 0} {$index < 8} {incr index} {
     wire $merge [list A [[$flop findITerm D] getNet] B $status_read X $merged]
     wire $flop [list D $merged]
 }
-puts "eco_b: [llength $used_spares] spares used, $new_count cells added"
+puts "eco_b: [llength $used_spares] spares used, $new_count cells added, $splits of them buffers for fanout"
 
 # Legalize the new cells alone, every other cell held where it is
 global_connect
