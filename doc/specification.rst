@@ -358,13 +358,11 @@ ECO B, fast return
    An input whose strong-input flag ``s[i]`` is set skips the squelch ramp
    and returns at full scale on the next sample, and a return from a muted
    or ramped state sets its bit in ``FASTRET_STATUS``. ECO revisions gives
-   the exact rule. The comparison is live in revision A as the strong-input flag ``s[i]``
-   of the squelch loop (see Noise-power estimation and squelch). It is
-   registered by edge E7 and read in ``STRONG_INPUT``, so it is ready for
-   the decision in cycle 7, and ECO B adds only the bypass, the forced
-   full-scale factor and the sticky bits. The bypass acts only in a frame
-   whose strobe arrived, so that a held power value cannot return an input
-   again once strobes stop. ``FASTRET_STATUS`` reads zero in revision A.
+   the exact rule. The comparison is live in revision A (see Noise-power
+   estimation and squelch), registered by edge E7 and read in
+   ``STRONG_INPUT``, so it is ready for the decision in cycle 7, and ECO B
+   adds only the bypass, the forced full-scale factor and the sticky bits.
+   ``FASTRET_STATUS`` reads zero in revision A.
 
 ECO revisions
 -------------
