@@ -575,6 +575,7 @@ module aldabra_usx_tb;
       q_part = $signed(raw[15:0]);
       if (34'(i_part * i_part + q_part * q_part) > {reg_unmute[i], 2'b00}) begin
         fastret_flags[i] |= ramped[i];
+        unmute_events += mute_flags[i];
         mute_flags[i] = 1'b0;
         factor[i] = 256;
       end
