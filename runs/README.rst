@@ -116,4 +116,5 @@ Records
 - *r05, routed timing as sign-off times it*
 - *r06, scan outputs held low and hold repaired in shift*
 - *r06, route ECO stage on the routed database*
+- *r06, clock trim on the routed database*
 - *r07, capture units held at their pair's height*
