@@ -20,15 +20,17 @@ set dbu [$block getDbUnitsPerMicron]
 # between the loop's flops, and the register file lies 500 um north of it.
 set spare_reach [expr {120 * $dbu}]
 
-# Read parasitics of the start, copied so that the scaled files stay in this folder
+# Read parasitics of the start, copied so that the scaled files stay in this folder, or
+# extract them from a start that has none beside it
 set start_spef [file rootname $::env(ECO_B_START)].spef
+define_process_corner -ext_model_index 0 X
 if {[file exists $start_spef]} {
     file copy -force $start_spef $eco/start/start.spef
-    read_corner_parasitics $eco/start/start.spef
 } else {
-    puts "eco_b: no parasitics beside the start, timing before the ECO is estimated"
-    estimate_parasitics -placement
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $eco/start/start.spef
 }
+read_corner_parasitics $eco/start/start.spef
 
 # Find the one flop whose name matches, with its reset polarity
 proc flop {pattern} {
@@ -493,7 +495,6 @@ write_def $final/$name.def
 write_verilog -remove_cells $::env(FILL_CELLS) $final/$name.v
 puts "eco_b: $final/$name.odb, .def and .v written"
 
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final/$name.spef
 read_corner_parasitics $final/$name.spef
