@@ -28,7 +28,7 @@ FLOORPLAN_ODB = $(DB_DIR)/2_5_pdn.odb
 PLACE_ODB = $(DB_DIR)/3_2_scan_chains.odb
 DPLACE_ODB = $(DB_DIR)/3_4_detail_place.odb
 CTS_ODB = $(DB_DIR)/4_3_shift_hold.odb
-ROUTE_ODB = $(DB_DIR)/5_5_route_eco.odb
+ROUTE_ODB = $(DB_DIR)/5_6_route_eco.odb
 FINAL_DIR = $(FLOW_DIR)/final
 FINAL_ODB = $(FINAL_DIR)/$(DESIGN_NAME).odb
 FINAL_DEF = $(FINAL_DIR)/$(DESIGN_NAME).def
@@ -136,13 +136,19 @@ $(DB_DIR)/5_3_route_repair.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/route
 	$(call run_stage,route_repair)
 
 $(DB_DIR)/5_4_shift_hold_route.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/shift_hold_route.tcl \
+		flow/scripts/route_eco_extract.tcl \
 		$(DB_DIR)/5_3_route_repair.odb)
 	$(call run_stage,shift_hold_route)
 
-# Last violations, mended by edits on the routed database
-$(DB_DIR)/5_5_route_eco.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/route_eco.tcl \
-		flow/scripts/route_eco_extract.tcl flow/scripts/route_eco_timing.tcl \
+# SRAM clock taps and the axi_aclk delay chain, trimmed on the extracted clock trees
+$(DB_DIR)/5_5_clock_trim.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/clock_trim.tcl \
 		$(DB_DIR)/5_4_shift_hold_route.odb)
+	$(call run_stage,clock_trim)
+
+# Last violations, mended by edits on the routed database
+$(DB_DIR)/5_6_route_eco.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/route_eco.tcl \
+		flow/scripts/route_eco_extract.tcl flow/scripts/route_eco_timing.tcl \
+		$(DB_DIR)/5_5_clock_trim.odb)
 	$(call run_stage,route_eco)
 
 # Filler cells and the final views

@@ -6,8 +6,8 @@ source [file dirname [info script]]/common.tcl
 # Pin the thread count, since the router's result depends on it
 set_thread_count 4
 
-set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_4_shift_hold_route"}]
-set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_5_route_eco"}]
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_5_clock_trim"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_6_route_eco"}]
 set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 read_db $results/$input.odb
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -5,13 +5,17 @@ source [file dirname [info script]]/common.tcl
 read_db $results/5_3_route_repair.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Extract the repaired routes. The placement estimate comes first, so that the nets the
-# repair changes are estimated from their placement and the rest keep their extraction.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/5_3_route_repair.spef
+# Extract the repaired routes in a session of its own, because extraction leaves the
+# wires in memory unfit for the router. The placement estimate comes first, so that the
+# nets the repair changes are estimated from their placement and the rest keep their
+# extraction.
+set ::env(ECO_ODB) $results/5_3_route_repair.odb
+set ::env(ECO_SPEF) $results/5_3_route_repair.spef
+exec [info nameofexecutable] -exit -no_init -threads 8 $scripts/route_eco_extract.tcl >@ stdout 2>@ stderr
 estimate_parasitics -placement
-read_corner_parasitics $results/5_3_route_repair.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $results/5_3_route_repair_$corner.spef
+}
 
 # The repair before routing read the reset ports' hold paths on placement estimates, and
 # rst_n ended 17 ps short once routed. Repair them again on the extracted wires.
