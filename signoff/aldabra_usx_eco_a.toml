@@ -1,0 +1,74 @@
+# Aldabra-USX sign-off configuration, ECO A (round half to even)
+
+# Revision A's limits, unchanged, and its IR-drop feed points
+include = ["signoff/aldabra_usx.limits.toml", "signoff/power_sources.toml"]
+name = "aldabra_usx-eco_a"
+design = "eco/eco_a/design.json"
+patience = 4
+
+related_clocks = [["clk", "axi_aclk"]]
+
+[vars]
+final = "build/eco_a/final"
+start = "build/flow/final/aldabra_usx.odb"
+
+# The changed RTL, resynthesized with revision A's settings, and the ECO layout
+[files]
+synth = "build/eco_a/synth/aldabra_usx.v"
+odb = "$final/aldabra_usx.odb"
+gds = "$final/aldabra_usx.gds"
+
+# Metal-only change of revision A's routed database. Base layers cover every cell and its
+# place, the SRAMs included.
+[frozen]
+start = "$start"
+keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+
+# At most 1% of revision A's 70,179 placed instances may move
+[[goal]]
+figure = "cells_moved"
+max = 701
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Reset ports
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "each reset port enters its own two-stage synchronizer, which asserts and releases at its clock's edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the reset ports control every reset during scan"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis; the ports exist in the RTL, outputs tied low"
+
+# Lockup latches where a scan chain passes from clk to axi_aclk flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each lockup latch holds a chain's data for half a cycle where the chain changes clock, so that shift has hold margin"
+
+# AXI responses are OKAY or SLVERR only
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) and never EXOKAY or DECERR, so bit 0 of each response is always 0"
