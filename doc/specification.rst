@@ -490,8 +490,10 @@ The layout script finds every spare by its kind and place, taking for each gate
 the nearest free one to the registers that it joins. It finds the
 out-of-range net by its logic function, because placement buffers it, and
 stops if bit 9's D input is not zero while ``tree_clear`` is high. The touched
-nets are routed again, and antennas are repaired with jumpers to a higher
-layer only, because a diode would change the base layers.
+nets are routed again. A diode would change the base layers, so a pin that
+breaks an antenna rule instead gets both inputs of a free spare ``nand2``
+beside it on its net, which adds gate area, and the net is routed again. The
+output of such a ``nand2`` stays open.
 
 An instance is a placed cell of revision A's routed database other than a
 filler cell. The SRAMs, tie cells, antenna diodes and spare cells count. At
