@@ -123,6 +123,48 @@ short stub. The timing losses were the same (TNS -3.909 ns, ``shift`` hold
 pairs overshot to a lead of 0.615 ns against 0.475 and 0.428 ns expected. The
 variant was dropped.
 
+Results on the next routed database
+-----------------------------------
+
+The stage was run on a copy of the next flow run's
+``5_4_shift_hold_route.odb``, whose tree script had estimated
+``clk`` - ``axi_aclk`` at -0.125 ns slow and +0.134 ns fast and the SRAM
+leads at 0.375 to 0.434 ns. Extracted, the offset was -0.178 ns at the slow
+corner and pair 2 was 0.228 ns ahead. Round 1 removed two chain stages and
+moved the tap of pair 2 from ``clknet_3_7_0_clk_regs`` to
+``clknet_leaf_11_clk`` (driver 629 um from the tap, 0.411 ns expected, 0.437 ns
+extracted). Three nets were routed again with no router violation, round 2
+found every figure within its aim, and the stage took 836 s. The clock
+measurements pass on the result (``measure: PASS``), and the stage found no
+timing loss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - input
+     - after the trim
+   * - ``clk`` - ``axi_aclk``, slow and fast (ns)
+     - -0.178, -0.020
+     - +0.008, +0.064
+   * - SRAM lead of pairs 0 to 3, slow (ns)
+     - 0.455, 0.380, 0.228, 0.331
+     - 0.449, 0.373, 0.437, 0.412
+   * - SRAM lead of pairs 0 to 3, fast (ns)
+     - 0.218, 0.176, 0.067, 0.150
+     - 0.216, 0.174, 0.210, 0.172
+   * - setup WNS, TNS, ``func``, slow (ns)
+     - -1.305, -24.526
+     - -1.305, -22.298
+   * - hold WNS, ``func``, fast (ns)
+     - +0.051
+     - +0.039
+   * - hold WNS, ``shift``, fast (ns)
+     - +0.051
+     - +0.034
+
+Hold still passes, but its margin at the fast corner shrank by 12 and 17 ps.
+
 The incremental global router
 -----------------------------
 
