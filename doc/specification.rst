@@ -577,12 +577,15 @@ Their D and ``RESET_B`` pins leave their ties, and ``RESET_B`` is driven from a
 core reset leaf at the squelch registers through a buffer of its own, so that
 the leaf gains one load. The flops are renamed ``u_regs/fastret_seen[i]``,
 after the registers of the changed RTL. The layout script takes a spare gate of
-the right kind where one lies within 120 um of the place that the gate serves,
-and places a new cell there otherwise. The squelch spares lie at the centre of
-the loop's cells, while the squelch registers spread over about 350 um and the
-register file lies about 500 um north, so most gates are new cells placed
-beside the registers that they feed. ECO B belongs to the next stepping, so
-the base layers may change.
+the right kind where one lies within 300 um of the place that the gate serves,
+and places a new cell there otherwise. The ``and2`` in front of each state
+register and the ``or2`` in front of each read data bit must lie within 40 um
+of their flop, because those D inputs have the least slack, so they are new
+cells. On revision A's placed database the script takes 56 spares (the eight
+flops, 19 ``nand2``, 12 ``nor2``, 9 ``inv`` and 8 ``a21oi``) and adds 132
+cells: 89 ``and2``, 18 ``nor2``, 14 ``nand2``, 8 ``or2`` and 3 ``buf``, two of
+which take over a load where a register output already drives eight. ECO B
+belongs to the next stepping, so the base layers may change.
 
 Instances are counted as for ECO A, and the sign-off configuration bounds
 ``cells_moved`` at 701. It freezes the clock tree, the pins, the pin order and

@@ -17,8 +17,11 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # A spare is taken only this close to where its gate belongs. The squelch cluster sits
-# between the loop's flops, and the register file lies 500 um north of it.
-set spare_reach [expr {120 * $dbu}]
+# between the loop's flops, and the register file lies 500 um north of it. The gates in
+# front of the state flops' and the read data's D inputs stay beside their flops, since
+# those paths have the least slack.
+set spare_reach [expr {300 * $dbu}]
+set force_reach [expr {40 * $dbu}]
 
 # Read parasitics of the start, copied so that the scaled files stay in this folder, or
 # extract them from a start that has none beside it
@@ -316,7 +319,7 @@ for {set input 0} {$input < 8} {incr input} {
         set index [lsearch $flops $inst]
         set data [[$inst findITerm D] getNet]
         lassign [$inst getLocation] fx fy
-        set force [gate sg13g2_and2_1 eco_b_force_${input}_$index $fx $fy]
+        set force [gate sg13g2_and2_1 eco_b_force_${input}_$index $fx $fy $force_reach]
         set forced [new_net eco_b_force_${input}_${index}_net]
         wire $force [list A $data B [lindex $fast_low [expr {$index / 5}]] X $forced]
         wire $inst [list D $forced]
@@ -434,7 +437,7 @@ for {set index 0} {$index < 8} {incr index} {
     set flop [lindex $read_data $index]
     lassign [$flop getLocation] x y
     set status_read [gate2 sg13g2_and2_1 eco_b_status_read_$index $x $y $read_select [lindex $status_nets $index]]
-    set merge [gate sg13g2_or2_1 eco_b_read_$index $x $y]
+    set merge [gate sg13g2_or2_1 eco_b_read_$index $x $y $force_reach]
     set merged [new_net eco_b_read_${index}_net]
     wire $merge [list A [[$flop findITerm D] getNet] B $status_read X $merged]
     wire $flop [list D $merged]
