@@ -1,0 +1,74 @@
+ECO B, fast return on revision A
+================================
+
+ECO B was built with ``flow/scripts/eco_b.tcl``. Its RTL is revision A's
+(commit 13550bd) with ``eco/eco_b/fast_return.patch`` applied, resynthesized
+with revision A's settings. The script adds the fast return by hand: an ``and2`` in front of each of the 80
+squelch state registers, the decision window, the ``FASTRET_STATUS`` flops
+from eight spare flops, and the decode and read of ``0x014``.
+
+The script was first run on run r06's routed database. That netlist predates
+the strong-input flags, so eight register bits were renamed to stand in for
+them, and only the mechanics were judged there. The run took 58 minutes at two
+threads, moved no start cell, rerouted 565 nets, and the scan shift passed
+through all eight chains. The first read of ``0x014`` went through a ``mux2``
+on each ``rd_resp_data`` bit, which took that path from +0.117 ns to
+-0.249 ns at the slow corner, so the read now uses an ``and2`` and an
+``or2``. Renaming the spare flops after the RTL's registers counts as eight
+removed and eight added clock sinks, so the sign-off configuration lists
+them under ``frozen.except``.
+
+On revision A's placed database (``4_3_shift_hold``, before routing) the
+script first stopped with::
+
+    eco_b: every core reset leaf at the squelch flops has eight loads
+
+and six register outputs reached nine loads. It now finds the reset anywhere
+in the core reset tree and joins a full net through a buffered copy or a new
+buffer. On that database, with placement parasitics:
+
+.. list-table:: Worst slack of the changed endpoints (ns), placement estimate
+   :header-rows: 1
+
+   * - Endpoints
+     - Slow setup, before
+     - Slow setup, after
+     - Fast hold, before
+     - Fast hold, after
+   * - Squelch state D (80)
+     - 0.333
+     - 0.217
+     - 0.234
+     - 0.155
+   * - ``rd_resp_data[7:0]`` D
+     - 0.695
+     - 0.590
+     - 0.269
+     - 0.215
+   * - ``FASTRET_STATUS`` D (8)
+     -
+     - 4.412
+     -
+     - 0.235
+
+Sign-off of that database against the resynthesized changed RTL passed
+``equiv``, ``rtl`` (480 of 21,857 points, all in the capture multipliers,
+rest on random runs), ``structure`` and ``frozen`` (0 cells moved, 140 added
+and 8 removed, which are the 132 new cells and the eight renamed spare
+flops). With the same database, ``gatesim`` passed all eleven runs on both
+netlists from every start, the scan shift passed through all eight chains, and
+``coverage`` and ``mutants`` passed on the ECO's RTL bench (100% of lines,
+99.5% of branches, 27 of 30 and 19 of 20 mutants caught). A deliberate fault,
+the window taken without ``frame_sampled``, failed ``equiv`` on 88 registers.
+
+The routed run on ``5_4_shift_hold_route`` stopped in detailed routing::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1351.2, 11.76) end=(892.8, 12.18), layer Metal3 on net dl_out[24]
+
+on 23 nets that ECO B does not touch (``dl_out[24]``, ``ul_out_data[8]``,
+``g_input[3].u_buffer/memory_enable`` and buffer nets at the SRAM channels),
+so the fault lies in that database's wires. The routed ECO, its GDS, the
+timing on extracted routes and the full sign-off therefore remain to be run on
+revision A's final database with ``make eco-b``. The floorplan check of the
+placed ECO fails only on the east strip (130.08 um against 220 um), because
+the flow settings were widened after that database was placed.
