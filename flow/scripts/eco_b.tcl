@@ -23,17 +23,18 @@ set dbu [$block getDbUnitsPerMicron]
 set spare_reach [expr {300 * $dbu}]
 set force_reach [expr {40 * $dbu}]
 
-# Read parasitics of the start, copied so that the scaled files stay in this folder, or
-# extract them from a start that has none beside it
+# Read parasitics of the start, copied so that the scaled files stay in this folder. A start
+# without them is timed on placement estimates and not extracted here, because extraction
+# drops the router's patches and leaves wires that the detailed router then refuses as
+# non-orthogonal (DRT-1010).
 set start_spef [file rootname $::env(ECO_B_START)].spef
-define_process_corner -ext_model_index 0 X
 if {[file exists $start_spef]} {
     file copy -force $start_spef $eco/start/start.spef
+    read_corner_parasitics $eco/start/start.spef
 } else {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $eco/start/start.spef
+    puts "eco_b: no parasitics beside the start, so the changed paths are estimated before the edit"
+    estimate_parasitics -placement
 }
-read_corner_parasitics $eco/start/start.spef
 
 # Find the one flop whose name matches, with its reset polarity
 proc flop {pattern} {
@@ -498,6 +499,7 @@ write_def $final/$name.def
 write_verilog -remove_cells $::env(FILL_CELLS) $final/$name.v
 puts "eco_b: $final/$name.odb, .def and .v written"
 
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final/$name.spef
 read_corner_parasitics $final/$name.spef
