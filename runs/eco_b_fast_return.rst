@@ -61,14 +61,20 @@ netlists from every start, the scan shift passed through all eight chains, and
 99.5% of branches, 27 of 30 and 19 of 20 mutants caught). A deliberate fault,
 the window taken without ``frame_sampled``, failed ``equiv`` on 88 registers.
 
-The routed run on ``5_4_shift_hold_route`` stopped in detailed routing::
+The first routed run on ``5_4_shift_hold_route`` stopped in detailed
+routing::
 
     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1351.2, 11.76) end=(892.8, 12.18), layer Metal3 on net dl_out[24]
 
 on 23 nets that ECO B does not touch (``dl_out[24]``, ``ul_out_data[8]``,
-``g_input[3].u_buffer/memory_enable`` and buffer nets at the SRAM channels),
-so the fault lies in that database's wires. The routed ECO, its GDS, the
-timing on extracted routes and the full sign-off therefore remain to be run on
-revision A's final database with ``make eco-b``. The floorplan check of the
-placed ECO fails only on the east strip (130.08 um against 220 um), because
-the flow settings were widened after that database was placed.
+``g_input[3].u_buffer/memory_enable`` and buffer nets at the SRAM channels).
+A scan of every wire of that database found no segment that is not
+orthogonal, so the wires were spoilt in the ECO session. That database has no
+parasitics beside it, and the script had extracted it before the edit, which
+drops the router's patches. The script now times such a start on placement
+estimates and extracts only the finished layout.
+
+The floorplan check of the placed ECO fails only on the east strip (130.08 um
+against 220 um), because the flow settings were widened after that database
+was placed. The routed ECO, its GDS and the full sign-off remain to be run on
+revision A's final database with ``make eco-b``.
