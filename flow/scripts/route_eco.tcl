@@ -436,11 +436,11 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Report the violations of the input. The placement estimate comes first, so that nets
-# changed by an edit are estimated from their placement until they are routed again, while
-# every other net keeps its extracted parasitics. The constraints come after the
+# Report the violations of the input. Every net keeps its extracted parasitics through the
+# edits, a sized cell's nets too, and only the nets of new buffers have no wire until the
+# next extraction. A placement estimate made first, so that changed nets would be estimated,
+# stopped the first resize on this design with EST-0104. The constraints come after the
 # parasitics, because the port delays refer to the registers' mean clock arrival.
-estimate_parasitics -placement
 set violations [check_round $results/$input.odb ${output}_round0]
 read_constraints $::env(SDC_FILE)
 foreach corner $::env(CORNERS) {
