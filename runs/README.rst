@@ -101,6 +101,16 @@ kept. Every result rebuilds from the commit that a row names.
      - not routed
      -
      -
+   * - r08, 220 um strip, clock trim, route ECO
+     - 5deadc8
+     - GDS, sign-off
+     - +0.004
+     - 0.000
+     - +0.040
+     - 0
+     - 0
+     - 1,499,738 (56.0%)
+     - 75,203
 
 From r04 on, WNS, TNS and hold are sign-off's, on the final layout with
 extracted parasitics, and the area counts the SRAMs. Utilization is that of
@@ -118,3 +128,4 @@ Records
 - *r06, route ECO stage on the routed database*
 - *r06, clock trim on the routed database*
 - *r07, capture units held at their pair's height*
+- *r08, wider east strip, clock trim and route ECO*

@@ -1,16 +1,16 @@
 name,figure,value
 aldabra_usx,bench_cycles_per_sample,9
 aldabra_usx,bench_latency_cycles,20
-aldabra_usx,cell_area_um2,1.10149e+06
+aldabra_usx,cell_area_um2,1.10383e+06
 aldabra_usx,core_area_um2,2.67718e+06
 aldabra_usx,die_area_um2,2.72839e+06
 aldabra_usx,excepted_endpoints,8
 aldabra_usx,exceptions,6
-aldabra_usx,hold_slack_ns,-0.016593
+aldabra_usx,hold_slack_ns,0.04001
 aldabra_usx,max_delays_ns,3
 aldabra_usx,period_ns,7.2338
-aldabra_usx,power_mw,83.9917
-aldabra_usx,setup_slack_ns,-0.49984
-aldabra_usx,synth_cells,64961
-aldabra_usx,timed_endpoints,41188
-aldabra_usx,wire_length_um,3.86099e+06
+aldabra_usx,power_mw,85.0405
+aldabra_usx,setup_slack_ns,0.003781
+aldabra_usx,synth_cells,66082
+aldabra_usx,timed_endpoints,41236
+aldabra_usx,wire_length_um,3.86252e+06
