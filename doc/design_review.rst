@@ -67,7 +67,8 @@ First round
      - ECO A preloads half an LSB at the accumulator clear and clears the LSB
        of an exact unsaturated tie at E18. Revision A keeps the clear value as
        a gate of its own and 0.5 ns of slack on the clear path.
-     - ECO A testbench (open), routed slack of the clear path (open)
+     - ECO A testbench (``test=rounding`` with ECO A's RTL), clear path slack
+       of the routed r08 layout (3.598 ns at the slow corner)
    * - R7
      - The unit estimates reach 33,700 logic cells before clock, scan-enable,
        tie and hold cells, about 39,000 placed instances at three lanes.
@@ -95,7 +96,8 @@ First round
      - minor
      - Budgets of 1.05 ns and 0.45 ns, room for about 340 hold cells in the
        channels.
-     - hold at both corners in the routed sign-off run (open)
+     - hold at both corners in the routed sign-off run of r08 (+0.072 ns slow,
+       +0.040 ns fast, over every endpoint)
    * - IR
      - A smaller IR-drop share was proposed because the chip's own drop adds to
        the block's.
@@ -103,7 +105,8 @@ First round
      - The block is one level with no partition and its target is 3% per rail.
        The integration notes state the feed points and strap pitch, so that the
        chip can budget its own share.
-     - IR drop in the sign-off run (open)
+     - IR drop in the sign-off run of r08 (0.19% on VDD and VSS, fed at the
+       assumed strap crossings)
 
 Second round
 ------------
