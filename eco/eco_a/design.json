@@ -63,6 +63,7 @@
       "+test=delays",
       "+test=registers",
       "+test=squelch",
+      "+test=strong",
       "+test=rounding"
     ],
     "defines": [
