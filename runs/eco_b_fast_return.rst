@@ -74,7 +74,40 @@ parasitics beside it, and the script had extracted it before the edit, which
 drops the router's patches. The script now times such a start on placement
 estimates and extracts only the finished layout.
 
-The floorplan check of the placed ECO fails only on the east strip (130.08 um
+The rerun on the same database routed clean in 41 minutes at two threads (0
+router violations, 0 antenna violations after one repair round). Sign-off of
+the result passed ``equiv``, ``rtl``, ``structure`` and ``frozen``, with 0
+cells moved of 75,196, 165 added (157 new cells and the eight renamed spare
+flops), 8 removed and 617 nets rerouted. The scan shift passed through all
+eight chains (6,751 flops). Setup failed on the changed paths:
+
+.. list-table:: Worst slack of the changed endpoints (ns), routed ECO on 5_4
+   :header-rows: 1
+
+   * - Endpoints
+     - Slow setup, before (estimated)
+     - Slow setup, after (extracted)
+     - Fast hold, after (extracted)
+   * - Squelch state D (80)
+     - 0.508
+     - -1.122
+     - 0.324
+   * - ``rd_resp_data[7:0]`` D
+     - 0.676
+     - -0.270
+     - 0.295
+   * - ``FASTRET_STATUS`` D (8)
+     -
+     - -1.266
+     - 0.411
+
+The worst path runs from ``frame_sampled`` through the window and the return
+gate of input 2 to ``fastret_seen[2]``. The spare cluster of this run lies
+about 100 um north of the placed database's, so the return gates beside the
+state registers drive the status flops over long wires, and
+``eco_b_return_2`` reaches a slew of 3.98 ns against 2.51 ns. The new nets
+need buffering or the window and return gates need to sit near their loads,
+and the layout must then be run again on revision A's final database. The
+floorplan check of the placed ECO fails only on the east strip (130.08 um
 against 220 um), because the flow settings were widened after that database
-was placed. The routed ECO, its GDS and the full sign-off remain to be run on
-revision A's final database with ``make eco-b``.
+was placed. The GDS and the full sign-off were not run.
