@@ -132,11 +132,11 @@ Liberty
    of the scan flops. ``VDD`` and ``VSS`` appear as input pins without arcs.
 
    Since the derates inside the block are missing, the views are optimistic
-   at the inputs. On the layout of run r06, with 5% derates set at the chip,
+   at the inputs. On the layout of run r08, with 5% derates set at the chip,
    the views gave more slack than flat timing of the block under the same
-   constraints at every input, by up to 0.18 ns in setup and 0.23 ns in hold
-   at the slow corner, and up to 0.08 and 0.09 ns at the fast corner. At the
-   outputs they gave up to 0.11 ns less setup slack and up to 0.09 ns more
+   constraints at every input, by up to 0.16 ns in setup and 0.23 ns in hold
+   at the slow corner, and up to 0.07 and 0.09 ns at the fast corner. At the
+   outputs they gave up to 0.11 ns less setup slack and up to 0.08 ns more
    hold slack. Keep that much margin at the ports, or time the block flat from
    its netlist and SPEF where a port path is tight. ``make views-compare``
    repeats this comparison for a revision at all three corners in about a
@@ -210,38 +210,10 @@ reset, and the chip's timing plan fixes their count.
 Known misses
 ------------
 
-The block is not signed off. The last whole sign-off run (r06) left the items
-below open, and the views you receive carry them.
+Revision A is signed off on the layout of run r08 with no open item. Its
+setup margin at the slow corner is 3.8 ps, so the internal paths meet timing
+with almost nothing in hand, and the Liberty views cannot show them. The
+views' optimism at the inputs is given under *Hand-off views*, and the IR-drop
+figure rests on the TopMetal2 straps assumed under *Power*. The ECO revisions
+are described in *Aldabra-USX specification*, section *ECO revisions*.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure (r06)
-     - What it means for the chip
-   * - Setup in ``func`` at the slow corner
-     - WNS -0.500 ns, TNS -3.786 ns over 15 endpoints inside the capture units
-       and the squelch loop
-     - The paths are internal, so the Liberty views do not show them
-   * - Hold in ``shift`` at the fast corner
-     - -0.017 ns from ``rst_n`` to the core reset synchronizer
-     - Change ``rst_n`` no earlier than 0.017 ns after the mean clock arrival
-       in ``shift``
-   * - Slew at SRAM data inputs
-     - 8 pins up to 0.716 ns against the Liberty's 0.595 ns at the slow corner
-     - None at the ports
-   * - ``scan_out`` ports
-     - driven by the AND gates that hold them low in ``func``, with no port
-       buffer
-     - Keep the ``scan_out`` loads small
-   * - SRAM clock lead and clock offset
-     - SRAM pairs 1 and 2 clocked 0.201 and 0.109 ns ahead of the registers'
-       mean against the project's 0.25 to 0.55 ns, ``clk`` reaching the
-       registers 0.200 ns ahead of ``axi_aclk`` against 0.15 ns
-     - None at the ports, since the block's timing includes both
-   * - Margin kept for ECO A at the saturation stage
-     - 1.695 ns against 2.0 ns
-     - None in revision A
-   * - Placed instances
-     - 70,179 against about 33,000 planned
-     - None, the outline is frozen
