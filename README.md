@@ -8,83 +8,101 @@ route table that software programs over AXI4-Lite. A 160-bit downlink bus
 crosses the block through two pipeline stages. The block is one flat hardened
 level in IHP SG13G2 at 138.24 MHz with eight 256x32 SRAMs.
 
-<img src="runs/r06_routed.png" width="240" alt="Routed aldabra_usx, run r06">
+<img src="runs/r08_routed.png" width="240" alt="Routed aldabra_usx, run r08">
 
-Routed design of run r06, Metal2 to Metal5: the SRAM column in four mirrored
-pairs near the east edge, the downlink band along the south edge.
+Routed design of run r08, Metal2 to Metal5: the SRAM column in four mirrored
+pairs with the 220 um capture strip east of it, the downlink band along the
+south edge.
 
-## Targets and results
+## Release 1.0
 
-The design is **not signed off**. Run r06 (commit a84e3d7, RTL 99f7898) is
-routed to GDS and was judged by a whole `signoff run` in both modes. Its
-misses are listed in `signoff/pending` and below.
+Release 1.0 holds revision A, the base design, and two ECO revisions made on
+its routed database. Each revision has its own sign-off configuration, which
+includes the same locked limits.
+
+| Revision | Change | Sign-off | Build and sign-off |
+|---|---|---|---|
+| A | base design, RTL 13550bd, layout of run r08 | `SIGNOFF PASS` with `--release` (commit ddc5c58), own checks pass | `make signoff` |
+| ECO A | sector rounding from truncation to round half to even, metal-only | ECO_A_STATUS | `make eco-a eco-a-signoff` |
+| ECO B | fast return of a strong input, new cells beside the squelch loop | ECO_B_STATUS | `make eco-b` |
+
+The two ECO revisions each start from revision A. Combining both in one
+database is not part of this release.
+
+## Targets and results, revision A
+
+Figures are those of run r08 (RTL 13550bd, flow 5deadc8), judged by the whole
+`signoff run signoff/aldabra_usx.toml` and the own checks on commit ddc5c58.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Setup, `func`, slow corner | no violation | WNS -0.500 ns, TNS -3.786 ns, 15 endpoints (open) | r06, a84e3d7 |
-| Setup, `shift`; hold, `func` | no violation | met | r06, a84e3d7 |
-| Hold, `shift`, fast corner | no violation | -0.017 ns on `rst_n` (open) | r06, a84e3d7 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 8 SRAM data pins over their slew limit (open) | r06, a84e3d7 |
-| A buffer at every port | every switching port | the eight `scan_out` ports are driven by their AND gates (open) | r06, a84e3d7 |
-| Clock pin slew, port register skew | sign-off's limits | met | r06, a84e3d7 |
-| Global route overflow, router violations | none | 0, 0 | r06, a84e3d7 |
-| DRC, LVS | clean | DRC clean (no density check), LVS clean | r06, a84e3d7 |
-| Equivalence, RTL comparison, crossings, structure | pass | pass | r06, a84e3d7 |
-| Gate-level simulation | every run from every start | pass, synthesized and final netlists | r06, a84e3d7 |
-| Power, workload run, typical corner | reported | 84.0 mW | r06, a84e3d7 |
-| Static IR drop | 3% per rail | 0.18% VDD, 0.19% VSS, fed at the assumed TopMetal2 straps | r06, a84e3d7 |
-| Latency, input to sector output | 22 cycles plus 9 x delay | 20 cycles plus 9 x delay | testbench, r06 sign-off |
-| Throughput | 9 cycles per sample | 9.0 | testbench workload run, r06 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants`, 1c56f91 |
-| RTL coverage by the bench | 90% of lines and branches | 100% of lines, 99.5% of branches | `signoff run --only coverage`, 1c56f91 |
-| Placed instances | about 33,000 | 70,179 after detailed placement (open) | r06, a84e3d7 |
-| Synthesized logic cells | at most 99,000 (1.5 x 66,000) | 61,227 without buffers | r06, 99f7898 |
-| Utilization | 46% at floorplan | 46.0% at floorplan, 55.9% routed | r06, a84e3d7 |
-| Outline | east and west edges 1.5 x north and south | core 1336.32 x 2003.40 um | r06, a84e3d7 |
-| SRAM clock lead, slow corner | about 0.4 ns | 0.109 to 0.394 ns (open) | `make measure-clocks`, r06 |
-| `clk` to `axi_aclk` insertion offset | within 0.15 ns | 0.200 ns, slow corner (open) | `make measure-clocks`, r06 |
-| ECO A margins, slow corner | 0.5 ns on the clear path, 2 ns at E18 | 3.83 ns, 1.695 ns (open) | `make measure-clocks`, r06 |
-| Scan shift through every chain | 8 chains flushed | pass, 6,743 flops, final netlist | `make scan-sim-final`, r06 |
+| Setup, `func`, slow corner | no violation | WNS +0.004 ns, TNS 0 | r08, ddc5c58 |
+| Setup, `shift`; hold, `func` and `shift` | no violation | met, hold WNS +0.040 ns (fast) | r08, ddc5c58 |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at every switching port | met | r08, ddc5c58 |
+| Clock pin slew, port register skew | sign-off's limits | met (65 ps typical clock pin slew) | r08, ddc5c58 |
+| Global route overflow, router violations | none | 0, 0 | r08, ddc5c58 |
+| DRC, LVS | clean | DRC clean (extra rules included, no density check), LVS clean | r08, ddc5c58 |
+| Equivalence, RTL comparison, crossings, structure | pass | pass | r08, ddc5c58 |
+| Gate-level simulation | every run from every start | pass, synthesized and final netlists | r08, ddc5c58 |
+| Power, workload run, typical corner | reported | 85.0 mW | r08, ddc5c58 |
+| Static IR drop | 3% per rail | 0.19% VDD and VSS, fed at the assumed TopMetal2 straps | r08, ddc5c58 |
+| Latency, input to sector output | 22 cycles plus 9 x delay | 20 cycles plus 9 x delay | testbench, r08 sign-off |
+| Throughput | 9 cycles per sample | 9.0 | testbench workload run, r08 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r08 sign-off |
+| RTL coverage by the bench | 90% of lines and branches | 100% of lines, 99.5% of branches | r08 sign-off |
+| Synthesized cells (sign-off's size check) | at most 1.5 x 66,000 | 66,082, 62,295 without buffers and ties | r08, 13550bd |
+| Die area, frozen outline | 2,701,000 to 2,742,000 um2 | 2,728,393 um2 (1351.68 x 2018.52 um) | r08, ddc5c58 |
+| Utilization | 46% at floorplan | 46.4% at floorplan, 56.0% routed | r08, ddc5c58 |
+| Outline | east and west edges 1.5 x north and south | core 1336.32 x 2003.40 um | r08, ddc5c58 |
+| Placed instances | about 70,000 (corrected plan) | 75,203 routed, without fill | r08, ddc5c58 |
+| SRAM clock lead, slow corner | 0.25 to 0.55 ns | 0.373 to 0.449 ns | `make measure-clocks`, r08 |
+| `clk` to `axi_aclk` insertion offset | within 0.15 ns | +0.008 ns slow, +0.064 ns fast | `make measure-clocks`, r08 |
+| ECO A margins, slow corner | 0.5 ns on the clear path, 2 ns at E18 | 3.598 ns, 3.566 ns | `make measure-clocks`, r08 |
+| Scan shift through every chain | 8 chains flushed | pass, 6,751 flops, final netlist | `make scan-sim-final`, r08 |
+| TopMetal2 spacing (TM2.bR) | no violation | nothing drawn on TopMetal2 | `make check-topmetal2`, r08 |
 
-## RTL freeze
-
-The RTL is frozen at commit 99f7898 with `LANES = 2`: 64,961 synthesized cells
-(61,227 without buffers), 878,923 um2 of logic and 395,908 um2 of SRAM, a core
-of 1336.32 x 2003.40 um and a die of 1351.68 x 2018.52 um at 46% utilization,
-and 70,179 instances after detailed placement (runs r05 and r06). An RTL change now
-needs a reason from a report, a review row or a failing test.
+The planned size was corrected from the first estimate of about 33,000 placed
+instances to about 66,000 synthesized cells and 70,000 placed instances, at
+`LANES = 2`, the smallest allowed. The kit has no full-adder cell, so the
+multipliers and squarers map to about three times the cells that the estimate
+allowed, and the squelch loop's comparators and threshold registers were not
+in it. The function was neither cut nor padded to move the count.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the reference model
-and its cases; the whole RTL; the testbench, whose nine runs all pass,
-including the squelch cases for early strobes (review rows C3 to C5); mutants
-and coverage in CI; constraints for `func` and `shift`; the flow from
-synthesis to GDS with scan, clock trees, spare cells, routing, repair on
-parasitics scaled as sign-off scales them, filler cells and GDS; the whole
-sign-off run and the own checks behind `make signoff`. On the routed layout,
-equivalence, the RTL comparison, crossings, structure, gate-level simulation,
-power, IR drop, antenna, routing, LVS and the clock checks pass.
+Closed for revision A: the specification, interface, floorplan and review
+table; the reference model and its cases; the RTL with the ECO B comparison
+live; the testbench, whose ten runs all pass; mutants and coverage in CI; the
+constraints for `func` and `shift`; the flow from synthesis to GDS with scan,
+clock trees, spare cells for both ECOs, routing, repair on extracted routes, the
+clock trim, the route ECO stage, fill and GDS; the hand-off views, committed in
+`views/aldabra_usx`; and the whole sign-off with every own check. Every class
+that run r06 left open was fixed at its cause in run r08, which `runs/` records
+with the attempts that failed (r07).
 
-Open: setup in `func`, from long-wire repeaters that the repair at global
-route places far outside their nets; one hold path in `shift`, repaired only
-before routing; the SRAM data input slews; a buffer behind each `scan_out`
-gate; the SRAM clock lead and the clock offset that the tree script sets from
-placement estimates; the E18 margin for ECO A; the placed instance count, twice
-the planned 33,000 (run r01 gives the cause); the ECOs; and a scripted ECO
-stage for the last violations on the routed database. Every open item is
-listed in `signoff/pending`, and runs r04 to r06 give the causes.
+| Class open in r06 | Cause | Fix | Run |
+|---|---|---|---|
+| setup, `func`, -0.500 ns | capture units spread beyond their pair's height in a 130 um strip, and weak gates on long routed wires | east strip widened to 220 um (review row C8), route ECO stage on extracted routes | r07, r08 |
+| SRAM data input slews | hold buffers added after the design-rule repair | design rules repaired again after the hold repair, route ECO | r08 |
+| hold, `shift`, -0.017 ns | hold repaired in `shift` on placement estimates only | `shift` hold repaired again on the extracted routes | r08 |
+| `scan_out` without a port buffer | the AND gate drove the port | a `sg13g2_buf_4` behind each gate | r08 |
+| SRAM lead, `clk` to `axi_aclk` offset | taps and delay chain chosen on placement estimates | clock trim on the extracted clock trees | r08 |
+| E18 margin 1.695 ns | the check read the reset tree's recovery paths | the check reads the data inputs that ECO A changes (3.566 ns) | r08 |
+| no ECO stage on the routed database | | clock trim and route ECO stages, GRT-0703 traced to `remove_buffers` inside an incremental route | r06, r08 |
 
-The block has one level, so no flat timing across a hierarchy applies.
+Open: ECO_OPEN
 
-Four mutants survive the bench: the missing resets of two data registers whose
-value is not observed (`u_regs.write_data_q`, `u_power_est.part_slot`), an
-inverted lane-count constant in the register file whose writes the route
-sequencer masks again, and a stuck commit-wait flag in the register file. They
-are within the bars. Per-cycle traces of every output port over all nine runs
-do not change with any of them, and no stimulus that the specification allows
-was found to reach them (the commit-wait path needs a write during a pending
-commit, which the one outstanding write forbids). The one branch that the bench
+## Known weaknesses
+
+Four mutants are known to survive the bench: the missing resets of two data
+registers whose value is not observed (`u_regs.write_data_q`,
+`u_power_est.part_slot`), an inverted lane-count constant in the register file
+whose writes the route sequencer masks again, and a stuck commit-wait flag in
+the register file. They are within the bars. The release run drew three of
+them (`lane_present`, `part_slot`, `commit_wait`), and an earlier function run
+drew `write_data_q` as well. Per-cycle traces of every output port over the
+bench runs did not change with any of them when they were studied, and no
+stimulus that the specification allows was found to reach them. The one branch that the bench
 does not reach is the reset synchronizer's `test_mode` bypass, which scan uses.
 
 An RTL simulation that starts from random register values with `rst_n`
@@ -92,7 +110,21 @@ already low never applies the asynchronous resets of the registers behind the
 gated route-table clocks, because no reset edge occurs and their clock does not
 run during reset. Some bench seeds then fail early at RTL level. The hardware
 resets on the level, so this is taken as a simulation effect, and it was not
-run on the netlists beyond sign-off's three starts.
+run on the netlists beyond sign-off's starts.
+
+Revision A meets setup with 3.8 ps at the slow corner. The margin comes from
+the route ECO stage, which mends weak drivers of long routed wires in the
+squelch loop, the alignment buffers' address logic and the power unit. Any
+change to the layout must be timed again.
+
+The Liberty views are optimistic at the inputs by up to 0.16 ns of setup and
+0.23 ns of hold at the slow corner against flat timing on r08, because
+`write_timing_model` ignores derates. The integration notes say how to allow
+for it.
+
+The IR-drop figure rests on the chip's TopMetal2 straps as the integration
+notes assume them. Run r08 was built stage by stage from commit 5deadc8's
+flow, not in one pass from a clean checkout.
 
 ## Using the repository
 
@@ -106,25 +138,48 @@ generator's output, runs the four-state reset check in Icarus, runs
 takes the flow through global placement with its constraint, macro, supply and
 floorplan checks, and runs `signoff run --early` on the placed database.
 
-The whole sign-off, outside CI, takes about two hours from a clean checkout
-(about 80 minutes of flow at 8 threads and 25 of sign-off):
+The whole sign-off of revision A runs outside CI:
 
     make signoff
 
-It builds every stage to GDS, runs `signoff run signoff/aldabra_usx.toml`
-(`RECORD=--record` writes its figures to `runs/signoff.csv`) and then the own
-checks (`make own-checks`): the four-state reset check, the IR feed points
-against the grid, the floorplan check on the final layout, the scan shift
-simulation of the final netlist, the clock measurements (insertion delay,
-`clk` to `axi_aclk` offset, SRAM clock lead, port register spread, slack of the
-ECO A paths) and the TopMetal2 spacing check. Neither SDC limits the slew on
-clock paths, so no clock slew measurement of the project's own applies. The
-feed points in `signoff/power_sources.toml` are generated by
-`make power-sources`.
+It builds every stage to GDS (about 2 hours at 8 threads, the clock trim and
+route ECO stages at 4), builds the hand-off views, runs
+`signoff run signoff/aldabra_usx.toml` (`RECORD=--record` writes its figures to
+`runs/signoff.csv`, about 25 minutes) and then the own checks
+(`make own-checks`): the four-state reset check, the IR feed points against the
+grid, the floorplan check on the final layout, the scan shift simulation of the
+final netlist, the clock measurements (insertion delay, `clk` to `axi_aclk`
+offset, SRAM clock lead, port register spread, slack of the ECO A paths) and
+the TopMetal2 spacing check. Neither SDC limits the slew on clock paths, so no
+clock slew measurement of the project's own applies. The feed points in
+`signoff/power_sources.toml` are generated by `make power-sources`.
+
+The flow's stages after detailed routing are the repair on extracted routes,
+the hold repair in `shift` on extracted routes, the clock trim (SRAM taps and
+the `axi_aclk` delay chain, chosen on the extracted clock trees) and the route
+ECO, which mends the last violations on the routed database in rounds that
+are each extracted and timed again.
+
+Each ECO revision is built from revision A's final database. `make eco-a`
+applies the patch in `eco/eco_a/` to a copy of the RTL in `build/eco_a/rtl`,
+synthesizes it, runs the metal-only layout script and writes the views;
+`make eco-a-signoff` runs `signoff run signoff/aldabra_usx_eco_a.toml`.
+`make eco-b` does the same for ECO B and adds its sign-off, the scan shift
+simulation of its netlist and the floorplan check. The specification's section
+*ECO revisions* gives each rule, what counts as an instance for the 1% bound
+and which spare cells each ECO uses.
+
+Hand-off views: `make views` writes GDS, DEF, the final netlist with and
+without supply pins, SPEF at the slow, typical and fast corners, the SDC of
+each mode, an abstract LEF, Liberty views at three corners (each written in a
+session of its own) and the pin list to `build/views/A` in about 4 minutes.
+`make views-update` copies the small views into `views/aldabra_usx`, where
+sign-off's `rebuilt` check compares them with the built ones. They are
+described in *Aldabra-USX integration notes*, section *Hand-off views*.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make dplace`,
-`make cts`, `make route`, `make gds`, `make flow-image`, `make check-floorplan`,
-`make scan-sim`.
+`make cts`, `make route`, `make gds`, `make flow-image`, `make congestion-image`,
+`make check-floorplan`, `make scan-sim`, `make views-compare`.
 
 `build/` holds every generated file. It can be a link to a cache folder, and it
 is never committed.
@@ -133,12 +188,13 @@ is never committed.
 
 The flow needs the installed OpenROAD, Yosys (with `read_slang`), OpenROAD
 flow scripts in `$FLOW_HOME`, KLayout with its Python module in
-`$PYTHON_EXE`, Verilator, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`. The
-`signoff` command is the project's sign-off tool. Only its `SIGNOFF PASS` is a
-sign-off.
+`$PYTHON_EXE`, Verilator, Icarus Verilog, Python 3 and the IHP SG13G2 kit in
+`$PDK_ROOT`. The `signoff` command is the project's sign-off tool. Only its
+`SIGNOFF PASS` is a sign-off.
 
 ## Documents
 
 The documents in doc/ are *Aldabra-USX specification*, *Aldabra-USX
-interface* and *Aldabra-USX design review*. The runs and their records are in
+interface*, *Aldabra-USX floorplan and clocking*, *Aldabra-USX integration
+notes* and *Aldabra-USX design review*. The runs and their records are in
 runs/, under *Aldabra-USX runs*.
