@@ -289,6 +289,116 @@ proc driver_inst {net} {
     return [[$net getFirstOutput] getInst]
 }
 
+# Loads of a net and the nets that buffers and inverter pairs copy it to
+proc loads {net} {
+    return [lmap term [$net getITerms] {
+        if {[[$term getMTerm] getIoType] ne "INPUT"} continue
+        set term
+    }]
+}
+
+proc output_net {inst} {
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getIoType] eq "OUTPUT"} {
+            return [$term getNet]
+        }
+    }
+    return NULL
+}
+
+proc input_net {inst} {
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getIoType] eq "INPUT" && [[$term getMTerm] getSigType] eq "SIGNAL"} {
+            return [$term getNet]
+        }
+    }
+    return NULL
+}
+
+proc kind {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+        return buffer
+    }
+    if {[string match sg13g2_inv_* $master]} {
+        return inverter
+    }
+    return other
+}
+
+proc copies {net} {
+    # Climb to the net that the buffer tree starts from
+    while {[$net getFirstOutput] ne "NULL"} {
+        set driver [driver_inst $net]
+        set input [input_net $driver]
+        if {[kind $driver] eq "buffer" && $input ne "NULL"} {
+            set net $input
+            continue
+        }
+        if {[kind $driver] ne "inverter" || $input eq "NULL" || [$input getFirstOutput] eq "NULL"} break
+        set first [driver_inst $input]
+        if {[kind $first] ne "inverter" || [input_net $first] eq "NULL"} break
+        set net [input_net $first]
+    }
+
+    # Collect every copy of the same value below it
+    set found [list $net]
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach term [loads $current] {
+            set inst [$term getInst]
+            set outputs {}
+            if {[kind $inst] eq "buffer"} {
+                lappend outputs [output_net $inst]
+            } elseif {[kind $inst] eq "inverter" && [output_net $inst] ne "NULL"} {
+                foreach inner [loads [output_net $inst]] {
+                    if {[kind [$inner getInst]] eq "inverter"} {
+                        lappend outputs [output_net [$inner getInst]]
+                    }
+                }
+            }
+            foreach output $outputs {
+                if {$output ne "NULL" && $output ni $found} {
+                    lappend found $output
+                    lappend queue $output
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# A signal, or when its net is full the copy of it nearest a point that can take one more
+# load. The kit's limit is 8 loads a net, and some nets that the change taps have 8 already.
+set max_loads 8
+proc free_copy {net x y} {
+    global max_loads
+    if {[llength [loads $net]] < $max_loads} {
+        return $net
+    }
+    set best ""
+    foreach copy [copies $net] {
+        if {[llength [loads $copy]] >= $max_loads} continue
+        lassign [[driver_inst $copy] getLocation] copy_x copy_y
+        set distance [expr {abs($copy_x - $x) + abs($copy_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $copy
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco_a: every copy of [$net getName] has $max_loads loads already"
+    }
+    puts "eco_a: [$net getName] is full, [$best getName] taken instead"
+    return $best
+}
+
+proc tap {gate pin net} {
+    lassign [$gate getLocation] x y
+    attach $gate $pin [free_copy $net $x $y]
+}
+
 # Rewire the spares of each accumulator. Each gate is the free spare nearest the registers
 # that it joins, which keeps the new wires short enough for the antenna rules.
 set used {}
@@ -301,7 +411,7 @@ foreach tap $taps {
     set gate [take_spare sg13g2_or2_1 $x $y]
     set preloaded [new_net ${prefix}_preload]
     attach $gate A [pin_net $preload_flop D]
-    attach $gate B $clear
+    tap $gate B $clear
     attach $gate X $preloaded
     attach $preload_flop D $preloaded
     lappend used $gate
@@ -313,7 +423,7 @@ foreach tap $taps {
         set gate [take_spare $master $x $y]
         set zero [new_net ${prefix}_zero_${first}_$last]
         for {set index $first} {$index <= $last} {incr index} {
-            attach $gate [lindex {A B C D} [expr {$index - $first}]] [lindex $low $index]
+            tap $gate [lindex {A B C D} [expr {$index - $first}]] [lindex $low $index]
         }
         attach $gate Y $zero
         lappend zero_nets $zero
@@ -332,7 +442,7 @@ foreach tap $taps {
     set gate [take_spare sg13g2_or2_1 $x $y]
     set keep [new_net ${prefix}_keep_lsb]
     attach $gate A $not_tie
-    attach $gate B $out_of_range
+    tap $gate B $out_of_range
     attach $gate X $keep
     lappend used $gate
     set gate [take_spare sg13g2_and2_1 $x $y]
@@ -418,6 +528,16 @@ if {![design_is_routed]} {
     error "eco_a: some nets are not routed"
 }
 check_supplies
+
+# Check the load limit before any view is written
+report_check_types -max_fanout -violators > $reports/eco_a_fanout.rpt
+set report [open $reports/eco_a_fanout.rpt]
+set over [regexp -all -line {VIOLATED} [read $report]]
+close $report
+puts "eco_a: $over pins over the fanout limit"
+if {$over} {
+    error "eco_a: $over pins over the fanout limit, see $reports/eco_a_fanout.rpt"
+}
 
 # Views, written before extraction, which drops the router's patches
 set out $::env(ECO_OUT)
