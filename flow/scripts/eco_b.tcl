@@ -16,11 +16,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# A spare is taken only this close to where its gate belongs. The squelch cluster sits
-# between the loop's flops, and the register file lies 500 um north of it. The gates in
-# front of the state flops' and the read data's D inputs stay beside their flops, since
-# those paths have the least slack.
-set spare_reach [expr {300 * $dbu}]
+# A spare is taken only this close to where its gate belongs, else a new cell is placed
+# there. The squelch state registers lie in the east strip, about 450 um east of the spare
+# cluster, and the register file 400 um north of it. The gates in front of the state flops'
+# and the read data's D inputs stay beside their flops, since those paths have the least
+# slack.
+set spare_reach [expr {60 * $dbu}]
 set force_reach [expr {40 * $dbu}]
 
 # Read parasitics of the start, copied so that the scaled files stay in this folder. A start
@@ -298,75 +299,28 @@ proc gate1 {master name x y a} {
     return $net
 }
 
-# Build the window, decide and frame_sampled and squelch_enable, twice for fanout
-lassign [center_of [concat {*}$state]] state_x state_y
-lassign [lmap inst $window_flops {output_of $inst}] decide_net sampled_net enable_net
-set strobe_decision [gate2 sg13g2_nand2_1 eco_b_decision $state_x $state_y $decide_net $sampled_net]
-set enable_low [gate1 sg13g2_inv_1 eco_b_enable_low $state_x $state_y $enable_net]
-set windows [list [gate2 sg13g2_nor2_1 eco_b_window_0 $state_x $state_y $strobe_decision $enable_low] \
-    [gate2 sg13g2_nor2_1 eco_b_window_1 $state_x $state_y $strobe_decision $enable_low]]
-
-# Force each input's state to its reset value, factor 256 and unmuted, when it is strong.
-# Every one of these flops resets to Q = 0, bit 8 of the factor being held inverted.
-set returns {}
-for {set input 0} {$input < 8} {incr input} {
-    set flops [lindex $state $input]
-    lassign [center_of $flops] x y
-    set strong_net [output_of [lindex $strong $input]]
-    set window [lindex $windows [expr {$input / 4}]]
-    set fast_low [list [gate2 sg13g2_nand2_1 eco_b_fast_low_${input}_0 $x $y $strong_net $window] \
-        [gate2 sg13g2_nand2_1 eco_b_fast_low_${input}_1 $x $y $strong_net $window]]
-    foreach inst $flops {
-        set index [lsearch $flops $inst]
-        set data [[$inst findITerm D] getNet]
-        lassign [$inst getLocation] fx fy
-        set force [gate sg13g2_and2_1 eco_b_force_${input}_$index $fx $fy $force_reach]
-        set forced [new_net eco_b_force_${input}_${index}_net]
-        wire $force [list A $data B [lindex $fast_low [expr {$index / 5}]] X $forced]
-        wire $inst [list D $forced]
+# Take a copy of a register's output through a small buffer beside it. The copy carries the
+# long wire, so the register's own paths gain one short load.
+set copies {}
+proc copy_of {inst} {
+    global copies
+    set name [$inst getName]
+    if {![dict exists $copies $name]} {
+        lassign [$inst getLocation] x y
+        set index [dict size $copies]
+        dict set copies $name [gate1 sg13g2_buf_2 eco_b_copy_$index $x $y [output_of $inst]]
     }
-
-    # Flag a return from a muted or ramped state
-    set muted_net [output_of [lindex $flops 9]]
-    set below_net [output_of [lindex $flops 8]]
-    set settled [gate2 sg13g2_nor2_1 eco_b_settled_$input $x $y $muted_net $below_net]
-    lappend returns [gate2 sg13g2_nor2_1 eco_b_return_$input $x $y [lindex $fast_low 0] $settled]
-}
-puts "eco_b: 80 state flops forced by their input's strong flag"
-
-# Decode a write of FASTRET_STATUS, address bits 11:2 equal to 5
-proc address_zero {field prefix x y} {
-    global address
-    set pairs {{11 10} {9 8} {7 6} {5 3}}
-    set low {}
-    foreach pair $pairs {
-        lassign $pair first second
-        lappend low [gate2 sg13g2_nor2_1 ${prefix}_zero_$first $x $y \
-            [output_of [dict get $address $field $first]] [output_of [dict get $address $field $second]]]
-    }
-    set upper [gate2 sg13g2_nand2_1 ${prefix}_zero_upper $x $y [lindex $low 0] [lindex $low 1]]
-    set lower [gate2 sg13g2_nand2_1 ${prefix}_zero_lower $x $y [lindex $low 2] [lindex $low 3]]
-    return [gate2 sg13g2_nor2_1 ${prefix}_zero $x $y $upper $lower]
+    return [dict get $copies $name]
 }
 
-lassign [center_of [dict values [dict get $address write_addr_q]]] x y
-set write_zero [address_zero write_addr_q eco_b_write $x $y]
-set write_word [gate2 sg13g2_nand2_1 eco_b_write_word $x $y \
-    [output_of [dict get $address write_addr_q 4]] [output_of [dict get $address write_addr_q 2]]]
-set write_full_go [gate2 sg13g2_nand2_1 eco_b_write_enable $x $y [output_of $write_go] [output_of $write_full]]
-set write_word_go [gate2 sg13g2_nor2_1 eco_b_write_word_go $x $y $write_word $write_full_go]
-set write_select [gate2 sg13g2_and2_1 eco_b_write_select $x $y $write_zero $write_word_go]
+# Drive a long net from a strong buffer at its source
+proc drive {name x y net} {
+    return [gate1 sg13g2_buf_4 $name $x $y $net]
+}
 
-# Decode a read of FASTRET_STATUS
-lassign [center_of [dict values [dict get $address read_addr_q]]] x y
-set read_zero [address_zero read_addr_q eco_b_read $x $y]
-set read_word [gate2 sg13g2_nand2_1 eco_b_read_word $x $y \
-    [output_of [dict get $address read_addr_q 4]] [output_of [dict get $address read_addr_q 2]]]
-set read_zero_go [gate2 sg13g2_nand2_1 eco_b_read_enable $x $y $read_zero [output_of $read_go]]
-set read_select [gate2 sg13g2_nor2_1 eco_b_read_select $x $y $read_word $read_zero_go]
-
-# Status flops from the spare flops, which are already on clk leaves and in the chains.
-# A return wins over a clear in the same cycle.
+# Take the status flops first. Each one is the place where its input's return and sticky
+# logic is built, since the spare cluster lies between the strong flags, the window and the
+# state registers.
 set status_flops {}
 set status_nets {}
 for {set input 0} {$input < 8} {incr input} {
@@ -379,11 +333,84 @@ for {set input 0} {$input < 8} {incr input} {
     lappend status_nets [output_of $status]
 }
 lassign [center_of $status_flops] status_x status_y
+
+# Build the window at its flops, one buffer driving the eight inputs' gates
+lassign [center_of $window_flops] window_x window_y
+lassign [lmap inst $window_flops {copy_of $inst}] decide_net sampled_net enable_net
+set strobe_decision [gate2 sg13g2_nand2_1 eco_b_decision $window_x $window_y $decide_net $sampled_net]
+set enable_low [gate1 sg13g2_inv_1 eco_b_enable_low $window_x $window_y $enable_net]
+set window [gate2 sg13g2_nor2_1 eco_b_window $window_x $window_y $strobe_decision $enable_low]
+set window [drive eco_b_window_drive $window_x $window_y $window]
+
+# Force each input's state to its reset value, factor 256 and unmuted, when it is strong.
+# Every one of these flops resets to Q = 0, bit 8 of the factor being held inverted.
+set returns {}
 for {set input 0} {$input < 8} {incr input} {
+    set flops [lindex $state $input]
+    lassign [[lindex $status_flops $input] getLocation] x y
+    set strong_net [copy_of [lindex $strong $input]]
+    set fast_low [gate2 sg13g2_nand2_1 eco_b_fast_low_$input $x $y $strong_net $window]
+    set fast_drives [list [drive eco_b_fast_low_${input}_0 $x $y $fast_low] \
+        [drive eco_b_fast_low_${input}_1 $x $y $fast_low]]
+    foreach inst $flops {
+        set index [lsearch $flops $inst]
+        set data [[$inst findITerm D] getNet]
+        lassign [$inst getLocation] fx fy
+        set force [gate sg13g2_and2_1 eco_b_force_${input}_$index $fx $fy $force_reach]
+        set forced [new_net eco_b_force_${input}_${index}_net]
+        wire $force [list A $data B [lindex $fast_drives [expr {$index / 5}]] X $forced]
+        wire $inst [list D $forced]
+    }
+
+    # Flag a return from a muted or ramped state
+    set muted_net [copy_of [lindex $flops 9]]
+    set below_net [copy_of [lindex $flops 8]]
+    set settled [gate2 sg13g2_nor2_1 eco_b_settled_$input $x $y $muted_net $below_net]
+    lappend returns [gate2 sg13g2_nor2_1 eco_b_return_$input $x $y $fast_low $settled]
+}
+puts "eco_b: 80 state flops forced by their input's strong flag"
+
+# Decode a write of FASTRET_STATUS, address bits 11:2 equal to 5
+proc address_zero {field prefix x y} {
+    global address
+    set pairs {{11 10} {9 8} {7 6} {5 3}}
+    set low {}
+    foreach pair $pairs {
+        lassign $pair first second
+        lappend low [gate2 sg13g2_nor2_1 ${prefix}_zero_$first $x $y \
+            [copy_of [dict get $address $field $first]] [copy_of [dict get $address $field $second]]]
+    }
+    set upper [gate2 sg13g2_nand2_1 ${prefix}_zero_upper $x $y [lindex $low 0] [lindex $low 1]]
+    set lower [gate2 sg13g2_nand2_1 ${prefix}_zero_lower $x $y [lindex $low 2] [lindex $low 3]]
+    return [gate2 sg13g2_nor2_1 ${prefix}_zero $x $y $upper $lower]
+}
+
+lassign [center_of [dict values [dict get $address write_addr_q]]] x y
+set write_zero [address_zero write_addr_q eco_b_write $x $y]
+set write_word [gate2 sg13g2_nand2_1 eco_b_write_word $x $y \
+    [copy_of [dict get $address write_addr_q 4]] [copy_of [dict get $address write_addr_q 2]]]
+set write_full_go [gate2 sg13g2_nand2_1 eco_b_write_enable $x $y [copy_of $write_go] [copy_of $write_full]]
+set write_word_go [gate2 sg13g2_nor2_1 eco_b_write_word_go $x $y $write_word $write_full_go]
+set write_select [gate2 sg13g2_and2_2 eco_b_write_select $x $y $write_zero $write_word_go]
+
+# Decode a read of FASTRET_STATUS
+lassign [center_of [dict values [dict get $address read_addr_q]]] x y
+set read_zero [address_zero read_addr_q eco_b_read $x $y]
+set read_word [gate2 sg13g2_nand2_1 eco_b_read_word $x $y \
+    [copy_of [dict get $address read_addr_q 4]] [copy_of [dict get $address read_addr_q 2]]]
+set read_zero_go [gate2 sg13g2_nand2_1 eco_b_read_enable $x $y $read_zero [copy_of $read_go]]
+set read_select [gate2 sg13g2_nor2_2 eco_b_read_select $x $y $read_word $read_zero_go]
+
+# Clear each status bit beside its write data register, and set it from the spare flop.
+# A return wins over a clear in the same cycle.
+for {set input 0} {$input < 8} {incr input} {
+    set data_flop [lindex $write_data $input]
+    lassign [$data_flop getLocation] x y
+    set clear_low [gate2 sg13g2_nand2_1 eco_b_clear_low_$input $x $y $write_select [output_of $data_flop]]
+    set clear_low [drive eco_b_clear_drive_$input $x $y $clear_low]
+
     set status [lindex $status_flops $input]
     lassign [$status getLocation] x y
-    set clear_low [gate2 sg13g2_nand2_1 eco_b_clear_low_$input $x $y $write_select \
-        [output_of [lindex $write_data $input]]]
     set hold [gate sg13g2_a21oi_1 eco_b_next_low_$input $x $y]
     set next_low [new_net eco_b_next_low_${input}_net]
     wire $hold [list A1 [lindex $status_nets $input] A2 $clear_low B1 [lindex $returns $input] Y $next_low]
@@ -437,7 +464,9 @@ foreach status $status_flops {
 for {set index 0} {$index < 8} {incr index} {
     set flop [lindex $read_data $index]
     lassign [$flop getLocation] x y
-    set status_read [gate2 sg13g2_and2_1 eco_b_status_read_$index $x $y $read_select [lindex $status_nets $index]]
+    set status [lindex $status_flops $index]
+    set status_copy [drive eco_b_status_drive_$index {*}[$status getLocation] [lindex $status_nets $index]]
+    set status_read [gate2 sg13g2_and2_1 eco_b_status_read_$index $x $y $read_select $status_copy]
     set merge [gate sg13g2_or2_1 eco_b_read_$index $x $y $force_reach]
     set merged [new_net eco_b_read_${index}_net]
     wire $merge [list A [[$flop findITerm D] getNet] B $status_read X $merged]
