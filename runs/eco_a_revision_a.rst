@@ -52,3 +52,76 @@ Slack figures come from the script's own extraction at the flow's slow and
 fast corners. The typical corner, sign-off's own timing, DRC, LVS, gate-level
 simulation, power and IR drop were not run on the ECO layout, so ECO A is not
 signed off.
+
+Load limit
+----------
+
+The whole sign-off of that layout passed every check that finished except the
+electrical one, which found six pins over the kit's limit of 8 loads in every
+mode and corner:
+
+::
+
+   fail fanout/func/slow_1p08V_125C: 6 pins over; worst g_sector[3].u_sector_sum/tree_clear$_DFF_PN0_/Q 10 (at most 8), g_sector[0].u_sector_sum/place16947/X 9 (at most 8)
+
+The script had hung each new load on the net that it names, and five of those
+nets carried 8 loads already. Sector 3's tree_clear took both preload OR gates,
+and the out-of-range taps sat on the placement buffers place16947, place16624,
+place16621, place16922 and place16616.
+
+The script now counts a net's loads before it adds one. A full net is replaced
+by the nearest copy of the same value with a free load, found through the
+buffers and inverter pairs of its tree. Sector 3's preload takes tree_clear
+from buffer place20772 (net20771, 5 loads), and each out-of-range tap takes the
+net in front of its placement buffer (in sector 0 I, _0112_ with 2 loads). No
+spare was needed for this. Before any view is written, the script stops if
+``report_check_types -max_fanout -violators`` reports a pin. The same check on
+the earlier layout stops with the six pins above.
+
+The new run started from the same copy of revision A's final database, at four
+threads, and took 21 minutes:
+
+::
+
+   eco_a: g_sector\[3\].u_sector_sum/tree_clear is full, g_sector\[3\].u_sector_sum/net20771 taken instead
+   eco_a: 56 spare gates used (16 sg13g2_or2_1, 16 sg13g2_nor4_1, 8 sg13g2_nor2_1, 8 sg13g2_nand3_1, 8 sg13g2_and2_1), 194 nets touched
+   eco_a: antenna round 1, spare_sector_2_3 added to eco_a_sector1_q_not_tie at spare_sector_2_24/A
+   eco_a: 0 violations left by the router
+   eco_a: 0 pins over the fanout limit
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - pins over the fanout limit, every mode and corner
+     - 6 (worst 10 loads)
+     - 0
+   * - spares used
+     - 56
+     - 56, and 1 nand2 as antenna load
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - changed paths, worst setup slack, slow corner (ns)
+     - 3.03
+     - 2.96
+   * - changed paths, worst hold slack, fast corner (ns)
+     - 0.35
+     - 0.35
+   * - setup WNS, sign-off timing, func, slow corner (ns)
+     -
+     - 0.004
+   * - hold WNS, sign-off timing, func, fast corner (ns)
+     -
+     - 0.040
+
+The whole sign-off of the new layout reported PASS for lock, design, size,
+placement, structure, antenna, grid, parasitics, electrical (19 of 19), slack,
+corners, crossings, macros, equiv, bench, coverage, exceptions, clocks,
+constrained, mutants, sdc, frozen (6 of 6, base layers included) and gatesim.
+The sign-off process was then stopped by the kernel's out-of-memory killer
+while DRC and LVS were running, so DRC, LVS, the RTL comparison, routing,
+power, IR drop and the goals gave no verdict. There is no SIGNOFF PASS for ECO
+A yet, and the layout must not be used as signed off until a whole run passes.
