@@ -129,3 +129,6 @@ Records
 - *r06, clock trim on the routed database*
 - *r07, capture units held at their pair's height*
 - *r08, wider east strip, clock trim and route ECO*
+- *ECO A, trial of the layout script on run r06*
+- *ECO A on revision A's routed database*
+- *ECO B, fast return on revision A*
