@@ -111,3 +111,83 @@ and the layout must then be run again on revision A's final database. The
 floorplan check of the placed ECO fails only on the east strip (130.08 um
 against 220 um), because the flow settings were widened after that database
 was placed. The GDS and the full sign-off were not run.
+
+Rerun on revision A's final database
+------------------------------------
+
+The script now builds each input's return and sticky logic at its status
+flop, since the spare flops lie between the strong flags, the window
+registers and the state registers. Each register output that the ECO reads
+is copied through an ``sg13g2_buf_2`` placed beside the register, so that
+the register's own paths gain one short load. Every net longer than a few
+tens of microns is driven by an ``sg13g2_buf_4`` at its source (the window,
+the two force nets of each input, the clear of each status bit and each
+status bit on its way to the read data). A spare is now taken only within
+60 um of its gate's place. Otherwise a new cell is placed there.
+
+The run started from run r08's final database with its parasitics, at four
+threads, and took 25 minutes. It used 37 spares and added 226 cells
+(and2 89, buf_2 50, buf_4 33, nand2 23, nor2 18, or2 8, buf_1 4, inv 1). No
+start cell moved, 428 nets were routed again, and the router and the
+antenna check ended with no violation.
+
+.. list-table:: Worst slack of the changed endpoints (ns), run r08 final, extracted
+   :header-rows: 1
+
+   * - Endpoints
+     - Slow setup, before
+     - Slow setup, after
+     - Fast setup, after
+     - Slow hold, after
+     - Fast hold, after
+   * - Squelch state D (80)
+     - 0.092
+     - -0.086
+     - 4.398
+     - 0.846
+     - 0.312
+   * - ``rd_resp_data[7:0]`` D
+     - 0.184
+     - -0.247
+     - 4.452
+     - 0.802
+     - 0.295
+   * - ``FASTRET_STATUS`` D (8)
+     -
+     - 1.446
+     - 5.063
+     - 0.821
+     - 0.290
+
+The status bits now meet setup with 1.446 ns to spare, and every new net is
+within its slew and capacitance limits. The state and read data inputs
+still fail, because the final database leaves them far less slack than the
+placed one (0.092 and 0.184 ns against 0.508 and 0.676 ns). The added
+``and2`` and ``or2`` cost about 0.14 to 0.18 ns, and the paths in front of
+them run through single-strength gates on long wires that the new routes
+load further::
+
+    1    0.131    1.677    1.302    6.931 ^ u_regs/_6764_/Y (sg13g2_nor2_1)
+    1    0.031    0.503    0.742    7.672 v u_regs/_6765_/Y (sg13g2_nor2_1)
+    1    0.003    0.038    0.139    8.789 ^ eco_b_read_2/X (sg13g2_or2_1)
+                                   -0.247   slack (VIOLATED)
+
+On revision A, ``_6764_`` drove 0.114 pF in 0.899 ns. Sign-off of this
+layout gave::
+
+    fail setup/func/slow_1p08V_125C: -0.24703 ns (at least 0), u_regs/read_addr_q[2]$_DFF_PN0_/Q to u_regs/rd_resp_data[2]$_DFFE_PN0P_/D; 15 of 13889 endpoints miss, by 0.7216 ns in all
+
+Every other check that the sign-off reached passed: ``equiv``, ``rtl``,
+``frozen``, ``structure``, ``crossings``, ``electrical``, ``routing``,
+``antenna``, ``lvs``, ``ir``, ``grid``, ``power``, ``bench``, ``gatesim``,
+``coverage`` and ``mutants``, with hold met at every corner. The run was
+then stopped by the machine running out of memory before ``drc``,
+``clocks``, ``exceptions`` and ``goals``, so it gave no verdict and its
+figures for moved and rerouted cells were not written. The counts above are
+the script's own. The scan shift passed through all eight chains (6,751
+flops), and the floorplan check of the ECO layout passed.
+
+A gate on the D input cannot fit in this slack without help from the paths
+in front of it. The next step upsizes the single-strength gates that take
+more than 0.4 ns on the changed endpoints' paths, and routes their nets
+again with the ECO's.
