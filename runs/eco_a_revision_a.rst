@@ -125,3 +125,17 @@ The sign-off process was then stopped by the kernel's out-of-memory killer
 while DRC and LVS were running, so DRC, LVS, the RTL comparison, routing,
 power, IR drop and the goals gave no verdict. There is no SIGNOFF PASS for ECO
 A yet, and the layout must not be used as signed off until a whole run passes.
+
+A second whole run on the same layout, ``signoff run
+signoff/aldabra_usx_eco_a.toml -D final=build/eco_a7/final --record`` (about 30
+minutes on a shared machine), ended in ``SIGNOFF PASS aldabra_usx-eco_a: 31
+passed; not applicable: levels, faults, record``. DRC, LVS, the RTL comparison,
+routing, power and IR drop all passed, and sign-off counted 0 cells added,
+removed, resized or moved and 251 nets rerouted. The run wrote ECO A's figures
+to ``runs/signoff.csv``. The layout was then copied to the configuration's
+default folder, and its views were committed in ``views/aldabra_usx_eco_a``.
+The floorplan check, the scan shift simulation (8 chains, 6,751 flops) and the
+TopMetal2 check pass on it. The clock measurements first failed on it because
+the SPEF written by the layout script leaves 11 spare tie nets unannotated.
+They were run again on a fresh extraction of the final database. The
+``--release`` run was not made.

@@ -14,3 +14,18 @@ aldabra_usx,setup_slack_ns,0.003781
 aldabra_usx,synth_cells,66082
 aldabra_usx,timed_endpoints,41236
 aldabra_usx,wire_length_um,3.86252e+06
+aldabra_usx-eco_a,bench_cycles_per_sample,9
+aldabra_usx-eco_a,bench_latency_cycles,20
+aldabra_usx-eco_a,cell_area_um2,1.10383e+06
+aldabra_usx-eco_a,core_area_um2,2.67718e+06
+aldabra_usx-eco_a,die_area_um2,2.72839e+06
+aldabra_usx-eco_a,excepted_endpoints,8
+aldabra_usx-eco_a,exceptions,6
+aldabra_usx-eco_a,hold_slack_ns,0.040212
+aldabra_usx-eco_a,max_delays_ns,3
+aldabra_usx-eco_a,period_ns,7.2338
+aldabra_usx-eco_a,power_mw,85.1127
+aldabra_usx-eco_a,setup_slack_ns,0.003905
+aldabra_usx-eco_a,synth_cells,66246
+aldabra_usx-eco_a,timed_endpoints,41236
+aldabra_usx-eco_a,wire_length_um,3.88409e+06

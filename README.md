@@ -23,8 +23,8 @@ includes the same locked limits.
 | Revision | Change | Sign-off | Build and sign-off |
 |---|---|---|---|
 | A | base design, RTL 13550bd, layout of run r08 | `SIGNOFF PASS` with `--release` (commit ddc5c58), own checks pass | `make signoff` |
-| ECO A | sector rounding from truncation to round half to even, metal-only | ECO_A_STATUS | `make eco-a eco-a-signoff` |
-| ECO B | fast return of a strong input, new cells beside the squelch loop | ECO_B_STATUS | `make eco-b` |
+| ECO A | sector rounding from truncation to round half to even, metal-only | `SIGNOFF PASS` on a whole run (`--record`, layout of 51bd168), own checks pass; the `--release` run was not made | `make eco-a eco-a-signoff` |
+| ECO B | fast return of a strong input, new cells beside the squelch loop | not signed off: setup misses 0.247 ns on `rd_resp_data` and 0.086 ns on the squelch state at the slow corner, DRC not completed | `make eco-b` |
 
 The two ECO revisions each start from revision A. Combining both in one
 database is not part of this release.
@@ -90,7 +90,31 @@ with the attempts that failed (r07).
 | E18 margin 1.695 ns | the check read the reset tree's recovery paths | the check reads the data inputs that ECO A changes (3.566 ns) | r08 |
 | no ECO stage on the routed database | | clock trim and route ECO stages, GRT-0703 traced to `remove_buffers` inside an incremental route | r06, r08 |
 
-Open: ECO_OPEN
+ECO A is routed metal-only from 56 spare gates beside the sector summers on
+revision A's final database, with 0 cells added, removed, resized or moved
+and 251 nets rerouted. Its whole sign-off run passed (equivalence with the
+resynthesized changed RTL, the RTL comparison, frozen items including the base
+layers, DRC, LVS and every other check), with setup +0.004 ns and hold
++0.040 ns over the whole design, and 2.960 ns of setup slack on its changed
+paths at the slow corner. The floorplan check, the scan shift simulation
+(8 chains), the TopMetal2 check and the clock measurements pass on its layout.
+Its views are committed in `views/aldabra_usx_eco_a`.
+
+Open:
+
+- ECO B is not signed off. On revision A's final database it routes clean,
+  moves no start cell (226 cells added, 37 spares used, 428 nets rerouted),
+  and passes equivalence, the RTL comparison, frozen items, LVS, IR drop, the
+  gate-level runs, the scan shift simulation and the floorplan check. Setup at
+  the slow corner misses by 0.247 ns on `rd_resp_data` and by 0.086 ns on the
+  squelch state inputs, because single-strength gates in front of the new
+  gates drive long wires. An upsizing variant reached +0.139 ns and -0.032 ns
+  but is not committed, and DRC of the ECO layout did not complete. Both sign-off
+  runs of ECO B were killed for memory while other runs shared the machine.
+- ECO A's `--release` run and a `make signoff` pass from a clean checkout
+  (about 2.5 hours) were not made in this release. Revision A's release run
+  was made on the build of run r08, whose every stage input equals the
+  committed files.
 
 ## Known weaknesses
 
