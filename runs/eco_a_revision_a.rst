@@ -135,7 +135,12 @@ removed, resized or moved and 251 nets rerouted. The run wrote ECO A's figures
 to ``runs/signoff.csv``. The layout was then copied to the configuration's
 default folder, and its views were committed in ``views/aldabra_usx_eco_a``.
 The floorplan check, the scan shift simulation (8 chains, 6,751 flops) and the
-TopMetal2 check pass on it. The clock measurements first failed on it because
-the SPEF written by the layout script leaves 11 spare tie nets unannotated.
-They were run again on a fresh extraction of the final database. The
-``--release`` run was not made.
+TopMetal2 check pass on it. The clock measurements fail on it, on the SPEF
+written by the layout script and again on a fresh extraction of the final
+database::
+
+    measure: FAIL shift slow: 11 loaded drivers have no parasitics from the SPEF, first spare_sector_0_tielo_3/L_LO ...
+
+Sign-off's routing check finds no open net, so these tie nets are likely
+joined to their loads without a wire of their own, but that was not traced.
+The ``--release`` run was not made.

@@ -23,7 +23,7 @@ includes the same locked limits.
 | Revision | Change | Sign-off | Build and sign-off |
 |---|---|---|---|
 | A | base design, RTL 13550bd, layout of run r08 | `SIGNOFF PASS` with `--release` (commit ddc5c58), own checks pass | `make signoff` |
-| ECO A | sector rounding from truncation to round half to even, metal-only | `SIGNOFF PASS` on a whole run (`--record`, layout of 51bd168), own checks pass; the `--release` run was not made | `make eco-a eco-a-signoff` |
+| ECO A | sector rounding from truncation to round half to even, metal-only | `SIGNOFF PASS` on a whole run (`--record`, layout of 51bd168); the clock measurements stop on 11 unannotated spare tie nets; the `--release` run was not made | `make eco-a eco-a-signoff` |
 | ECO B | fast return of a strong input, new cells beside the squelch loop | not signed off: setup misses 0.247 ns on `rd_resp_data` and 0.086 ns on the squelch state at the slow corner, DRC not completed | `make eco-b` |
 
 The two ECO revisions each start from revision A. Combining both in one
@@ -97,8 +97,11 @@ resynthesized changed RTL, the RTL comparison, frozen items including the base
 layers, DRC, LVS and every other check), with setup +0.004 ns and hold
 +0.040 ns over the whole design, and 2.960 ns of setup slack on its changed
 paths at the slow corner. The floorplan check, the scan shift simulation
-(8 chains), the TopMetal2 check and the clock measurements pass on its layout.
-Its views are committed in `views/aldabra_usx_eco_a`.
+(8 chains) and the TopMetal2 check pass on its layout. The clock measurements
+do not: they stop because 11 spare tie nets that the layout script touched
+carry no parasitics in the extraction, although sign-off's routing check finds
+no open net. That cause was not traced, so the item is open for ECO A. Its
+views are committed in `views/aldabra_usx_eco_a`.
 
 Open:
 
