@@ -2,7 +2,7 @@ r06, route ECO stage on the routed database
 ===========================================
 
 Every full run so far has ended with a few violations on the routed layout.
-The route ECO stage (``flow/scripts/route_eco.tcl``, with its helpers
+The route ECO stage (``flow/scripts/route_eco.tcl``, with its scripts
 ``route_eco_extract.tcl`` and ``route_eco_timing.tcl``) mends them on the
 routed database. It was developed and measured on a copy of r06's
 ``5_3_route_repair.odb``, which stands in for ``5_4_shift_hold_route.odb``
