@@ -248,52 +248,80 @@ test-early: $(PLACE_ODB)
 scan-sim: $(PLACE_ODB)
 	python3 scripts/scan_shift.py --odb $(PLACE_ODB) --out build/scan
 
-# Scan shift simulation of the final netlist
-scan-sim-final: $(FINAL_ODB)
-	python3 scripts/scan_shift.py --odb $(FINAL_ODB) --out build/own/scan
+# Sign-off of every revision, and the project's own checks beside each. The whole run takes
+# hours, so it stays out of CI. The revisions run one after another, since a sign-off run
+# needs about 8 GB, and a failure doesn't stop the next one. SIGNOFF_FLAGS=--record writes
+# the figures to runs/signoff.csv, SIGNOFF_FLAGS=--release applies the release bars.
+.PHONY: signoff signoff-a own-checks own-checks-layout power-sources check-power-sources \
+	check-floorplan-final scan-sim-final measure-clocks check-topmetal2
 
-# Sign-off of the final layout, and the project's own checks beside it. The whole run
-# takes hours, so it stays out of CI. RECORD=--record writes the figures to runs/.
-.PHONY: signoff own-checks power-sources check-power-sources scan-sim-final measure-clocks check-topmetal2
-
-OWN_DIR = build/own
 POWER_SOURCES = signoff/power_sources.toml
 RECORD ?=
+SIGNOFF_FLAGS ?= $(RECORD)
+export SIGNOFF_FLAGS
 
-signoff: gds $(LOG_DIR)/synth_report.log
+signoff:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(RECORD) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	echo "signoff: command and own checks ended with status $$status"; \
+	for target in signoff-a signoff-eco-a signoff-eco-b; do \
+		$(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target failed"; }; \
+	done; \
+	echo "signoff: every revision ended with status $$status"; \
 	exit $$status
 
-own-checks: test-xprop check-power-sources check-floorplan-final scan-sim-final measure-clocks check-topmetal2
+signoff-a: gds $(LOG_DIR)/synth_report.log
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	echo "signoff-a: command and own checks ended with status $$status"; \
+	exit $$status
+
+own-checks: test-xprop own-checks-layout
+
+# The layout's own checks. An ECO revision passes its database, GDS, parasitics and folder.
+OWN_ODB ?= $(FINAL_ODB)
+OWN_GDS ?= $(FINAL_GDS)
+OWN_SPEF ?= $(FINAL_DIR)/$(DESIGN_NAME)_CORNER.spef
+OWN_DIR ?= build/own
+
+own-checks-layout:
+	status=0; \
+	for check in check-power-sources check-floorplan-final scan-sim-final measure-clocks check-topmetal2; do \
+		$(MAKE) --no-print-directory $$check || { status=1; echo "own checks: $$check failed on $(OWN_ODB)"; }; \
+	done; \
+	echo "own checks: $(OWN_ODB) ended with status $$status"; \
+	exit $$status
 
 # IR-drop feed points at the chip's assumed TopMetal2 straps, generated from the grid
 power-sources: $(FLOORPLAN_ODB)
 	openroad -python scripts/power_sources.py --odb $(FLOORPLAN_ODB) --out $(POWER_SOURCES)
 
-check-power-sources: $(FLOORPLAN_ODB)
+# The committed feed points against the grid of the layout
+check-power-sources: $(OWN_ODB)
 	mkdir -p $(OWN_DIR)
-	openroad -python scripts/power_sources.py --odb $(FLOORPLAN_ODB) --out $(OWN_DIR)/power_sources.toml
-	diff $(POWER_SOURCES) $(OWN_DIR)/power_sources.toml
-	@echo "check-power-sources: committed feed points match the grid"
+	openroad -python scripts/power_sources.py --odb $(OWN_ODB) --out $(OWN_DIR)/power_sources.toml
+	diff <(grep -v '^#' $(POWER_SOURCES)) <(grep -v '^#' $(OWN_DIR)/power_sources.toml)
+	@echo "check-power-sources: committed feed points match the grid of $(OWN_ODB)"
 
-check-floorplan-final: $(FINAL_ODB)
+check-floorplan-final: $(OWN_ODB)
+	mkdir -p $(OWN_DIR)
 	openroad -python scripts/check_floorplan.py --floorplan $(DB_DIR)/2_1_floorplan.odb \
-		--placed $(FINAL_ODB)
+		--placed $(OWN_ODB) 2>&1 | tee $(OWN_DIR)/floorplan.log
 
+# Scan shift simulation of the final netlist
+scan-sim-final: $(OWN_ODB)
+	mkdir -p $(OWN_DIR)
+	python3 scripts/scan_shift.py --odb $(OWN_ODB) --out $(OWN_DIR)/scan 2>&1 | tee $(OWN_DIR)/scan.log
 
 # Clock, SRAM lead and ECO path figures, and TopMetal2 spacing, on the final layout
-measure-clocks: $(FINAL_ODB)
+measure-clocks: $(OWN_ODB)
 	mkdir -p $(OWN_DIR)
-	ODB=$(FINAL_ODB) SPEF=$(FINAL_DIR)/$(DESIGN_NAME)_CORNER.spef OUT=$(OWN_DIR) \
+	ODB=$(OWN_ODB) SPEF=$(OWN_SPEF) OUT=$(OWN_DIR) \
 		FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
 		openroad -exit -no_init -threads 4 scripts/measure_clocks.tcl 2>&1 | tee $(OWN_DIR)/clocks.log
 
-check-topmetal2: $(FINAL_GDS)
+check-topmetal2: $(OWN_GDS)
 	mkdir -p $(OWN_DIR)
-	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) 2>&1 | tee $(OWN_DIR)/topmetal2.log
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(OWN_GDS) 2>&1 | tee $(OWN_DIR)/topmetal2.log
 
 # ECO revisions and hand-off views
 -include flow/eco_a.mk flow/eco_b.mk flow/views.mk

@@ -75,7 +75,33 @@ $(ECO_A_GDS): $(ECO_A_DEF)
 
 # Sign-off of the ECO layout against the changed RTL, and the SRAM places on it
 eco-a-signoff: $(ECO_A_GDS) $(ECO_A_SYNTH)
-	signoff run $(ECO_A_CONFIG) --out $(ECO_A_DIR)/signoff
+	signoff run $(ECO_A_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_A_DIR)/signoff
+
+# Hand-off views of the ECO revision, and the copy of its small views in the repository
+ECO_A_VIEWS = VIEWS_REVISION=eco_a VIEWS_ODB=$(ECO_A_ODB) VIEWS_DEF=$(ECO_A_DEF) VIEWS_GDS=$(ECO_A_GDS) \
+	VIEWS_SPEF=$(ECO_A_FINAL)/$(DESIGN_NAME).spef VIEWS_COMMITTED=views/$(DESIGN_NAME)_eco_a
+
+.PHONY: eco-a-views eco-a-views-update eco-a-own-checks signoff-eco-a
+
+eco-a-views: $(ECO_A_GDS)
+	$(MAKE) --no-print-directory views $(ECO_A_VIEWS)
+
+eco-a-views-update: $(ECO_A_GDS)
+	$(MAKE) --no-print-directory views-update $(ECO_A_VIEWS)
+
+# The own checks on the ECO layout: feed points, floorplan, scan shift, clocks, TopMetal2
+eco-a-own-checks: $(ECO_A_GDS)
+	$(MAKE) --no-print-directory own-checks-layout OWN_ODB=$(ECO_A_ODB) OWN_GDS=$(ECO_A_GDS) \
+		OWN_SPEF=$(ECO_A_FINAL)/$(DESIGN_NAME)_CORNER.spef OWN_DIR=$(ECO_A_DIR)/own
+
+# The ECO's layout, views, sign-off and own checks, as make signoff runs them
+signoff-eco-a: $(ECO_A_GDS) $(ECO_A_SYNTH)
+	status=0; \
+	$(MAKE) --no-print-directory eco-a-views || status=1; \
+	$(MAKE) --no-print-directory eco-a-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-a-own-checks || status=1; \
+	echo "signoff-eco-a: command and own checks ended with status $$status"; \
+	exit $$status
 
 eco-a-check-floorplan: $(ECO_A_ODB)
 	openroad -python scripts/check_floorplan.py --floorplan $(DB_DIR)/2_1_floorplan.odb \

@@ -104,4 +104,4 @@ views-compare: $(VIEWS_LARGE) $(VIEWS_SMALL) scripts/compare_views.py scripts/co
 		2>&1 | tee $(VIEWS_WORK)/compare.log
 
 # Build the views ahead of sign-off, whose rebuilt check compares them with the committed copies
-signoff: views
+signoff-a: views

@@ -135,12 +135,25 @@ removed, resized or moved and 251 nets rerouted. The run wrote ECO A's figures
 to ``runs/signoff.csv``. The layout was then copied to the configuration's
 default folder, and its views were committed in ``views/aldabra_usx_eco_a``.
 The floorplan check, the scan shift simulation (8 chains, 6,751 flops) and the
-TopMetal2 check pass on it. The clock measurements fail on it, on the SPEF
+TopMetal2 check pass on it. The clock measurements failed on it, on the SPEF
 written by the layout script and again on a fresh extraction of the final
 database::
 
     measure: FAIL shift slow: 11 loaded drivers have no parasitics from the SPEF, first spare_sector_0_tielo_3/L_LO ...
 
-Sign-off's routing check finds no open net, so these tie nets are likely
-joined to their loads without a wire of their own, but that was not traced.
-The ``--release`` run was not made.
+The cause is in the measurement script, not the layout. The eleven nets are
+the outputs of spare tie cells whose every gate ECO A took: each net keeps
+its driver and has no load and no wire, so the extraction writes nothing for
+it and OpenSTA lists it as unannotated. The script already left out drivers
+without a net, and now also leaves out a net with no load (no input pin and no
+output port). A loaded net without parasitics still stops it: with the
+parasitics of one loaded net (``g_input[0].u_capture/_2065_/Y``) taken out of
+both corner files, it printed::
+
+    measure: FAIL func slow: 1 loaded drivers have no parasitics from the SPEF, first {g_input\[0\].u_capture/_2065_/Y}
+
+and exited with status 1. On the ECO A layout and its own SPEF it then
+passed in all four sessions (both modes, both corners): ``clk`` to
+``axi_aclk`` offset +0.009 ns slow and +0.064 ns fast, SRAM clock leads
+0.374 to 0.449 ns at the slow corner, the clear paths 2.973 to 4.101 ns and
+the E18 paths 2.960 to 3.172 ns of slack against 0.5 and 2 ns.

@@ -102,7 +102,8 @@ if {[info exists ::env(MEASURE_MODE)]} {
     }
 
     # Stop on a loaded net without parasitics. Dummy clock loads and spare cells drive no
-    # net, so they are left out.
+    # net, and a spare's tie whose gates an ECO took drives a net with no load and no wire,
+    # so those are left out.
     utl::redirectStringBegin
     report_parasitic_annotation -report_unannotated
     set annotation [utl::redirectStringEnd]
@@ -110,7 +111,13 @@ if {[info exists ::env(MEASURE_MODE)]} {
     foreach line [split $annotation \n] {
         if {![regexp {^\s+(\S+)$} $line -> name]} continue
         set pin [get_pins -quiet $name]
-        if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} continue
+        if {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net in {"" NULL}} continue
+            set loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+            incr loads [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
+            if {$loads == 0} continue
+        }
         lappend missing $name
     }
     if {[llength $missing]} {
