@@ -10,7 +10,7 @@ ECO_B_ODB = $(ECO_B_FINAL)/$(DESIGN_NAME).odb
 ECO_B_DEF = $(ECO_B_FINAL)/$(DESIGN_NAME).def
 ECO_B_GDS = $(ECO_B_FINAL)/$(DESIGN_NAME).gds
 ECO_B_CONFIG = signoff/aldabra_usx_eco_b.toml
-ECO_B_THREADS = 2
+ECO_B_THREADS = 4
 
 # The routed revision A database, which only the main flow builds. Override it to try the
 # script on an older run.
@@ -18,7 +18,7 @@ ECO_B_START ?= $(FINAL_ODB)
 
 .PHONY: eco-b eco-b-rtl eco-b-synth eco-b-layout eco-b-gds eco-b-signoff eco-b-scan-sim eco-b-check-floorplan
 
-eco-b: eco-b-gds eco-b-signoff eco-b-scan-sim eco-b-check-floorplan
+eco-b: eco-b-gds
 
 # Patched copy of the frozen RTL
 eco-b-rtl: $(ECO_B_PATCHED)
@@ -71,7 +71,7 @@ $(ECO_B_GDS): $(ECO_B_DEF)
 
 # Sign-off of revision A with ECO B, against the same locked limits
 eco-b-signoff: $(ECO_B_GDS) $(ECO_B_SYNTH)
-	signoff run $(ECO_B_CONFIG) -D start=$(ECO_B_START) $(RECORD) --out $(ECO_B_DIR)/signoff
+	signoff run $(ECO_B_CONFIG) -D start=$(ECO_B_START) $(SIGNOFF_FLAGS) --out $(ECO_B_DIR)/signoff
 
 # Scan shift through all eight chains of the ECO's final netlist
 eco-b-scan-sim: $(ECO_B_ODB)
@@ -80,3 +80,29 @@ eco-b-scan-sim: $(ECO_B_ODB)
 # SRAMs, pins and outline of the ECO layout against the revision A floorplan
 eco-b-check-floorplan: $(ECO_B_ODB)
 	openroad -python scripts/check_floorplan.py --floorplan $(DB_DIR)/2_1_floorplan.odb --placed $(ECO_B_ODB)
+
+# Hand-off views of the ECO revision, and the copy of its small views in the repository
+ECO_B_VIEWS = VIEWS_REVISION=eco_b VIEWS_ODB=$(ECO_B_ODB) VIEWS_DEF=$(ECO_B_DEF) VIEWS_GDS=$(ECO_B_GDS) \
+	VIEWS_SPEF=$(ECO_B_FINAL)/$(DESIGN_NAME).spef VIEWS_COMMITTED=views/$(DESIGN_NAME)_eco_b
+
+.PHONY: eco-b-views eco-b-views-update eco-b-own-checks signoff-eco-b
+
+eco-b-views: $(ECO_B_GDS)
+	$(MAKE) --no-print-directory views $(ECO_B_VIEWS)
+
+eco-b-views-update: $(ECO_B_GDS)
+	$(MAKE) --no-print-directory views-update $(ECO_B_VIEWS)
+
+# The own checks on the ECO layout: feed points, floorplan, scan shift, clocks, TopMetal2
+eco-b-own-checks: $(ECO_B_GDS)
+	$(MAKE) --no-print-directory own-checks-layout OWN_ODB=$(ECO_B_ODB) OWN_GDS=$(ECO_B_GDS) \
+		OWN_SPEF=$(ECO_B_FINAL)/$(DESIGN_NAME)_CORNER.spef OWN_DIR=$(ECO_B_DIR)/own
+
+# The ECO's layout, views, sign-off and own checks, as make signoff runs them
+signoff-eco-b: $(ECO_B_GDS) $(ECO_B_SYNTH)
+	status=0; \
+	$(MAKE) --no-print-directory eco-b-views || status=1; \
+	$(MAKE) --no-print-directory eco-b-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-b-own-checks || status=1; \
+	echo "signoff-eco-b: command and own checks ended with status $$status"; \
+	exit $$status

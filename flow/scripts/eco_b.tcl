@@ -343,22 +343,69 @@ set window [gate2 sg13g2_nor2_1 eco_b_window $window_x $window_y $strobe_decisio
 set window [drive eco_b_window_drive $window_x $window_y $window]
 
 # Force each input's state to its reset value, factor 256 and unmuted, when it is strong.
-# Every one of these flops resets to Q = 0, bit 8 of the factor being held inverted.
+# Every one of these flops resets to Q = 0, bit 8 of the factor being held inverted. Where a
+# flop's D input is driven by a NAND2 that drives nothing else, the force joins that gate:
+# an AOI21 of the same strength takes its place, Y = !((A1 & A2) | B1), so the path gains no
+# stage. Revision A leaves these paths 0.09 to 0.5 ns, and an AND2 behind the NAND2 costs
+# 0.15 ns. Every other flop gets an AND2 in front of its D input.
 set returns {}
+set merged_count 0
+set removed {}
 for {set input 0} {$input < 8} {incr input} {
     set flops [lindex $state $input]
     lassign [[lindex $status_flops $input] getLocation] x y
     set strong_net [copy_of [lindex $strong $input]]
-    set fast_low [gate2 sg13g2_nand2_1 eco_b_fast_low_$input $x $y $strong_net $window]
-    set fast_drives [list [drive eco_b_fast_low_${input}_0 $x $y $fast_low] \
-        [drive eco_b_fast_low_${input}_1 $x $y $fast_low]]
+    # The strong flag in the window drives the force buffers and the return gate: a spare
+    # nand2_1 60 um away gave a slew of 2.64 ns against 2.51 ns, so a nand2_2 sits here.
+    set fast_low [gate2 sg13g2_nand2_2 eco_b_fast_low_$input $x $y $strong_net $window]
+    set merge {}
+    set gated {}
     foreach inst $flops {
-        set index [lsearch $flops $inst]
+        set data [[$inst findITerm D] getNet]
+        set driver [driver_of $data]
+        if {$driver ne "" && [loads_of $data] == 1 && ![$driver isDoNotTouch]
+            && [regexp {^sg13g2_nand2_[12]$} [[$driver getMaster] getName]]} {
+            lappend merge $inst
+        } else {
+            lappend gated $inst
+        }
+    }
+
+    # Strong buffers at the status flop carry the force to the state flops, five loads each
+    set force_high {}
+    for {set group 0} {$group * 5 < [llength $merge]} {incr group} {
+        lappend force_high [gate1 sg13g2_inv_4 eco_b_force_high_${input}_$group $x $y $fast_low]
+    }
+    set force_low {}
+    for {set group 0} {$group * 5 < [llength $gated]} {incr group} {
+        lappend force_low [drive eco_b_fast_low_${input}_$group $x $y $fast_low]
+    }
+    foreach inst $merge {
+        set index [lsearch -exact $flops $inst]
+        set data [[$inst findITerm D] getNet]
+        set driver [driver_of $data]
+        regexp {_([12])$} [[$driver getMaster] getName] -> size
+        set a [[$driver findITerm A] getNet]
+        set b [[$driver findITerm B] getNet]
+        lassign [$driver getLocation] dx dy
+        lappend removed [$driver getName]
+        foreach term [$driver getITerms] {
+            if {[$term getNet] ne "NULL"} {
+                $term disconnect
+            }
+        }
+        odb::dbInst_destroy $driver
+        set force [gate sg13g2_a21oi_$size eco_b_force_${input}_$index $dx $dy $force_reach]
+        wire $force [list A1 $a A2 $b B1 [lindex $force_high [expr {[lsearch -exact $merge $inst] / 5}]] Y $data]
+        incr merged_count
+    }
+    foreach inst $gated {
+        set index [lsearch -exact $flops $inst]
         set data [[$inst findITerm D] getNet]
         lassign [$inst getLocation] fx fy
         set force [gate sg13g2_and2_1 eco_b_force_${input}_$index $fx $fy $force_reach]
         set forced [new_net eco_b_force_${input}_${index}_net]
-        wire $force [list A $data B [lindex $fast_drives [expr {$index / 5}]] X $forced]
+        wire $force [list A $data B [lindex $force_low [expr {[lsearch -exact $gated $inst] / 5}]] X $forced]
         wire $inst [list D $forced]
     }
 
@@ -368,7 +415,7 @@ for {set input 0} {$input < 8} {incr input} {
     set settled [gate2 sg13g2_nor2_1 eco_b_settled_$input $x $y $muted_net $below_net]
     lappend returns [gate2 sg13g2_nor2_1 eco_b_return_$input $x $y $fast_low $settled]
 }
-puts "eco_b: 80 state flops forced by their input's strong flag"
+puts "eco_b: 80 state flops forced by their input's strong flag, $merged_count of them through an AOI21 in place of their D input's NAND2"
 
 # Decode a write of FASTRET_STATUS, address bits 11:2 equal to 5
 proc address_zero {field prefix x y} {
@@ -474,11 +521,87 @@ for {set index 0} {$index < 8} {incr index} {
 }
 puts "eco_b: [llength $used_spares] spares used, $new_count cells added, $splits of them buffers for fanout"
 
-# Legalize the new cells alone, every other cell held where it is
+# Upsize slow gates on the changed endpoints' paths. Revision A's final database leaves the
+# state and read data D inputs 0.09 to 0.2 ns of slack, less than the added gate costs, and
+# the worst of them run through single-strength gates that drive long wires. Only gates of
+# the data path are taken, so the clock tree and the registers keep their cells. A gate that
+# a register drives keeps its size where that register's output already carries more than
+# half of the 0.30 pF limit: the register stays single strength, and in one run a larger
+# load and the new route of such a net took its register from 0.24 to 0.36 pF and made the
+# register's own path the worst one.
+proc loaded_register_input {inst} {
+    foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+        set driver [driver_of [$term getNet]]
+        if {$driver eq "" || ![[$driver getMaster] isSequential]} continue
+        utl::redirectStringBegin
+        report_net -corner slow -digits 3 [[$term getNet] getName]
+        set report [utl::redirectStringEnd]
+        if {![regexp {Total capacitance: \S+-(\S+)} $report -> capacitance]} {
+            error "eco_b: no capacitance reported for [[$term getNet] getName]"
+        }
+        if {$capacitance > 0.15} {
+            return 1
+        }
+    }
+    return 0
+}
+set resized {}
+set resized_nets {}
+for {set round 1} {$round <= 3} {incr round} {
+    set upsized 0
+    foreach path [find_timing_paths -to [concat $state_pins $read_pins] -path_delay max -corner slow \
+            -group_path_count 200 -endpoint_path_count 1 -slack_max 0.5] {
+        set start [get_full_name [get_property $path startpoint]]
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {$previous eq "" && [get_full_name $pin] ne $start} continue
+            set arrival [get_property $point arrival]
+            set delay [expr {$previous eq "" ? 0 : $arrival - $previous}]
+            set previous $arrival
+            if {$delay < 0.4 || [get_property $pin direction] ne "output"} continue
+            set inst [$block findInst [regsub {/[^/]+$} [get_full_name $pin] {}]]
+            if {$inst eq "NULL"} continue
+            set master [[$inst getMaster] getName]
+            if {[string match clk* [$inst getName]] || [$inst isDoNotTouch]
+                || ![regexp {^(sg13g2_(?:nand2|nand3|nor2|nor3|a21o|a21oi|and2|or2|buf|inv))_([12])$} $master -> base size]} continue
+            set bigger [$db findMaster [expr {$base eq "sg13g2_buf" || $base eq "sg13g2_inv" ? "${base}_4" : "${base}_2"}]]
+            if {$bigger eq "NULL" || [$bigger getName] eq $master} continue
+            if {[loaded_register_input $inst]} {
+                puts [format "eco_b: round %d, %s %s kept, its register carries over 0.15 pF" $round [$inst getName] $master]
+                continue
+            }
+            $inst swapMaster $bigger
+            if {[lsearch -exact $resized $inst] < 0 && [lsearch -exact $new_cells $inst] < 0} {
+                lappend resized $inst
+            }
+            incr upsized
+            foreach term [$inst getITerms] {
+                if {[$term getNet] ne "NULL" && [[$term getMTerm] getSigType] eq "SIGNAL"} {
+                    lappend resized_nets [[$term getNet] getName]
+                }
+            }
+            puts [format "eco_b: round %d, %s %s to %s, %.3f ns" $round [$inst getName] $master [$bigger getName] $delay]
+        }
+    }
+    if {!$upsized} {
+        break
+    }
+}
+puts "eco_b: [llength $resized] gates upsized on the changed paths"
+
+# Route the resized gates' nets again, since their pins changed shape
+foreach name [lsort -unique $resized_nets] {
+    dict unset before $name
+}
+
+# Legalize the new and resized cells alone, every other cell held where it is
 global_connect
 set held {}
 foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells $inst] >= 0 || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lsearch -exact $new_cells $inst] >= 0 || [lsearch -exact $resized $inst] >= 0
+        || [$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend held $inst
 }
@@ -547,6 +670,8 @@ foreach master [lsort -unique [lmap inst $used_spares {[$inst getMaster] getName
 foreach master [lsort -unique [lmap inst $new_cells {[$inst getMaster] getName}]] {
     puts $summary "new $master [llength [lsearch -all [lmap inst $new_cells {[$inst getMaster] getName}] $master]]"
 }
+puts $summary "start cells resized: [llength $resized]"
+puts $summary "start cells removed: [llength $removed] (NAND2 gates replaced by the AOI21 force gates)"
 puts $summary "start cells moved: $moved of [dict size $start_places]"
 puts $summary "worst slack, ns: endpoints [join [lmap corner $::env(CORNERS) {format "%s setup, %s hold" $corner $corner}] {, }]"
 foreach line $before_timing {
