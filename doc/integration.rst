@@ -38,11 +38,14 @@ arrival at its registers. It has no inner partition, so no flat timing across
 a hierarchy applies inside it. You receive it as the views below, all written
 from the final routed database of one revision by ``make views``. The command
 takes about three minutes and writes them to ``build/views/A`` for revision A.
-For an ECO revision, pass its database, DEF, GDS and nominal SPEF as
-``VIEWS_ODB``, ``VIEWS_DEF``, ``VIEWS_GDS`` and ``VIEWS_SPEF``, with its own
-``VIEWS_REVISION`` and ``VIEWS_COMMITTED``. ``make views-update`` copies the
-small views into ``views/aldabra_usx``, where they are committed, and the
-sign-off checks that they equal a fresh build.
+``make eco-a-views`` and ``make eco-b-views`` write the same views of each ECO
+revision to ``build/views/eco_a`` and ``build/views/eco_b``. ``make
+views-update`` copies the small views of revision A into
+``views/aldabra_usx``, and ``make eco-a-views-update`` and ``make
+eco-b-views-update`` copy those of the ECO revisions into
+``views/aldabra_usx_eco_a`` and ``views/aldabra_usx_eco_b``, where they are
+committed. Each revision's sign-off checks that its committed views equal a
+fresh build.
 
 .. list-table::
    :header-rows: 1

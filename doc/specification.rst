@@ -504,16 +504,19 @@ instances of revision A's routed layout (run r08). It also freezes the placement
 base layers (every cell and its place, the SRAMs and fill included), the clock
 tree, the pins, the pin order and the outline.
 
-To build ECO A, run ``make eco-a`` after revision A's GDS. It patches a copy
-of the RTL in ``build/eco_a/rtl`` with ``eco/eco_a/round_half_even.patch``,
-synthesizes it with revision A's settings, runs the layout script on revision
-A's routed database at two threads, and writes the database, DEF, netlist and
-GDS to ``build/eco_a/final``. To sign it off, run ``make eco-a-signoff``,
-which runs ``signoff run signoff/aldabra_usx_eco_a.toml``. That configuration
-includes revision A's limits unchanged and compares the ECO netlist with the
-resynthesized changed RTL. The ECO's bench runs revision A's runs with the
-``USX_ECO_A`` define, which rounds every expected output half to even and
-reads the ECO A results of the model cases, and adds the ``rounding`` run.
+To build ECO A, run ``make eco-a`` after revision A's GDS. It runs the layout
+script on revision A's routed database at two threads and writes the
+database, DEF, netlist, parasitics and GDS to ``build/eco_a/final``. ``make
+signoff-eco-a`` then patches a copy of the RTL in ``build/eco_a/rtl`` with
+``eco/eco_a/round_half_even.patch``, synthesizes it with revision A's
+settings, builds the ECO's views, and runs ``signoff run
+signoff/aldabra_usx_eco_a.toml`` and the own checks on the ECO layout (feed
+points, floorplan, scan shift, clock measurements, TopMetal2). That
+configuration includes revision A's limits unchanged and compares the ECO
+netlist with the resynthesized changed RTL. The ECO's bench runs revision A's
+runs with the ``USX_ECO_A`` define, which rounds every expected output half to
+even and reads the ECO A results of the model cases, and adds the
+``rounding`` run.
 
 ECO B, fast return
 ~~~~~~~~~~~~~~~~~~
@@ -550,10 +553,10 @@ flags. ``axi_aresetn`` alone leaves them.
      - Cells
    * - Decision window (``decide``, ``frame_sampled``, ``squelch_enable``)
      - 1 ``nand2``, 1 ``inv``, 2 ``nor2``
-   * - Strong flag in the window, two per input for fanout
-     - 16 ``nand2``
+   * - Strong flag in the window, one per input
+     - 8 ``nand2``
    * - Return forced on the ten state registers of each input
-     - 80 ``and2``
+     - 68 ``a21oi`` in place of the ``nand2`` that drove a D input, 12 ``and2``
    * - Return from a muted or ramped state
      - 16 ``nor2``
    * - Status bits and their RW1C logic
@@ -563,14 +566,18 @@ flags. ``axi_aresetn`` alone leaves them.
    * - Read of ``0x014`` into ``rd_resp_data[7:0]``
      - 6 ``nor2``, 4 ``nand2``, 8 ``and2``, 8 ``or2``
 
-This makes 186 cells. The ten state registers of an input (nine factor bits and
-the mute flag) all reset to the state that a return loads, factor 256 and
-unmuted. Bit 8 of the factor is held inverted, so each of these flops resets to
-Q = 0, and one ``and2`` in front of its D input forces it there. In revision A
-address ``0x014`` reads zero, so the D input of each low bit of the read data
-register is zero for that read, and an ``or2`` with the selected status bit
-adds it without changing any other read. An ``or2`` is used in place of a
-``mux2`` because that D input arrives late.
+This makes 186 logic cells, of which 68 take the place of revision A cells.
+The ten state registers of an input (nine factor bits and the mute flag) all
+reset to the state that a return loads, factor 256 and unmuted. Bit 8 of the
+factor is held inverted, so each of these flops resets to Q = 0, and the
+return forces its D input to 0. Where a ``nand2`` that drives nothing else
+drives the D input, an ``a21oi`` of the same strength takes its place, with the
+``nand2``'s inputs on A1 and A2 and the return on B1, so the path gains no
+stage; the other D inputs get an ``and2`` in front. In revision A address
+``0x014`` reads zero, so the D input of each low bit of the read data register
+is zero for that read, and an ``or2`` with the selected status bit adds it
+without changing any other read. An ``or2`` is used in place of a ``mux2``
+because that D input arrives late.
 
 The status bits are eight of the twelve spare ``sdfrbpq`` flops at the squelch
 loop, which are on the ungated ``clk`` tree and in the scan chains already.
@@ -578,33 +585,34 @@ Their D and ``RESET_B`` pins leave their ties, and ``RESET_B`` is driven from a
 core reset leaf at the squelch registers through a buffer of its own, so that
 the leaf gains one load. The flops are renamed ``u_regs/fastret_seen[i]``,
 after the registers of the changed RTL. The layout script takes a spare gate of
-the right kind where one lies within 300 um of the place that the gate serves,
-and places a new cell there otherwise. The ``and2`` in front of each state
-register and the ``or2`` in front of each read data bit must lie within 40 um
-of their flop, because those D inputs have the least slack, so they are new
-cells. On revision A's placed database the script takes 56 spares (the eight
-flops, 19 ``nand2``, 12 ``nor2``, 9 ``inv`` and 8 ``a21oi``) and adds 132
-cells: 89 ``and2``, 18 ``nor2``, 14 ``nand2``, 8 ``or2`` and 3 ``buf``, two of
-which take over a load where a register output already drives eight. ECO B
-belongs to the next stepping, so the base layers may change.
+the right kind where one lies within 60 um of the place that the gate serves,
+and places a new cell there otherwise. The gates in front of each state
+register and each read data bit must lie within 40 um of their flop, because
+those D inputs have the least slack, so they are new cells. Register outputs
+that the ECO reads are copied through a buffer beside the register, long new
+nets are driven by strong buffers and inverters at their source, and gates of
+more than 0.4 ns on the changed D inputs' paths are upsized. ECO B belongs to
+the next stepping, so the base layers may change. The cells that one run added,
+removed, resized and moved are in its run record.
 
 Instances are counted as for ECO A, and the sign-off configuration bounds
 ``cells_moved`` at 701. It freezes the clock tree, the pins, the pin order and
-the outline. The SRAM places are checked on the ECO layout by ``make
-eco-b-check-floorplan``, and the layout script stops if an SRAM has moved.
+the outline. The SRAM places are checked on the ECO layout by the floorplan
+check among the own checks, and the layout script stops if an SRAM has moved.
 
-To build ECO B, run ``make eco-b`` after revision A's GDS. It patches a copy
-of the RTL in ``build/eco_b/rtl`` with ``eco/eco_b/fast_return.patch``,
-synthesizes it with revision A's settings, runs ``flow/scripts/eco_b.tcl`` on
-revision A's routed database at two threads, writes the database, DEF, netlist
-and GDS to ``build/eco_b/final``, runs the scan shift simulation of the ECO
-netlist through all eight chains and checks the floorplan. To sign it off, run
-``make eco-b-signoff``, which runs ``signoff run
-signoff/aldabra_usx_eco_b.toml``. That configuration includes revision A's
-limits unchanged and compares the ECO netlist with the resynthesized changed
-RTL. The ECO's bench runs revision A's runs with the ``USX_ECO_B`` define,
-which follows the fast return in the squelch model and the register map and
-reads the ECO B results of the model cases, and adds the ``fast_return`` run.
+To build ECO B, run ``make eco-b`` after revision A's GDS. It runs
+``flow/scripts/eco_b.tcl`` on revision A's routed database at four threads
+and writes the database, DEF, netlist, parasitics and GDS to
+``build/eco_b/final``. ``make signoff-eco-b`` then patches a copy of the RTL
+in ``build/eco_b/rtl`` with ``eco/eco_b/fast_return.patch``, synthesizes it
+with revision A's settings, builds the ECO's views, and runs ``signoff run
+signoff/aldabra_usx_eco_b.toml`` and the own checks on the ECO layout (feed
+points, floorplan, scan shift through all eight chains, clock measurements,
+TopMetal2). That configuration includes revision A's limits unchanged and
+compares the ECO netlist with the resynthesized changed RTL. The ECO's bench
+runs revision A's runs with the ``USX_ECO_B`` define, which follows the fast
+return in the squelch model and the register map and reads the ECO B results
+of the model cases, and adds the ``fast_return`` run.
 
 RTL freeze
 ----------

@@ -81,7 +81,7 @@ eco-a-signoff: $(ECO_A_GDS) $(ECO_A_SYNTH)
 ECO_A_VIEWS = VIEWS_REVISION=eco_a VIEWS_ODB=$(ECO_A_ODB) VIEWS_DEF=$(ECO_A_DEF) VIEWS_GDS=$(ECO_A_GDS) \
 	VIEWS_SPEF=$(ECO_A_FINAL)/$(DESIGN_NAME).spef VIEWS_COMMITTED=views/$(DESIGN_NAME)_eco_a
 
-.PHONY: eco-a-views eco-a-views-update eco-a-own-checks signoff-eco-a
+.PHONY: eco-a-views eco-a-views-update eco-a-own-checks signoff-eco-a eco-a-image
 
 eco-a-views: $(ECO_A_GDS)
 	$(MAKE) --no-print-directory views $(ECO_A_VIEWS)
@@ -109,3 +109,8 @@ eco-a-check-floorplan: $(ECO_A_ODB)
 
 clean-eco-a:
 	rm -rf $(ECO_A_DIR)/rtl $(ECO_A_DIR)/orfs $(ECO_A_DIR)/synth $(ECO_A_FINAL) $(ECO_A_DIR)/reports
+
+# Picture of the change: rerouted nets and added, resized or moved cells over the outline
+eco-a-image: $(ECO_A_DEF) flow/scripts/eco_image.py
+	LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" $(PYTHON_EXE) flow/scripts/eco_image.py \
+		$(FINAL_DEF) $(ECO_A_DEF) $(ECO_A_FINAL)/eco_a.png

@@ -44,15 +44,34 @@ $(ECO_B_SYNTH): $(ECO_B_PATCHED) flow/config.mk $(FUNC_SDC)
 	mkdir -p $(@D)
 	cp $(ECO_B_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v $@
 
-# The ECO on the routed database, then the final views as the main flow writes them
+# The ECO on the routed database. The script writes the routed change without fill, and its
+# own views and timing of the changed paths in build/eco_b/layout.
 eco-b-layout: $(ECO_B_ODB)
 
-$(ECO_B_ODB): flow/scripts/eco_b.tcl $(ROUTE_INPUTS)
+ECO_B_ROUTED = $(ECO_B_DIR)/db/5_5_eco_b.odb
+
+$(ECO_B_ROUTED): flow/scripts/eco_b.tcl $(ROUTE_INPUTS)
 	test -f $(ECO_B_START)
 	mkdir -p $(ECO_B_DIR)/logs
 	ECO_B_START=$(ECO_B_START) FLOW_DIR=$(ECO_B_DIR) ECO_B_THREADS=$(ECO_B_THREADS) \
 		/usr/bin/time -f "eco_b: %e s, %M KB" \
 		openroad -exit -no_init -threads $(ECO_B_THREADS) flow/scripts/eco_b.tcl 2>&1 | tee $(ECO_B_DIR)/logs/eco_b.log
+
+# The main flow's route ECO stage then mends what the change left on other paths, in rounds
+# that are each routed, extracted and timed again, and its fill and final stages write the
+# final views to build/eco_b/final.
+eco_b_stage = mkdir -p $(ECO_B_DIR)/logs && FLOW_DIR=$(ECO_B_DIR) $(2) /usr/bin/time -f "eco_b $(1): %e s, %M KB" \
+	openroad -exit -no_init -threads $(ECO_B_THREADS) flow/scripts/$(1).tcl 2>&1 | tee $(ECO_B_DIR)/logs/$(1).log
+
+$(ECO_B_DIR)/db/5_6_route_eco.odb: $(ECO_B_ROUTED) flow/scripts/route_eco.tcl flow/scripts/route_eco_extract.tcl \
+		flow/scripts/route_eco_timing.tcl
+	$(call eco_b_stage,route_eco,ECO_INPUT=5_5_eco_b ECO_OUTPUT=5_6_route_eco)
+
+$(ECO_B_DIR)/db/6_1_fill.odb: $(ECO_B_DIR)/db/5_6_route_eco.odb flow/scripts/fill.tcl
+	$(call eco_b_stage,fill,)
+
+$(ECO_B_ODB): $(ECO_B_DIR)/db/6_1_fill.odb flow/scripts/final.tcl
+	$(call eco_b_stage,final,)
 
 $(ECO_B_DEF): $(ECO_B_ODB)
 	@test -f $@
@@ -85,7 +104,7 @@ eco-b-check-floorplan: $(ECO_B_ODB)
 ECO_B_VIEWS = VIEWS_REVISION=eco_b VIEWS_ODB=$(ECO_B_ODB) VIEWS_DEF=$(ECO_B_DEF) VIEWS_GDS=$(ECO_B_GDS) \
 	VIEWS_SPEF=$(ECO_B_FINAL)/$(DESIGN_NAME).spef VIEWS_COMMITTED=views/$(DESIGN_NAME)_eco_b
 
-.PHONY: eco-b-views eco-b-views-update eco-b-own-checks signoff-eco-b
+.PHONY: eco-b-views eco-b-views-update eco-b-own-checks signoff-eco-b eco-b-image
 
 eco-b-views: $(ECO_B_GDS)
 	$(MAKE) --no-print-directory views $(ECO_B_VIEWS)
@@ -106,3 +125,8 @@ signoff-eco-b: $(ECO_B_GDS) $(ECO_B_SYNTH)
 	$(MAKE) --no-print-directory eco-b-own-checks || status=1; \
 	echo "signoff-eco-b: command and own checks ended with status $$status"; \
 	exit $$status
+
+# Picture of the change: rerouted nets and added, resized or moved cells over the outline
+eco-b-image: $(ECO_B_DEF) flow/scripts/eco_image.py
+	LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" $(PYTHON_EXE) flow/scripts/eco_image.py \
+		$(FINAL_DEF) $(ECO_B_DEF) $(ECO_B_FINAL)/eco_b.png

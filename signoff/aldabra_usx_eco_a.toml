@@ -74,7 +74,7 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY (00) or SLVERR (10) and never EXOKAY or DECERR, so bit 0 of each response is always 0"
 
-# Hand-off views of the ECO revision, committed and rebuilt by make views with VIEWS_REVISION=eco_a
+# Hand-off views of the ECO revision, committed and rebuilt by make eco-a-views
 [[rebuilt]]
 committed = "views/aldabra_usx_eco_a/aldabra_usx.lef"
 built = "$views/aldabra_usx.lef"

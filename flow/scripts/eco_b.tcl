@@ -611,12 +611,8 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# Route the changed nets and fill the rows again
+# Route the changed nets
 reroute_changed_nets $before eco_b
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-check_supplies
 
 # Count moved start cells and check the SRAMs
 set moved 0
@@ -640,10 +636,19 @@ if {$macros_moved} {
 for {set input 0} {$input < 8} {incr input} {
     [lindex $status_flops $input] rename "u_regs/fastret_seen\\\[$input\\\]\$_DFFE_PN0P_"
 }
-save_stage 6_1_fill
 
-# Write the final views, as the main flow does
-set final $eco/final
+# The routed ECO without fill, where the route ECO stage of the main flow starts to mend
+# what the change left on other paths. Then fill the rows again for this script's own views.
+save_stage 5_5_eco_b
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_supplies
+save_stage 6_1_eco_b_fill
+
+# Write the ECO's own views and time its changed paths. make eco-b takes the layout on
+# through the route ECO, fill and final stages, which write the final views.
+set final $eco/layout
 file mkdir $final
 set name $::env(DESIGN_NAME)
 write_db $final/$name.odb
