@@ -191,3 +191,168 @@ A gate on the D input cannot fit in this slack without help from the paths
 in front of it. The next step upsizes the single-strength gates that take
 more than 0.4 ns on the changed endpoints' paths, and routes their nets
 again with the ECO's.
+
+Force folded into the D drivers, upsizing, and the route ECO stage
+------------------------------------------------------------------
+
+Five more layouts were run from run r08's final database, each at four
+threads. Their figures are the script's own, on its extraction, unless a
+line names sign-off.
+
+.. list-table:: ECO B layouts on run r08's final database, slowest changed paths (ns, slow corner)
+   :header-rows: 1
+
+   * - Layout
+     - Change to the script
+     - State D
+     - ``rd_resp_data`` D
+     - ``FASTRET_STATUS`` D
+     - Outcome
+   * - 1
+     - ``a21oi`` in place of each state flop's single-load ``nand2`` D driver (68 of 80), the force on B1; gates over 0.4 ns on the changed paths upsized in up to three timing rounds
+     - +0.001
+     - +0.359
+     - +2.821
+     - ``u_power_est/input_power[71]`` over its capacitance limit (0.36 against 0.30 pF): its load ``_07610_`` was upsized and the net routed again, and its path became the worst
+   * - 2
+     - no gate that a register drives is upsized
+     -
+     -
+     -
+     - stopped in routing: it kept ``_05611_`` (1.21 ns) as well, which the state paths need
+   * - 3
+     - no gate is upsized where its register's net already carries over 0.15 pF (half the limit)
+     - +0.056
+     - +0.071
+     - +1.137
+     - slew 2.64 ns against 2.51 ns at the strong-flag gate of input 0, a spare ``nand2_1`` 60 um from the force buffers
+   * - 4
+     - the strong-flag gate of each input is a new ``nand2_2``
+     - +0.258
+     - +0.289
+     - +3.287
+     - routed clean, no slew, capacitance or fanout miss; sign-off setup -0.020 ns on four ``u_power_est/operand_estimate`` D inputs
+   * - 5
+     - the routed change goes on through the main flow's route ECO, fill and final stages
+     - see below
+     -
+     -
+     - see below
+
+Layout 4's sign-off, ``make eco-b-signoff SIGNOFF_FLAGS=--record``, gave::
+
+    fail setup/func/slow_1p08V_125C: -0.020128 ns (at least 0), u_frame_timer/frame_strobe$_DFF_PN0_/Q to u_power_est/operand_estimate[39]$_DFF_PN0_/D; 4 of 13889 endpoints miss, by 0.03886 ns in all
+
+and passed every other check that it reached (lock, rebuilt views, design,
+size, placement, structure, antenna, electrical, parasitics, grid, corners,
+crossings, macros, equiv, bench, exceptions, clocks, constrained, sdc, frozen,
+coverage, mutants, gatesim, routing, power). That run was then stopped before
+DRC, LVS, IR drop and the goals, since its layout was to be replaced, and its
+record row was not written. The failing path runs from ``frame_strobe``
+through a buffer chain and ``u_power_est/_21699_`` (``and3_1``, 0.918 ns into
+0.139 pF) and two ``buf_1`` repeaters; the change does not touch it, but its
+nets run through the area that the ECO routed again. The own checks passed on
+layout 4 (feed points, floorplan, scan shift through 8 chains, clock
+measurements, TopMetal2).
+
+Layout 5 is layout 4 with the main flow's route ECO stage after it
+(``flow/scripts/route_eco.tcl``, the same script as stage 5_6 of revision A).
+Its first extraction found the four setup misses (worst -0.020 ns) and three
+fanout counts over 8 on the force nets, which count the antenna diodes that
+the ECO's antenna repair put on those long nets. Round 1 sized five drivers on
+the failing paths (``place20241`` ``buf_2`` to ``buf_4``, ``_21699_`` ``and3_1``
+to ``and3_2``, ``place16389`` and ``fanout23806`` ``buf_1`` to ``buf_2``,
+``_20965_`` ``inv_2`` to ``inv_4``) and added seven buffers for the diode
+fanout, then routed 14 nets again with no router violation. Its extraction
+found no violation: setup +0.005 ns slow and +1.668 ns fast in ``func``,
+hold +0.056 ns slow and +0.032 ns fast. The stage took 15 minutes, and the
+whole ECO B layout 42 minutes.
+
+.. list-table:: ECO B, layout 5, changes against run r08's final database
+   :header-rows: 1
+
+   * - Figure
+     - Script's count
+   * - spares used
+     - 35 (8 ``sdfrbpq``, 11 ``nor2``, 8 ``inv``, 8 ``a21oi``)
+   * - cells added by the ECO script
+     - 236 (68 ``a21oi`` force gates, 20 ``and2``, 25 ``buf_4``, 50 ``buf_2``, 16 ``inv_4``, 8 ``nand2_2`` and the rest)
+   * - cells added by the route ECO stage
+     - 7 buffers
+   * - start cells removed
+     - 68 ``nand2`` (replaced by the ``a21oi`` force gates)
+   * - start cells resized
+     - 44 by the ECO script, 5 by the route ECO stage
+   * - start cells moved
+     - 26 of 75,211 by the ECO script (0.03%)
+   * - nets routed again
+     - 604 by the ECO script, 14 by the route ECO stage
+   * - slowest changed paths, slow setup
+     - state D +0.258, ``rd_resp_data`` D +0.289, ``FASTRET_STATUS`` D +3.287
+   * - slowest changed paths, fast hold
+     - state D +0.291, ``rd_resp_data`` D +0.297, ``FASTRET_STATUS`` D +0.297
+
+The changed-path figures are the ECO script's, on its own extraction before
+the route ECO stage, which touched none of those paths.
+
+.. image:: eco_b_changes.png
+   :width: 300
+   :alt: ECO B against run r08's final layout
+
+Red marks cells that ECO B added, resized or moved (antenna diodes
+included), orange cells that kept their place and size but changed
+connections (the spares used), and blue the wires of every net whose routing
+differs from run r08's (``make eco-b-image``).
+
+Sign-off of layout 5
+--------------------
+
+``make eco-b-views-update`` wrote the ECO's views, whose small views are
+committed in ``views/aldabra_usx_eco_b``, and ``make eco-b-signoff
+SIGNOFF_FLAGS=--record`` (28 minutes) ended in::
+
+    SIGNOFF PASS aldabra_usx-eco_b: 31 passed; not applicable: levels, faults, record
+
+.. list-table:: ECO B, layout 5, sign-off's figures
+   :header-rows: 1
+
+   * - Figure
+     - Revision A (run r08)
+     - ECO B
+   * - cells added, removed, resized, moved
+     -
+     - 251, 76, 49, 28
+   * - moved share of revision A's 75,203 instances (bound 701, 1% of 70,179)
+     -
+     - 0.037%
+   * - nets routed again
+     -
+     - 855
+   * - setup WNS, ``func``, slow corner (ns)
+     - +0.004
+     - +0.005
+   * - hold WNS, fast corner (ns)
+     - +0.040
+     - +0.032
+   * - power, typical corner (mW)
+     - 85.04
+     - 85.10
+   * - static IR drop
+     - 0.19%
+     - 0.19%
+   * - placed instances, utilization
+     - 75,203, 56.0%
+     - 75,440, 56.1%
+   * - synthesized cells of the RTL
+     - 66,082
+     - 66,074
+
+Sign-off's counts differ from the script's because it compares names: the
+eight spare flops renamed ``fastret_seen`` count as removed and added, and
+the antenna diodes and the route ECO stage's buffers are added cells.
+Equivalence with the resynthesized changed RTL passed, and the RTL comparison
+passed with 480 of 21,857 points resting on 20,000 random cycles (the
+capture multipliers). The frozen clock tree, pins, pin order and outline
+passed, with the eight renamed flops under ``frozen.except``. DRC and LVS
+were clean.
+

@@ -12,6 +12,7 @@ related_clocks = [["clk", "axi_aclk"]]
 # ECO was run on.
 [vars]
 final = "build/eco_b/final"
+views = "build/views/eco_b"
 start = "build/flow/final/aldabra_usx.odb"
 
 # The changed RTL, resynthesized with revision A's settings, and the ECO layout
@@ -76,3 +77,20 @@ reason = "each lockup latch holds a chain's data for half a cycle where the chai
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY (00) or SLVERR (10) and never EXOKAY or DECERR, so bit 0 of each response is always 0"
+
+# Hand-off views of the ECO revision, committed and rebuilt by make eco-b-views
+[[rebuilt]]
+committed = "views/aldabra_usx_eco_b/aldabra_usx.lef"
+built = "$views/aldabra_usx.lef"
+
+[[rebuilt]]
+committed = "views/aldabra_usx_eco_b/aldabra_usx_pins.csv"
+built = "$views/aldabra_usx_pins.csv"
+
+[[rebuilt]]
+committed = "views/aldabra_usx_eco_b/aldabra_usx_*.sdc"
+built = "$views/aldabra_usx_*.sdc"
+
+[[rebuilt]]
+committed = "views/aldabra_usx_eco_b/aldabra_usx_*.lib"
+built = "$views/aldabra_usx_*.lib"
