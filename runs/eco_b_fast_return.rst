@@ -356,3 +356,13 @@ capture multipliers). The frozen clock tree, pins, pin order and outline
 passed, with the eight renamed flops under ``frozen.except``. DRC and LVS
 were clean.
 
+
+``make eco-b-own-checks`` then passed on the same layout: the committed IR
+feed points match its grid (238 VDD and 234 VSS points), the floorplan check
+(SRAMs, pins, outline and the east strip against revision A's floorplan), the
+scan shift of its final netlist through all eight chains (6,751 flops, the
+eight ``fastret_seen`` flops in the chains of their spares), the clock
+measurements at both modes and corners (``clk`` to ``axi_aclk`` +0.012 ns
+slow and +0.066 ns fast, SRAM clock leads 0.377 to 0.452 ns at the slow
+corner, ECO A's clear and E18 paths with 3.6 ns and more) and the TopMetal2
+check (nothing drawn on TopMetal2).
