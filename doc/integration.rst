@@ -210,12 +210,54 @@ Downlink
 in the band along the south edge. The two stages inside the block have no
 reset, and the chip's timing plan fixes their count.
 
+ECO revisions
+-------------
+
+Release 1.0 has three revisions of the block, each a complete set of the views
+above, with the same pins, pin order, outline, clock trees and SRAM places.
+Take one of them. Both ECO revisions start from revision A's routed
+database, so they cannot be combined by taking their views together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Change
+     - How it is applied
+     - Views
+   * - A
+     - base design
+     -
+     - ``views/aldabra_usx``
+   * - ECO A
+     - sector outputs rounded half to even in place of truncated
+     - metal-only: 56 spare gates beside the sector summers wired by the
+       ECO's metal, every cell and fill in its place, so revision A's base
+       layers stand
+     - ``views/aldabra_usx_eco_a``
+   * - ECO B
+     - fast return of a strong input and ``FASTRET_STATUS`` at ``0x014``
+     - new base layers: 251 cells added, 76 removed, 49 resized and 28 moved
+       around the squelch loop and the register file, 855 nets routed again
+     - ``views/aldabra_usx_eco_b``
+
+Each ECO revision's pins, their order and positions, and its clock trees are
+those of revision A, and its committed abstract and pin list are equal to
+revision A's, byte for byte. Its Liberty views and SDC are its own, written from its
+own routed database: its internal timing changed, and each SDC names the
+reference register of its own netlist. The software-visible change of each is
+described in *Aldabra-USX specification*, section *ECO revisions*, and the
+register map in *Aldabra-USX interface*.
+
 Known misses
 ------------
 
-Revision A is signed off on the layout of run r08 with no open item. Its
-setup margin at the slow corner is 3.8 ps, so the internal paths meet timing
-with almost nothing in hand, and the Liberty views cannot show them. The
+Revision A is signed off on the layout of run r08 with no open item, and each
+ECO revision on its own layout with no open item. Their setup margins at the
+slow corner are 3.8 ps (A), 3.9 ps (ECO A) and 5.1 ps (ECO B), so the internal
+paths meet timing with almost nothing in hand, and the Liberty views cannot
+show them. ECO B's hold margin at the fast corner is 31.9 ps, against 40.0 ps
+in revision A. The
 views' optimism at the inputs is given under *Hand-off views*, and the IR-drop
 figure rests on the TopMetal2 straps assumed under *Power*. The ECO revisions
 are described in *Aldabra-USX specification*, section *ECO revisions*.

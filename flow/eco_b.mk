@@ -104,7 +104,7 @@ eco-b-check-floorplan: $(ECO_B_ODB)
 ECO_B_VIEWS = VIEWS_REVISION=eco_b VIEWS_ODB=$(ECO_B_ODB) VIEWS_DEF=$(ECO_B_DEF) VIEWS_GDS=$(ECO_B_GDS) \
 	VIEWS_SPEF=$(ECO_B_FINAL)/$(DESIGN_NAME).spef VIEWS_COMMITTED=views/$(DESIGN_NAME)_eco_b
 
-.PHONY: eco-b-views eco-b-views-update eco-b-own-checks signoff-eco-b eco-b-image
+.PHONY: eco-b-views eco-b-views-update eco-b-own-checks signoff-eco-b eco-b-image eco-b-paths
 
 eco-b-views: $(ECO_B_GDS)
 	$(MAKE) --no-print-directory views $(ECO_B_VIEWS)
@@ -130,3 +130,8 @@ signoff-eco-b: $(ECO_B_GDS) $(ECO_B_SYNTH)
 eco-b-image: $(ECO_B_DEF) flow/scripts/eco_image.py
 	LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" $(PYTHON_EXE) flow/scripts/eco_image.py \
 		$(FINAL_DEF) $(ECO_B_DEF) $(ECO_B_FINAL)/eco_b.png
+
+# Slack of the changed endpoints on the final ECO layout, at each corner
+eco-b-paths: $(ECO_B_ODB) scripts/eco_b_paths.tcl
+	ODB=$(ECO_B_ODB) SPEF=$(ECO_B_FINAL)/$(DESIGN_NAME)_CORNER.spef \
+		openroad -exit -no_init -threads 4 scripts/eco_b_paths.tcl 2>&1 | tee $(ECO_B_DIR)/paths.log

@@ -111,8 +111,29 @@ kept. Every result rebuilds from the commit that a row names.
      - 0
      - 1,499,738 (56.0%)
      - 75,203
+   * - ECO A on r08, metal-only
+     - 51bd168
+     - GDS, sign-off
+     - +0.004
+     - 0.000
+     - +0.040
+     - incremental
+     - 0
+     - 1,499,738 (56.0%)
+     - 75,203
+   * - ECO B on r08, layout 5
+     - 37757df
+     - GDS, sign-off
+     - +0.005
+     - 0.000
+     - +0.032
+     - incremental
+     - 0
+     - 1,502,195 (56.1%)
+     - 75,440
 
-From r04 on, WNS, TNS and hold are sign-off's, on the final layout with
+The ECO rows were routed incrementally on run r08's database, and their global
+route overflow was not read. From r04 on, WNS, TNS and hold are sign-off's, on the final layout with
 extracted parasitics, and the area counts the SRAMs. Utilization is that of
 the routed core without filler cells.
 
@@ -132,3 +153,4 @@ Records
 - *ECO A, trial of the layout script on run r06*
 - *ECO A on revision A's routed database*
 - *ECO B, fast return on revision A*
+- *Release 1.0, sign-off from a clean checkout*

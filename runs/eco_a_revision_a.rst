@@ -157,3 +157,13 @@ passed in all four sessions (both modes, both corners): ``clk`` to
 ``axi_aclk`` offset +0.009 ns slow and +0.064 ns fast, SRAM clock leads
 0.374 to 0.449 ns at the slow corner, the clear paths 2.973 to 4.101 ns and
 the E18 paths 2.960 to 3.172 ns of slack against 0.5 and 2 ns.
+
+.. image:: eco_a_changes.png
+   :width: 300
+   :alt: ECO A against run r08's final layout
+
+No cell was added, resized or moved. Orange marks the 73 cells that kept
+their place and size but changed connections: the 56 spares, the spare
+``nand2`` that serves as antenna load, and 16 revision A registers whose D
+input the spares now drive. Blue marks the wires of the 251 nets whose
+routing differs from run r08's (``make eco-a-image``).

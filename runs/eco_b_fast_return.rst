@@ -366,3 +366,16 @@ measurements at both modes and corners (``clk`` to ``axi_aclk`` +0.012 ns
 slow and +0.066 ns fast, SRAM clock leads 0.377 to 0.452 ns at the slow
 corner, ECO A's clear and E18 paths with 3.6 ns and more) and the TopMetal2
 check (nothing drawn on TopMetal2).
+
+``make eco-b-paths`` times the changed endpoints on the final layout, after
+the route ECO stage, with its extraction::
+
+    eco_b_paths: squelch state D (80): slow setup 0.259, slow hold 0.785, fast setup 4.562, fast hold 0.291
+    eco_b_paths: rd_resp_data[7:0] D (8): slow setup 0.290, slow hold 0.808, fast setup 4.570, fast hold 0.297
+    eco_b_paths: FASTRET_STATUS D (8): slow setup 3.289, slow hold 0.839, fast setup 5.630, fast hold 0.297
+
+The script stops when a group has the wrong number of endpoints; on revision
+A's final layout, which has no ``FASTRET_STATUS`` flops, it stopped with
+``FASTRET_STATUS D has 0 pins, not 8``. The release run of this layout from a
+clean checkout is in the record *Release 1.0, sign-off from a clean
+checkout*.
