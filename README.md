@@ -33,7 +33,8 @@ netlist and SPEF equal to those of run r08 apart from their date lines, then
 each ECO rebuilt from it, equal in the same way to the layouts that the
 working tree signed off. The last of these runs were made at commit 37757df:
 `make signoff-a`, `make signoff-eco-a` and `make signoff-eco-b`, each with
-`SIGNOFF_FLAGS=--release`, ended in `SIGNOFF PASS aldabra_usx: 31 passed`,
+`SIGNOFF_FLAGS=--release` and started one by one rather than by one `make
+signoff`, ended in `SIGNOFF PASS aldabra_usx: 31 passed`,
 `SIGNOFF PASS aldabra_usx-eco_a: 32 passed` and `SIGNOFF PASS
 aldabra_usx-eco_b: 32 passed`, with every own check passed. *Aldabra-USX runs*,
 record *Release 1.0, sign-off from a clean checkout*, gives what each run
