@@ -262,7 +262,7 @@ export SIGNOFF_FLAGS
 
 signoff:
 	status=0; \
-	for target in signoff-a signoff-eco-a signoff-eco-b; do \
+	for target in signoff-a signoff-eco-a signoff-rev-b; do \
 		$(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target failed"; }; \
 	done; \
 	echo "signoff: every revision ended with status $$status"; \
@@ -324,4 +324,4 @@ check-topmetal2: $(OWN_GDS)
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(OWN_GDS) 2>&1 | tee $(OWN_DIR)/topmetal2.log
 
 # ECO revisions and hand-off views
--include flow/eco_a.mk flow/eco_b.mk flow/views.mk
+-include flow/eco_a.mk flow/rev_b.mk flow/views.mk

@@ -49,7 +49,8 @@ ECO_A_GDS = $(ECO_A_FINAL)/$(DESIGN_NAME).gds
 
 eco-a-layout: $(ECO_A_ODB)
 
-$(ECO_A_ODB): $(ECO_A_START) flow/scripts/eco_a.tcl $(STAGE_INPUTS) flow/route.mk
+$(ECO_A_ODB): $(call hashes,$(ECO_A_START) flow/scripts/eco_a.tcl flow/scripts/spare_free.tcl \
+		$(STAGE_INPUTS) flow/route.mk)
 	mkdir -p $(ECO_A_FINAL) $(ECO_A_DIR)/reports
 	ECO_START=$(ECO_A_START) ECO_OUT=$(ECO_A_FINAL) ECO_REPORTS=$(ECO_A_DIR)/reports \
 		ECO_THREADS=$(ECO_A_THREADS) FLOW_DIR=$(ECO_A_DIR) \
@@ -64,7 +65,7 @@ ECO_A_LYT = $(ECO_A_FINAL)/$(DESIGN_NAME).lyt
 
 eco-a-gds: $(ECO_A_GDS)
 
-$(ECO_A_GDS): $(ECO_A_DEF)
+$(ECO_A_GDS): $(call hashes,$(ECO_A_DEF))
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 		--output $(ECO_A_LYT) --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 		--reference-dir $(ECO_A_FINAL) --map-files $(PLATFORM_DIR)/sg13g2.map
@@ -92,7 +93,8 @@ eco-a-views-update: $(ECO_A_GDS)
 # The own checks on the ECO layout: feed points, floorplan, scan shift, clocks, TopMetal2
 eco-a-own-checks: $(ECO_A_GDS)
 	$(MAKE) --no-print-directory own-checks-layout OWN_ODB=$(ECO_A_ODB) OWN_GDS=$(ECO_A_GDS) \
-		OWN_SPEF=$(ECO_A_FINAL)/$(DESIGN_NAME)_CORNER.spef OWN_DIR=$(ECO_A_DIR)/own
+		OWN_SPEF=$(ECO_A_FINAL)/$(DESIGN_NAME)_CORNER.spef OWN_DIR=$(ECO_A_DIR)/own \
+		OWN_DESIGN=eco/eco_a/design.json
 
 # The ECO's layout, views, sign-off and own checks, as make signoff runs them
 signoff-eco-a: $(ECO_A_GDS) $(ECO_A_SYNTH)

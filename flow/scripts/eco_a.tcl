@@ -193,36 +193,20 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
-# Spare gates: no registers, output open, every input on a tie cell
-proc is_tie {net} {
-    set driver [$net getFirstOutput]
-    return [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
-}
-
+# Spare gates of the sector summers' clusters alone, so that the squelch cluster stays
+# whole for ECO B. A spare is free when it passes the test that ECO B applies too: no
+# register, every input on a tie cell, output open.
+source [file dirname [info script]]/spare_free.tcl
 set spares {}
+set spare_names 0
 foreach inst [$block getInsts] {
+    if {![string match spare_sector_* [$inst getName]]} continue
+    incr spare_names
     set master [$inst getMaster]
-    if {[$master isSequential] || [$master isBlock] || [$master isFiller]} continue
-    set inputs 0
-    set spare 1
-    foreach term [$inst getITerms] {
-        set mterm [$term getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL"} continue
-        set net [$term getNet]
-        if {[$mterm getIoType] eq "OUTPUT"} {
-            if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
-                set spare 0
-            }
-        } elseif {$net eq "NULL" || ![is_tie $net]} {
-            set spare 0
-        } else {
-            incr inputs
-        }
-    }
-    if {$spare && $inputs} {
-        dict lappend spares [$master getName] $inst
-    }
+    if {[$master isSequential] || ![spare_is_free $inst]} continue
+    dict lappend spares [$master getName] $inst
 }
+puts "eco_a: [llength [concat {*}[dict values $spares]]] free spare gates of $spare_names spare_sector_* cells"
 dict for {master insts} $spares {
     puts "eco_a: [llength $insts] spare $master"
 }

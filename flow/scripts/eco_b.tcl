@@ -1,4 +1,5 @@
-# ECO B, fast return of a strong input
+# ECO B, fast return of a strong input, on a routed database: revision A's for ECO B alone,
+# ECO A's final database for revision B
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/common.tcl
@@ -207,13 +208,21 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
-# Spares of the squelch cluster by master
+# Spares of the squelch cluster by master. The start may carry an earlier ECO, so each spare
+# must pass the freeness test that ECO A applies too, and a spare already in use stops the
+# run: taking it would cut its ties and disconnect a gate that the earlier change needs.
+source [file dirname [info script]]/spare_free.tcl
 set spares {}
+set spare_count 0
 foreach inst [$block getInsts] {
-    if {[string match spare_squelch_* [$inst getName]]} {
-        dict lappend spares [[$inst getMaster] getName] $inst
+    if {![string match spare_squelch_* [$inst getName]]} continue
+    if {![spare_is_free $inst]} {
+        error "eco_b: spare [$inst getName] ([[$inst getMaster] getName]) is in use already"
     }
+    dict lappend spares [[$inst getMaster] getName] $inst
+    incr spare_count
 }
+puts "eco_b: $spare_count spare_squelch_* cells, every one free"
 set used_spares {}
 set new_cells {}
 set new_count 0

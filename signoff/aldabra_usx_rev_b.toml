@@ -1,28 +1,28 @@
-# Aldabra-USX sign-off configuration, ECO B (fast return of a strong input)
+# Aldabra-USX sign-off configuration, revision B (ECO A and ECO B)
 
 # Revision A's limits, unchanged, and its IR-drop feed points
 include = ["signoff/aldabra_usx.limits.toml", "signoff/power_sources.toml"]
-name = "aldabra_usx-eco_b"
-design = "eco/eco_b/design.json"
+name = "aldabra_usx-rev_b"
+design = "eco/rev_b/design.json"
 patience = 4
 
 related_clocks = [["clk", "axi_aclk"]]
 
-# The start is revision A's routed database. make eco-b-signoff passes the one that the
-# ECO was run on.
+# The frozen start is revision A's routed database, so that the counts cover the whole
+# revision. make rev-b-step passes ECO A's database instead, for ECO B's own step.
 [vars]
-final = "build/eco_b/final"
-views = "build/views/eco_b"
+final = "build/rev_b/final"
+views = "build/views/rev_b"
 start = "build/flow/final/aldabra_usx.odb"
 
-# The changed RTL, resynthesized with revision A's settings, and the ECO layout
+# The RTL with both patches, resynthesized with revision A's settings, and the layout
 [files]
-synth = "build/eco_b/synth/aldabra_usx.v"
+synth = "build/rev_b/synth/aldabra_usx.v"
 odb = "$final/aldabra_usx.odb"
 gds = "$final/aldabra_usx.gds"
 
-# ECO B belongs to the next stepping, so base layers may change. The clock tree, the pins
-# and the outline stay. The SRAM places are checked by make eco-b-check-floorplan.
+# Revision B is the next stepping, so base layers may change. The clock tree, the pins and
+# the outline stay. The SRAM places are checked by the floorplan check among the own checks.
 [frozen]
 start = "$start"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
@@ -78,19 +78,19 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY (00) or SLVERR (10) and never EXOKAY or DECERR, so bit 0 of each response is always 0"
 
-# Hand-off views of the ECO revision, committed and rebuilt by make eco-b-views
+# Hand-off views of revision B, committed and rebuilt by make rev-b-views
 [[rebuilt]]
-committed = "views/aldabra_usx_eco_b/aldabra_usx.lef"
+committed = "views/aldabra_usx_rev_b/aldabra_usx.lef"
 built = "$views/aldabra_usx.lef"
 
 [[rebuilt]]
-committed = "views/aldabra_usx_eco_b/aldabra_usx_pins.csv"
+committed = "views/aldabra_usx_rev_b/aldabra_usx_pins.csv"
 built = "$views/aldabra_usx_pins.csv"
 
 [[rebuilt]]
-committed = "views/aldabra_usx_eco_b/aldabra_usx_*.sdc"
+committed = "views/aldabra_usx_rev_b/aldabra_usx_*.sdc"
 built = "$views/aldabra_usx_*.sdc"
 
 [[rebuilt]]
-committed = "views/aldabra_usx_eco_b/aldabra_usx_*.lib"
+committed = "views/aldabra_usx_rev_b/aldabra_usx_*.lib"
 built = "$views/aldabra_usx_*.lib"

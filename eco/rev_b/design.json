@@ -1,22 +1,22 @@
 {
   "top": "aldabra_usx",
   "files": [
-    "build/eco_b/rtl/usx_reset_sync.sv",
-    "build/eco_b/rtl/usx_clock_gate.sv",
-    "build/eco_b/rtl/usx_sram_256x32.sv",
-    "build/eco_b/rtl/usx_frame_timer.sv",
-    "build/eco_b/rtl/usx_capture.sv",
-    "build/eco_b/rtl/usx_align_buffer.sv",
-    "build/eco_b/rtl/usx_route_seq.sv",
-    "build/eco_b/rtl/usx_crossbar.sv",
-    "build/eco_b/rtl/usx_gain_lane.sv",
-    "build/eco_b/rtl/usx_sector_sum.sv",
-    "build/eco_b/rtl/usx_power_est.sv",
-    "build/eco_b/rtl/usx_squelch.sv",
-    "build/eco_b/rtl/usx_axil_slave.sv",
-    "build/eco_b/rtl/usx_regs.sv",
-    "build/eco_b/rtl/usx_downlink.sv",
-    "build/eco_b/rtl/aldabra_usx.sv"
+    "build/rev_b/rtl/usx_reset_sync.sv",
+    "build/rev_b/rtl/usx_clock_gate.sv",
+    "build/rev_b/rtl/usx_sram_256x32.sv",
+    "build/rev_b/rtl/usx_frame_timer.sv",
+    "build/rev_b/rtl/usx_capture.sv",
+    "build/rev_b/rtl/usx_align_buffer.sv",
+    "build/rev_b/rtl/usx_route_seq.sv",
+    "build/rev_b/rtl/usx_crossbar.sv",
+    "build/rev_b/rtl/usx_gain_lane.sv",
+    "build/rev_b/rtl/usx_sector_sum.sv",
+    "build/rev_b/rtl/usx_power_est.sv",
+    "build/rev_b/rtl/usx_squelch.sv",
+    "build/rev_b/rtl/usx_axil_slave.sv",
+    "build/rev_b/rtl/usx_regs.sv",
+    "build/rev_b/rtl/usx_downlink.sv",
+    "build/rev_b/rtl/aldabra_usx.sv"
   ],
   "inc": [],
   "clocks": [
@@ -64,9 +64,11 @@
       "+test=registers",
       "+test=squelch",
       "+test=strong",
+      "+test=rounding",
       "+test=fast_return"
     ],
     "defines": [
+      "USX_ECO_A",
       "USX_ECO_B"
     ]
   },
