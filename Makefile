@@ -249,9 +249,11 @@ scan-sim: $(PLACE_ODB)
 	python3 scripts/scan_shift.py --odb $(PLACE_ODB) --out build/scan
 
 # Sign-off of every revision, and the project's own checks beside each. The whole run takes
-# hours, so it stays out of CI. The revisions run one after another, since a sign-off run
-# needs about 8 GB, and a failure doesn't stop the next one. SIGNOFF_FLAGS=--record writes
-# the figures to runs/signoff.csv, SIGNOFF_FLAGS=--release applies the release bars.
+# hours, so it stays out of CI. The three revisions are built side by side where their
+# inputs allow, and a failure doesn't stop the others. A sign-off run needs about 8 GB and
+# three at once ran the machine out of memory, so each signoff command waits for a lock.
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, SIGNOFF_FLAGS=--release
+# applies the release bars.
 .PHONY: signoff signoff-a own-checks own-checks-layout power-sources check-power-sources \
 	check-floorplan-final scan-sim-final measure-clocks check-topmetal2
 
@@ -259,18 +261,17 @@ POWER_SOURCES = signoff/power_sources.toml
 RECORD ?=
 SIGNOFF_FLAGS ?= $(RECORD)
 export SIGNOFF_FLAGS
+SIGNOFF_LOCK = build/signoff.lock
+SIGNOFF_RUN = mkdir -p build && flock $(SIGNOFF_LOCK) signoff run
 
 signoff:
-	status=0; \
-	for target in signoff-a signoff-eco-a signoff-rev-b; do \
-		$(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target failed"; }; \
-	done; \
+	$(MAKE) --no-print-directory -k -j3 signoff-a signoff-eco-a signoff-rev-b; status=$$?; \
 	echo "signoff: every revision ended with status $$status"; \
 	exit $$status
 
 signoff-a: gds $(LOG_DIR)/synth_report.log
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	echo "signoff-a: command and own checks ended with status $$status"; \
 	exit $$status

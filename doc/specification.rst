@@ -367,9 +367,33 @@ ECO B, fast return
 ECO revisions
 -------------
 
-Each ECO is made on revision A's routed and signed-off database and gives a
-revision of its own, with its own sign-off configuration. Revision A's RTL,
-scripts and database stay as they are, so that ``make`` still rebuilds it.
+The ECOs are made in a chain on routed databases. ECO A is metal-only on
+revision A's routed and signed-off database, and can go out alone as a metal
+revision of A. Revision B is ECO B applied on ECO A's routed database, so it
+carries both changes. Each of the three has its own sign-off configuration,
+which includes the same locked limits. Revision A's RTL, scripts and database
+stay as they are, so that ``make`` still rebuilds it, and each ECO's RTL change
+is a patch that ``make`` applies to a copy.
+
+.. list-table:: Revisions
+   :header-rows: 1
+
+   * - Revision
+     - Start of its layout
+     - RTL
+     - Sign-off configuration
+   * - A
+     - synthesis
+     - ``rtl/``
+     - ``signoff/aldabra_usx.toml``
+   * - ECO A
+     - revision A's final database
+     - ECO A's patch
+     - ``signoff/aldabra_usx_eco_a.toml``
+   * - B
+     - ECO A's final database
+     - ECO A's patch, then ECO B's
+     - ``signoff/aldabra_usx_rev_b.toml``
 
 ECO A, round half to even
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -486,8 +510,11 @@ used, an ``or2`` can be made from a ``nor2`` and an ``inv``, and up to two
 before this mix (run r06 and earlier) has no ``nor4``, ``nand3``, ``and2`` or
 ``or2`` spares, and ECO A cannot be made metal-only on it.
 
-The layout script finds every spare by its kind and place, taking for each gate
-the nearest free one to the registers that it joins. It finds the
+The layout script takes only the spares of the summers' clusters
+(``spare_sector_*``), so that the squelch cluster stays whole for ECO B. It
+finds every spare by its kind and place, taking for each gate the nearest free
+one to the registers that it joins. A spare is free when every input is on a
+tie cell and its output is open; ECO B's script applies the same test. It finds the
 out-of-range net by its logic function, because placement buffers it, and
 stops if bit 9's D input is not zero while ``tree_clear`` is high. The touched
 nets are routed again. A diode would change the base layers, so a pin that
@@ -600,19 +627,33 @@ Instances are counted as for ECO A, and the sign-off configuration bounds
 the outline. The SRAM places are checked on the ECO layout by the floorplan
 check among the own checks, and the layout script stops if an SRAM has moved.
 
-To build ECO B, run ``make eco-b`` after revision A's GDS. It runs
-``flow/scripts/eco_b.tcl`` on revision A's routed database at four threads
-and writes the database, DEF, netlist, parasitics and GDS to
-``build/eco_b/final``. ``make signoff-eco-b`` then patches a copy of the RTL
-in ``build/eco_b/rtl`` with ``eco/eco_b/fast_return.patch``, synthesizes it
-with revision A's settings, builds the ECO's views, and runs ``signoff run
-signoff/aldabra_usx_eco_b.toml`` and the own checks on the ECO layout (feed
-points, floorplan, scan shift through all eight chains, clock measurements,
-TopMetal2). That configuration includes revision A's limits unchanged and
-compares the ECO netlist with the resynthesized changed RTL. The ECO's bench
-runs revision A's runs with the ``USX_ECO_B`` define, which follows the fast
-return in the squelch model and the register map and reads the ECO B results
-of the model cases, and adds the ``fast_return`` run.
+The squelch cluster's spares are taken only if they pass ECO A's freeness
+test (inputs tied, output open; a spare flop's output may feed only the scan
+chain), and the script stops on a spare that is in use already.
+
+Revision B
+~~~~~~~~~~
+
+To build revision B, run ``make rev-b``. It depends on ECO A's final database,
+so ECO A is built first and revision B is built again whenever ECO A changes.
+It runs ``flow/scripts/eco_b.tcl`` on ECO A's final database at four threads,
+then the main flow's route ECO, fill and final stages, and writes the
+database, DEF, netlist, parasitics and GDS to ``build/rev_b/final``. ``make
+signoff-rev-b`` patches a copy of the RTL in ``build/rev_b/rtl`` with ECO A's
+patch and then ``eco/eco_b/fast_return.patch``, synthesizes it with revision
+A's settings, builds the views, and runs ``signoff run
+signoff/aldabra_usx_rev_b.toml``, ECO B's own step and the own checks on the
+layout (feed points, floorplan with the SRAM places, scan shift through all
+eight chains, clock measurements, TopMetal2, the changed-path slack, the
+random-start reset runs and the pin list against revision A's).
+
+The configuration compares revision B's netlist with the resynthesized RTL of
+both patches, and its frozen table compares the layout with revision A's final
+database, so ``cells_moved`` (at most 701) covers the whole revision. ECO B's
+own step is the same configuration's frozen table run against ECO A's final
+database (``make rev-b-step``). The bench runs revision A's runs with both the
+``USX_ECO_A`` and ``USX_ECO_B`` defines, reads the model cases' results with
+both changes, and adds the ``rounding`` and ``fast_return`` runs.
 
 RTL freeze
 ----------

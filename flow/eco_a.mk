@@ -76,7 +76,7 @@ $(ECO_A_GDS): $(call hashes,$(ECO_A_DEF))
 
 # Sign-off of the ECO layout against the changed RTL, and the SRAM places on it
 eco-a-signoff: $(ECO_A_GDS) $(ECO_A_SYNTH)
-	signoff run $(ECO_A_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_A_DIR)/signoff
+	$(SIGNOFF_RUN) $(ECO_A_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_A_DIR)/signoff
 
 # Hand-off views of the ECO revision, and the copy of its small views in the repository
 ECO_A_VIEWS = VIEWS_REVISION=eco_a VIEWS_ODB=$(ECO_A_ODB) VIEWS_DEF=$(ECO_A_DEF) VIEWS_GDS=$(ECO_A_GDS) \

@@ -94,11 +94,11 @@ $(REV_B_GDS): $(call hashes,$(REV_B_DEF))
 
 # Sign-off of revision B against revision A's final database, with the locked limits
 rev-b-signoff: $(REV_B_GDS) $(REV_B_SYNTH)
-	signoff run $(REV_B_CONFIG) $(SIGNOFF_FLAGS) --out $(REV_B_DIR)/signoff
+	$(SIGNOFF_RUN) $(REV_B_CONFIG) $(SIGNOFF_FLAGS) --out $(REV_B_DIR)/signoff
 
 # ECO B's own step: the same configuration's frozen table against ECO A's final database
 rev-b-step: $(REV_B_GDS) $(REV_B_SYNTH)
-	signoff run $(REV_B_CONFIG) --only frozen -D start=$(REV_B_START) --out $(REV_B_DIR)/signoff_step
+	$(SIGNOFF_RUN) $(REV_B_CONFIG) --only frozen -D start=$(REV_B_START) --out $(REV_B_DIR)/signoff_step
 
 # Scan shift through all eight chains of revision B's final netlist
 rev-b-scan-sim: $(REV_B_ODB)
