@@ -60,10 +60,16 @@ module aldabra_usx_tb;
   localparam int MAX_CASE_FRAMES = 4096;
   localparam int MAX_CASE_WRITES = 1024;
 
-  // ECO A rounds the sector outputs half to even, which changes the cases' outputs and end state
+  // ECO A rounds the sector outputs half to even and ECO B returns strong inputs, and each changes the cases'
+  // outputs and end state. Revision B carries both, so test for both defines first.
 `ifdef USX_ECO_A
+`ifdef USX_ECO_B
+  localparam bit ROUND_HALF_EVEN = 1'b1;
+  localparam string CASE_RESULTS = "tests/cases/rev_b/";
+`else
   localparam bit ROUND_HALF_EVEN = 1'b1;
   localparam string CASE_RESULTS = "tests/cases/eco_a/";
+`endif
 `elsif USX_ECO_B
   localparam bit ROUND_HALF_EVEN = 1'b0;
   localparam string CASE_RESULTS = "tests/cases/eco_b/";
