@@ -216,6 +216,7 @@ set spares {}
 set spare_count 0
 foreach inst [$block getInsts] {
     if {![string match spare_squelch_* [$inst getName]]} continue
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} continue
     if {![spare_is_free $inst]} {
         error "eco_b: spare [$inst getName] ([[$inst getMaster] getName]) is in use already"
     }
