@@ -29,18 +29,3 @@ aldabra_usx-eco_a,setup_slack_ns,0.003905
 aldabra_usx-eco_a,synth_cells,66246
 aldabra_usx-eco_a,timed_endpoints,41236
 aldabra_usx-eco_a,wire_length_um,3.88409e+06
-aldabra_usx-eco_b,bench_cycles_per_sample,9
-aldabra_usx-eco_b,bench_latency_cycles,20
-aldabra_usx-eco_b,cell_area_um2,1.10629e+06
-aldabra_usx-eco_b,core_area_um2,2.67718e+06
-aldabra_usx-eco_b,die_area_um2,2.72839e+06
-aldabra_usx-eco_b,excepted_endpoints,8
-aldabra_usx-eco_b,exceptions,6
-aldabra_usx-eco_b,hold_slack_ns,0.031851
-aldabra_usx-eco_b,max_delays_ns,3
-aldabra_usx-eco_b,period_ns,7.2338
-aldabra_usx-eco_b,power_mw,85.0982
-aldabra_usx-eco_b,setup_slack_ns,0.005053
-aldabra_usx-eco_b,synth_cells,66074
-aldabra_usx-eco_b,timed_endpoints,41268
-aldabra_usx-eco_b,wire_length_um,3.92185e+06
