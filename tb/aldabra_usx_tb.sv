@@ -4052,7 +4052,7 @@ module aldabra_usx_tb;
   endtask
 
   initial begin
-    // Quiet inputs, both resets asserted
+    // Quiet inputs, both resets released until the synchronizers have settled
     errors = 0;
     max_latency = -1;
     for (int k = 0; k < 4; k++) begin
@@ -4060,11 +4060,11 @@ module aldabra_usx_tb;
       first_output_edge[k] = 0;
       last_output_edge[k] = 0;
     end
-    rst_n = 1'b0;
-    axi_aresetn = 1'b0;
-    core_fall = 0;
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    core_fall = 1 << 40;
     core_rise = 1 << 40;
-    axi_fall = 0;
+    axi_fall = 1 << 40;
     core_epoch = 0;
     axi_epoch = 0;
     checks_on = 0;
@@ -4168,11 +4168,10 @@ module aldabra_usx_tb;
       test_name = "workload";
     $display("%s: clk period %0.4f ns", test_name, period_ns);
 
-    // Release both resets
-    wait_clk(12);
-    rst_n = 1'b1;
-    axi_aresetn = 1'b1;
-    core_rise = cycle;
+    // Assert both resets after two axi_aclk edges with the pins high. A random start may leave the synchronizers
+    // low, and then no reset edge reaches the flops behind the gated clocks, which do not run during reset.
+    wait_clk(4);
+    pulse_reset(BOTH, 12);
     wait_clk(RELEASE_EDGES + 2);
     read_config();
 
