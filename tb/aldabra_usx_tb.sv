@@ -3578,9 +3578,10 @@ module aldabra_usx_tb;
     wait_frames(3);
 
     // Each pair of inputs reports the new sample from its edge E3+j on
+    // Read at random cycles, and past the 48th read only until every edge of the frame has been read
     foreach (offset_seen[n])
       offset_seen[n] = 0;
-    for (int n = 0; n < 48; n++) begin
+    for (int n = 0; n < 48 || (n < 144 && offset_seen.sum() with (int'(item)) < FRAME); n++) begin
       logic [7:0] expected;
       int latest;
       wait_clk($urandom_range(FRAME - 1));
