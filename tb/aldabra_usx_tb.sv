@@ -2135,6 +2135,124 @@ module aldabra_usx_tb;
 
   int commit_cut_count;
 
+  // Last strobe that holds the commit boundary off, -1 until it is chosen
+  longint hold_last_strobe;
+
+  // Keep strobes seven cycles apart, so that the frame restarts before phase 7 and a pending commit waits, then
+  // stop them after the chosen last strobe. The boundary comes eight cycles after that strobe.
+  task automatic hold_boundary();
+    longint strobe_edge;
+    forever begin
+      wait_strobe(strobe_edge);
+      if (strobe_edge == hold_last_strobe) begin
+        strobe_on = 0;
+        break;
+      end
+      if (hold_last_strobe > strobe_edge && hold_last_strobe <= strobe_edge + FRAME - 2)
+        next_strobe = hold_last_strobe;
+      else
+        next_strobe = strobe_edge + FRAME - 2;
+    end
+  endtask
+
+  // Cycles from a write's handshake to the taking of its response, measured on a plain write
+  longint write_turnaround;
+
+  // A commit accepted before axi_aresetn and decided after it is carried out once, and its dropped response must
+  // not answer the first write after the reset. The last strobe comes offset cycles after the reset pin rises and
+  // the boundary eight cycles later, so low offsets decide the commit during the reset and high ones while the first
+  // write waits for its response.
+  task automatic commit_axi_cut(input int offset, input bit refuse);
+    int commit_response;
+    longint commit_accepted;
+    longint commit_answered;
+    int response;
+    longint accepted;
+    longint answered;
+    int count;
+    int core_before;
+    int axi_before;
+    int b_before;
+    logic [11:0] target;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    longint strobe_edge;
+    longint released;
+
+    // Shadow table, with one slot naming input 3 twice when refused
+    random_table(90, 4);
+    if (refuse) begin
+      set_entry(8, route_word(1, 0, 3, 1), random_gain());
+      set_entry(9, route_word(1, 1, 3, 2), random_gain());
+    end
+    if (table_conflict() != refuse)
+      error("commit_axi_cut: the shadow table does not match the case");
+
+    // Strobes seven cycles apart, then the commit
+    hold_last_strobe = -1;
+    start_strobes();
+    fork
+      hold_boundary();
+    join_none
+    wait_strobe(strobe_edge);
+    wait_strobe(strobe_edge);
+    if (!refuse)
+      open_commit_window();
+    count = wr_accept_count;
+    target = ADDR_MUTE_THR + 12'(4 * $urandom_range(7));
+    value = $urandom();
+    fork
+      axi_write(ADDR_COMMIT, $urandom(), 4'hF, commit_response, commit_accepted, commit_answered);
+      begin
+        wait (wr_accept_count != count);
+        @(negedge clk);
+
+        // Choose the last strobe, then reset the slave while the commit waits
+        hold_last_strobe = cycle + AXI_RESET_MIN + offset;
+        if (next_strobe > hold_last_strobe)
+          next_strobe = hold_last_strobe;
+        pulse_reset(AXI, AXI_RESET_MIN);
+        released = cycle;
+
+        // First write, presented in the cycle after the reset
+        core_before = core_epoch;
+        axi_before = axi_epoch;
+        old_value = expected_read(target);
+        b_before = b_count;
+        axi_write(target, value, 4'hF, response, accepted, answered);
+        judge_write(target, value, 4'hF, old_value, core_before, axi_before, response, accepted, answered);
+        if (response != NO_RESPONSE && answered - accepted != write_turnaround)
+          error($sformatf("commit_axi_cut: first write answered %0d cycles after its handshake, expected %0d",
+                          answered - accepted, write_turnaround));
+        $display("resets: first write accepted %0d and answered %0d cycles after the pin rose, response %0d",
+                 accepted - released, answered - released, response);
+      end
+    join
+    if (commit_response != NO_RESPONSE)
+      error($sformatf("commit_axi_cut: commit cut by axi_aresetn answered %0d", commit_response));
+
+    // Let the commit land, then look for a stray response
+    while (strobe_on || cycle < hold_last_strobe + FRAME + 4)
+      @(negedge clk);
+    if (refuse) begin
+      status_refused = 1;
+    end else begin
+      for (int e = 0; e < 32; e++) begin
+        active_route[e] = pending_route[e];
+        active_gain[e] = pending_gain[e];
+      end
+      commit_window = 0;
+    end
+    wait_clk(AXI_RESET_MIN);
+    if (b_count != b_before + 1 || b_count != aw_count)
+      error($sformatf("commit_axi_cut: %0d write responses after axi_aresetn for one write", b_count - b_before));
+    drain();
+    check_register(target);
+    check_register(ADDR_STATUS);
+    check_active_table();
+    write_register(ADDR_STATUS, 32'h3);
+  endtask
+
   task automatic test_resets();
     int kinds [3];
     kinds = '{CORE, AXI, BOTH};
@@ -2220,6 +2338,27 @@ module aldabra_usx_tb;
     $display("resets: %0d of %0d pending commits answered SLVERR", commit_cut_count, FRAME);
     if (commit_cut_count == 0)
       error("no commit cut by rst_n was answered with SLVERR");
+    check_registers();
+
+    // Commits waiting for their boundary when axi_aresetn arrives, decided during the reset and after it
+    write_turnaround = -1;
+    begin
+      int response;
+      longint accepted;
+      longint answered;
+      axi_write(ADDR_MUTE_THR, 32'h1234_5678, 4'hF, response, accepted, answered);
+      if (response != OKAY)
+        error($sformatf("write to MUTE_THR answered %0d", response));
+      model_write(ADDR_MUTE_THR, 32'h1234_5678);
+      write_turnaround = answered - accepted;
+    end
+    for (int refuse = 0; refuse < 2; refuse++)
+      for (int offset = -6; offset <= 6; offset++) begin
+        $display("resets: axi_aresetn while a commit waits (refused %0d), boundary %0d cycles after the pin rises",
+                 refuse, offset + FRAME - 1);
+        commit_axi_cut(offset, refuse != 0);
+      end
+    start_strobes();
     check_registers();
   endtask
 
