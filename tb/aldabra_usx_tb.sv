@@ -285,6 +285,7 @@ module aldabra_usx_tb;
     logic [127:0] old_table;
     logic [127:0] new_table;
     bit either;
+    int window;
     bit compared;
   } frame_t;
 
@@ -310,6 +311,7 @@ module aldabra_usx_tb;
   logic [31:0] pending_gain [32];
   bit commit_window;
   bit commit_seen_new;
+  int commit_window_count;
 
   // Write cut by axi_aresetn, which may or may not have acted
   bit uncertain_valid;
@@ -680,6 +682,7 @@ module aldabra_usx_tb;
       frame.new_table = commit_window ? sector_outputs(1) : frame.old_table;
       frame.either = commit_window;
     end
+    frame.window = commit_window_count;
     expected.push_back(frame);
     if (squelch_timed)
       sector_updates.push_back('{strobe_edge, frame.old_table});
@@ -760,7 +763,8 @@ module aldabra_usx_tb;
                         frame.old_table, frame.new_table));
       else
         error($sformatf("frame %0d output %h, expected %h", frame.number, data, frame.old_table));
-    end else if (frame.either) begin
+    end else if (frame.either && frame.window == commit_window_count) begin
+      // A frame of an earlier commit's window may still be in the pipeline when the next window opens
       if (new_match && !old_match)
         commit_seen_new = 1;
       else if (old_match && !new_match && commit_seen_new)
@@ -1640,6 +1644,7 @@ module aldabra_usx_tb;
       pending_gain[e] = shadow_gain[e];
     end
     commit_window = 1;
+    commit_window_count++;
     commit_seen_new = 0;
   endfunction
 
@@ -4293,6 +4298,7 @@ module aldabra_usx_tb;
     pending_seen = 0;
     commit_cut_count = 0;
     commit_seen_new = 0;
+    commit_window_count = 0;
     data_known = 1;
     squelch_exact = 0;
     squelch_timed = 0;
