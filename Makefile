@@ -215,9 +215,9 @@ clean-flow:
 CI_DIR = build/ci
 SIGNOFF_CONFIG = signoff/aldabra_usx.toml
 
-.PHONY: test test-model test-xprop test-function test-early
+.PHONY: test test-model test-xprop test-random-start test-function test-early
 
-test: test-model test-xprop
+test: test-model test-xprop test-random-start
 	$(MAKE) --no-print-directory test-function > $(CI_DIR)/function.log 2>&1 & function_job=$$!; \
 	$(MAKE) --no-print-directory ci-flow test-early; flow_status=$$?; \
 	wait $$function_job; function_status=$$?; \
@@ -235,6 +235,10 @@ test-model:
 # Four-state check that no control output is unknown after reset
 test-xprop:
 	python3 scripts/check_xprop.py --out $(CI_DIR)/xprop
+
+# Bench runs from random start states on the RTL, so that every reset must act on its level
+test-random-start:
+	python3 scripts/random_start.py --design design.json --tests resets,workload --out $(CI_DIR)/random_start
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
@@ -255,7 +259,7 @@ scan-sim: $(PLACE_ODB)
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, SIGNOFF_FLAGS=--release
 # applies the release bars.
 .PHONY: signoff signoff-a own-checks own-checks-layout power-sources check-power-sources \
-	check-floorplan-final scan-sim-final measure-clocks check-topmetal2
+	check-floorplan-final scan-sim-final random-start-final measure-clocks check-topmetal2
 
 POWER_SOURCES = signoff/power_sources.toml
 RECORD ?=
@@ -283,10 +287,12 @@ OWN_ODB ?= $(FINAL_ODB)
 OWN_GDS ?= $(FINAL_GDS)
 OWN_SPEF ?= $(FINAL_DIR)/$(DESIGN_NAME)_CORNER.spef
 OWN_DIR ?= build/own
+OWN_DESIGN ?= design.json
 
 own-checks-layout:
 	status=0; \
-	for check in check-power-sources check-floorplan-final scan-sim-final measure-clocks check-topmetal2; do \
+	for check in check-power-sources check-floorplan-final scan-sim-final random-start-final measure-clocks \
+			check-topmetal2; do \
 		$(MAKE) --no-print-directory $$check || { status=1; echo "own checks: $$check failed on $(OWN_ODB)"; }; \
 	done; \
 	echo "own checks: $(OWN_ODB) ended with status $$status"; \
@@ -312,6 +318,12 @@ check-floorplan-final: $(OWN_ODB)
 scan-sim-final: $(OWN_ODB)
 	mkdir -p $(OWN_DIR)
 	python3 scripts/scan_shift.py --odb $(OWN_ODB) --out $(OWN_DIR)/scan 2>&1 | tee $(OWN_DIR)/scan.log
+
+# Bench runs from random start states on the final netlist beside the database
+random-start-final: $(OWN_ODB)
+	mkdir -p $(OWN_DIR)
+	python3 scripts/random_start.py --design $(OWN_DESIGN) --netlist $(basename $(OWN_ODB)).v \
+		--tests resets,workload --out $(OWN_DIR)/random_start 2>&1 | tee $(OWN_DIR)/random_start.log
 
 # Clock, SRAM lead and ECO path figures, and TopMetal2 spacing, on the final layout
 measure-clocks: $(OWN_ODB)
