@@ -240,17 +240,55 @@ proc mend_driver {pin_name reason} {
     puts "route_eco: $reason, placed [get_full_name $buffer] at the $master driver"
 }
 
+# Slowest stage of a failing setup path whose driver also feeds loads off the path, where
+# each of those loads has the slack to wait for a buffer, as {driver pin, stage delay, loads}
+set isolate_slack 0.15
+proc shared_stage {path} {
+    set points [get_property $path points]
+    set best {}
+    for {set index 1} {$index < [llength $points] - 1} {incr index} {
+        set pin [get_property [lindex $points $index] pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set next [get_full_name [get_property [lindex $points [expr {$index + 1}]] pin]]
+        set loads {}
+        foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            if {[get_full_name $load] eq $next} continue
+            if {[get_property $load slack_max] < $::isolate_slack} {
+                set loads {}
+                break
+            }
+            lappend loads $load
+        }
+        if {![llength $loads]} continue
+        set delay [expr {[get_property [lindex $points [expr {$index + 1}]] arrival]
+            - [get_property [lindex $points [expr {$index - 1}]] arrival]}]
+        if {![llength $best] || $delay > [lindex $best 1]} {
+            set best [list [get_full_name $pin] $delay $loads]
+        }
+    }
+    return $best
+}
+
 # Setup in func at each corner. The weak stages of every failing path are found first,
-# since an edit invalidates the paths.
+# since an edit invalidates the paths. A failing path with no weak driver has the loads
+# off its slowest shared stage moved behind a buffer, which unloads the driver.
 proc mend_setup {} {
     set stages {}
+    set shared {}
     foreach corner $::env(CORNERS) {
         foreach path [find_timing_paths -path_delay max -corner $corner -slack_max 0 \
             -group_path_count 1000 -endpoint_path_count 1] {
             set endpoint [get_full_name [get_property $path endpoint]]
             set weak [weak_stages $path]
             if {![llength $weak]} {
-                puts "route_eco: setup at $endpoint has no weak driver on its path, left as it is"
+                set stage [shared_stage $path]
+                if {![llength $stage]} {
+                    puts "route_eco: setup at $endpoint has no weak driver on its path, left as it is"
+                } elseif {![dict exists $shared [lindex $stage 0]]} {
+                    dict set shared [lindex $stage 0] [list [lindex $stage 2] [format \
+                        "setup at %s, %s takes %.3f ns with no weak driver on the path" \
+                        $endpoint [lindex $stage 0] [lindex $stage 1]]]
+                }
             }
             foreach stage $weak {
                 lassign $stage pin delay slew
@@ -264,7 +302,13 @@ proc mend_setup {} {
     dict for {pin reason} $stages {
         mend_driver $pin $reason
     }
-    return [dict size $stages]
+    dict for {pin_name row} $shared {
+        lassign $row loads reason
+        set buffer [insert_buffer -load_pins $loads -buffer_cell $::buffer_cell \
+            -location [pin_xy [get_pins $pin_name]] -buffer_name eco_buffer -net_name eco_net]
+        puts "route_eco: $reason, [get_full_name $buffer] at the driver takes its [llength $loads] loads off the path"
+    }
+    return [expr {[dict size $stages] + [dict size $shared]}]
 }
 
 # Slew at load pins, then capacitance and fanout at drivers
