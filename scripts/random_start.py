@@ -87,14 +87,18 @@ def main():
     args = parser.parse_args()
     if args.fault and not args.netlist:
         sys.exit("random start: --fault needs --netlist")
-    seeds = [int(seed) for seed in args.seeds.split(",")]
+    seeds = [int(seed) for seed in args.seeds.split(",") if seed]
     tests = [test for test in args.tests.split(",") if test]
+    if not seeds or not tests:
+        sys.exit("random start: FAIL, no seed or no test to run")
     work = args.out.resolve()
     work.mkdir(parents=True, exist_ok=True)
     began = time.monotonic()
 
     # Read the design file
     design_path = args.design if args.design.is_absolute() else ROOT / args.design
+    if not design_path.is_file():
+        sys.exit(f"random start: FAIL, no design file at {design_path}")
     design = json.loads(design_path.read_text())
     bench = design["bench"]
     defines = (design.get("defines") or []) + (bench.get("defines") or [])
@@ -103,7 +107,7 @@ def main():
     timescale = bench.get("timescale") or "1ns/1ps"
     bench_files = [ROOT / name for name in bench["files"]]
     kind = f"netlist {args.netlist}" if args.netlist else "RTL"
-    print(f"random start: {design_path.relative_to(ROOT)} on the {kind}, defines {' '.join(defines) or 'none'}")
+    print(f"random start: {os.path.relpath(design_path, ROOT)} on the {kind}, defines {' '.join(defines) or 'none'}")
 
     # Take the design's files, or the netlist with cell models from the Liberty
     if args.netlist:
@@ -198,7 +202,7 @@ def main():
 
     # Summary
     failed = [(test, seed) for test, seed, passed, *_ in results if not passed]
-    summary = [f"design {design_path.relative_to(ROOT)}", f"source {kind}",
+    summary = [f"design {os.path.relpath(design_path, ROOT)}", f"source {kind}",
                f"fault {args.fault or 'none'}", f"build_seconds {build_seconds:.0f}",
                "test seed result seconds first_error"]
     for test, seed, passed, errors, last, returncode, seconds in results:
