@@ -131,8 +131,28 @@ kept. Every result rebuilds from the commit that a row names.
      - 0
      - 1,502,195 (56.1%)
      - 75,440
+   * - Revision B, ECO B on ECO A, first run
+     - eaaf762
+     - GDS, sign-off timing
+     - -0.013
+     - -0.013
+     - +0.033
+     - incremental
+     - 0
+     -
+     -
+   * - Revision B, shared-stage mend
+     - ec83dbe
+     - GDS, sign-off
+     - +0.026
+     - 0.000
+     - +0.033
+     - incremental
+     - 0
+     - 1,501,818 (56.1%)
+     - 75,379
 
-The ECO rows were routed incrementally on run r08's database, and their global
+The ECO and revision B rows were routed incrementally on run r08's database, and their global
 route overflow was not read. From r04 on, WNS, TNS and hold are sign-off's, on the final layout with
 extracted parasitics, and the area counts the SRAMs. Utilization is that of
 the routed core without filler cells.
@@ -154,3 +174,4 @@ Records
 - *ECO A on revision A's routed database*
 - *ECO B, fast return on revision A*
 - *Release 1.0, sign-off from a clean checkout*
+- *Revision B, ECO B on ECO A*
