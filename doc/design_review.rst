@@ -256,3 +256,62 @@ as rows C3 to C6.
        the pair's height overfilled the channels and were dropped (run r07).
      - run r08 (-0.726 ns at global route before repair, against -1.576 ns with
        the 130 um strip)
+
+Revision B chain
+----------------
+
+Revision B applies ECO B on ECO A's routed database, and ECO A stays a metal
+revision of A that can go out alone. The rows below are the findings on this
+chain, each with its failing case, its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The testbench selects its expected results with ``USX_ECO_A`` ahead of
+       ``USX_ECO_B``, so with both defines it reads the rounding-only cases.
+       Fast return changes 48 of the 150 output lines of the squelch ramp case
+       and one end-state word, so revision B's cases run fails, or passes
+       against the wrong results if the bench is changed to read the ECO B set.
+     - serious
+     - The case generator writes a set with both changes from the model's
+       combined mode, the bench tests for both defines first and reads that
+       set, and revision B's design file has both defines and both the
+       ``rounding`` and ``fast_return`` runs.
+     - revision B's bench and gate-level runs in its sign-off
+   * - B2
+     - ECO B's sign-off passed ``-D start=`` with the same variable that starts
+       its layout script. In the chain that start is ECO A's database, so the
+       frozen table would compare revision B with ECO A and report only ECO B's
+       step against the 1% bound of the whole revision.
+     - moderate
+     - Revision B's configuration names revision A's final database as its
+       frozen start and the sign-off target passes none. ECO B's own step is a
+       second run of the same configuration's frozen table with ECO A's final
+       database as the start, in a folder of its own.
+     - revision B's sign-off run and ECO B's step, both counts in the run record
+   * - B3
+     - ECO B's routed database depended on its script and the route inputs
+       alone, and its start was only tested for existence, so a changed ECO A
+       would leave revision B built on the old one.
+     - moderate
+     - ECO A's final database is a prerequisite of revision B's layout, by
+       content, as revision A's final database is of ECO A's layout.
+     - the release run's ``make signoff`` from a clean checkout
+   * - B4
+     - ECO A took the nearest free spare of a kind anywhere on the die, and
+       ECO B treated every ``spare_squelch_*`` cell as free and cut its ties,
+       so ECO A could take a squelch spare that ECO B would then disconnect.
+     - serious
+     - ECO A takes only the summers' spares (``spare_sector_*``). Both scripts
+       apply one freeness test (inputs on tie cells, output open, a spare
+       flop's output on the scan chain alone), and ECO B's script stops on a
+       squelch spare that is in use.
+     - revision B's layout log and equivalence; the script seen stopping on a
+       start with ECO B already in it; ECO A rebuilt equal to release 1.0

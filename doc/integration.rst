@@ -38,14 +38,13 @@ arrival at its registers. It has no inner partition, so no flat timing across
 a hierarchy applies inside it. You receive it as the views below, all written
 from the final routed database of one revision by ``make views``. The command
 takes about three minutes and writes them to ``build/views/A`` for revision A.
-``make eco-a-views`` and ``make eco-b-views`` write the same views of each ECO
-revision to ``build/views/eco_a`` and ``build/views/eco_b``. ``make
-views-update`` copies the small views of revision A into
-``views/aldabra_usx``, and ``make eco-a-views-update`` and ``make
-eco-b-views-update`` copy those of the ECO revisions into
-``views/aldabra_usx_eco_a`` and ``views/aldabra_usx_eco_b``, where they are
-committed. Each revision's sign-off checks that its committed views equal a
-fresh build.
+``make eco-a-views`` and ``make rev-b-views`` write the same views of ECO A's
+metal revision and of revision B to ``build/views/eco_a`` and
+``build/views/rev_b``. ``make views-update`` copies the small views of
+revision A into ``views/aldabra_usx``, and ``make eco-a-views-update`` and
+``make rev-b-views-update`` copy the others into ``views/aldabra_usx_eco_a``
+and ``views/aldabra_usx_rev_b``, where they are committed. Each revision's
+sign-off checks that its committed views equal a fresh build.
 
 .. list-table::
    :header-rows: 1
@@ -210,20 +209,21 @@ Downlink
 in the band along the south edge. The two stages inside the block have no
 reset, and the chip's timing plan fixes their count.
 
-ECO revisions
--------------
+Revisions
+---------
 
-Release 1.0 has three revisions of the block, each a complete set of the views
-above, with the same pins, pin order, outline, clock trees and SRAM places.
-Take one of them. Both ECO revisions start from revision A's routed
-database, so they cannot be combined by taking their views together.
+The block has three revisions, each a complete set of the views above, with
+the same pins, pin order, outline, clock trees and SRAM places. ECO A is a
+metal-only change of revision A and can be taken alone as a metal revision of
+A. Revision B is ECO B applied on ECO A's routed database, so it carries both
+changes. Take one set of views, never parts of two.
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
-     - Change
-     - How it is applied
+     - Change against the one before
+     - Layers changed
      - Views
    * - A
      - base design
@@ -231,23 +231,27 @@ database, so they cannot be combined by taking their views together.
      - ``views/aldabra_usx``
    * - ECO A
      - sector outputs rounded half to even in place of truncated
-     - metal-only: 56 spare gates beside the sector summers wired by the
-       ECO's metal, every cell and fill in its place, so revision A's base
-       layers stand
+     - metal only: 56 spare gates beside the sector summers wired by the
+       ECO's metal, every cell and fill in its place
      - ``views/aldabra_usx_eco_a``
-   * - ECO B
-     - fast return of a strong input and ``FASTRET_STATUS`` at ``0x014``
-     - new base layers: 251 cells added, 76 removed, 49 resized and 28 moved
-       around the squelch loop and the register file, 855 nets routed again
-     - ``views/aldabra_usx_eco_b``
+   * - B
+     - ECO A's rounding, and the fast return of a strong input with
+       ``FASTRET_STATUS`` at ``0x014``
+     - base layers too, around the squelch loop and the register file
+     - ``views/aldabra_usx_rev_b``
 
-Each ECO revision's pins, their order and positions, and its clock trees are
-those of revision A, and its committed abstract and pin list are equal to
-revision A's, byte for byte. Its Liberty views and SDC are its own, written from its
-own routed database: its internal timing changed, and each SDC names the
-reference register of its own netlist. The software-visible change of each is
-described in *Aldabra-USX specification*, section *ECO revisions*, and the
-register map in *Aldabra-USX interface*.
+The ports are the same in all three, and each committed abstract and pin list
+equals revision A's, byte for byte. Revision B's pin list is also compared
+with revision A's by its own checks. The registers differ as follows.
+Revision B adds ``FASTRET_STATUS`` at ``0x014`` (eight RW1C bits, read as zero
+in A and ECO A), and the eight flops behind it are spare flops of revision A
+renamed ``u_regs/fastret_seen[i]``, already on the ungated ``clk`` tree and in
+the scan chains. No other register or address changes, and ECO A changes none. The
+Liberty views and SDC of each revision are its own, written from its own routed
+database: internal timing changed, and each SDC names the reference register
+of its own netlist. The software-visible change of each is described in
+*Aldabra-USX specification*, section *ECO revisions*, and the register map in
+*Aldabra-USX interface*.
 
 Known misses
 ------------

@@ -14,32 +14,45 @@ Routed design of run r08, Metal2 to Metal5: the SRAM column in four mirrored
 pairs with the 220 um capture strip east of it, the downlink band along the
 south edge.
 
-## Release 1.0
+## Revisions
 
-Release 1.0 holds revision A, the base design, and two ECO revisions made on
-its routed database. Each revision has its own sign-off configuration, which
-includes the same locked limits, and each is signed off.
+The block has three revisions, each with its own sign-off configuration that
+includes the same locked limits. ECO A is a metal-only change of revision A's
+routed database and can go out alone as a metal revision of A. Revision B is
+ECO B applied on ECO A's routed database, so it carries both changes.
 
-| Revision | Change | Sign-off | Moved instances | Equivalence | Worst changed-path slack | Build and sign-off |
-|---|---|---|---|---|---|---|
-| A | base design, RTL 13550bd, layout of run r08 | `SIGNOFF PASS` with `--release`, own checks pass | | pass (synthesized and final netlists) | | `make signoff-a` |
-| ECO A | sector rounding from truncation to round half to even, metal-only from 56 spares | `SIGNOFF PASS` with `--release`, own checks pass | 0 of 75,203 (0%) | pass against the resynthesized changed RTL | +2.960 ns setup (slow), +0.347 ns hold (fast) | `make eco-a signoff-eco-a` |
-| ECO B | fast return of a strong input, new cells beside the squelch loop | `SIGNOFF PASS` with `--release`, own checks pass | 28 of 75,203 (0.037%) | pass against the resynthesized changed RTL | +0.259 ns setup (slow), +0.291 ns hold (fast) | `make eco-b signoff-eco-b` |
+| Revision | Change | Sign-off | Cells added, removed, resized, moved | Equivalence, RTL comparison | Worst changed-path slack | Setup, hold (whole design) | Views | Build and sign-off |
+|---|---|---|---|---|---|---|---|---|
+| A | base design, RTL 13550bd, layout of run r08 | `SIGNOFF PASS`, own checks pass | | pass, pass | | +0.004 ns slow, +0.040 ns fast | `views/aldabra_usx` | `make signoff-a` |
+| ECO A | sector outputs rounded half to even, metal-only from 56 spares beside the summers | `SIGNOFF PASS`, own checks pass | 0, 0, 0, 0 against A (251 nets routed again) | pass, pass | +2.960 ns setup (E18), +2.973 ns (clear) | +0.004 ns slow, +0.040 ns fast | `views/aldabra_usx_eco_a` | `make eco-a signoff-eco-a` |
+| B | ECO A, then the fast return of a strong input and `FASTRET_STATUS` | `SIGNOFF PASS`, own checks pass | 246, 76, 49, 28 against A (0.037% of 75,203, bound 701); ECO B's step against ECO A the same, 811 nets routed again | pass, pass | +0.259 ns setup (read data), +0.301 ns (squelch state D), +3.121 ns (`FASTRET_STATUS`); +0.292 ns hold | +0.026 ns slow, +0.033 ns fast | `views/aldabra_usx_rev_b` | `make rev-b signoff-rev-b` |
 
-`make signoff` runs the three sign-off targets in turn. The figures of this
-release come from the release runs on a clean checkout: revision A rebuilt
-from synthesis in 113 minutes of stages at 8 threads, with a final DEF,
-netlist and SPEF equal to those of run r08 apart from their date lines, then
-each ECO rebuilt from it, equal in the same way to the layouts that the
-working tree signed off. The last of these runs were made at commit 37757df:
-`make signoff-a`, `make signoff-eco-a` and `make signoff-eco-b`, each with
-`SIGNOFF_FLAGS=--release` and started one by one rather than by one `make
-signoff`, ended in `SIGNOFF PASS aldabra_usx: 31 passed`,
-`SIGNOFF PASS aldabra_usx-eco_a: 32 passed` and `SIGNOFF PASS
-aldabra_usx-eco_b: 32 passed`, with every own check passed. *Aldabra-USX runs*,
-record *Release 1.0, sign-off from a clean checkout*, gives what each run
-printed. The two ECO revisions each start from revision A. Combining both in
-one database is not part of this release.
+These figures come from the sign-off runs of the working tree at commit
+ec83dbe, each with `SIGNOFF_FLAGS=--record`: `SIGNOFF PASS aldabra_usx: 30
+passed`, `SIGNOFF PASS aldabra_usx-eco_a: 31 passed` and `SIGNOFF PASS
+aldabra_usx-rev_b: 31 passed`, with every own check passed (records *Revision
+B, ECO B on ECO A* and *ECO A on revision A's routed database* in
+*Aldabra-USX runs*). ECO A's layout was rebuilt with the summers-only spare
+rule and is equal to release 1.0's. Revision A's layout is release 1.0's.
+
+### Release 1.1, open
+
+Release 1.1 is one `make signoff SIGNOFF_FLAGS=--release` from a clean clone,
+with an empty build folder and `HOME`, which builds revision A, ECO A and
+revision B to GDS and signs each off with the own checks. That run has not
+been made yet, so revision B is signed off in the working tree only, and
+release 1.0 is the last release.
+
+### Release 1.0
+
+Release 1.0 holds revision A, ECO A on revision A and ECO B on revision A, each
+signed off with `--release` from a clean checkout at commit 37757df (record
+*Release 1.0, sign-off from a clean checkout*). ECO B on revision A is retired:
+`make signoff` and the views now carry ECO B only in revision B, and its
+records stay in `runs/`. Tried later as one `make signoff` invocation from a
+clean clone of e72ea40, release 1.0 ran 307 minutes and gave the same verdicts
+and figures, except the mutants: 27 of 30 caught in every revision (survivors
+`write_data_q`, `lane_present`, `part_slot`) and 19 of 20 in control.
 
 ## Targets and results, revision A
 
@@ -47,7 +60,11 @@ Figures are those of run r08 (RTL 13550bd, flow 5deadc8), rebuilt from a clean
 checkout and judged there at commit 37757df by `make signoff-a
 SIGNOFF_FLAGS=--release`: `signoff run signoff/aldabra_usx.toml --release`
 (`SIGNOFF PASS aldabra_usx: 31 passed; not applicable: frozen, levels,
-faults`) and the own checks, which all passed.
+faults`) and the own checks, which all passed. The testbench has changed since
+(reset edge after a random start, the commit cut by `axi_aresetn`), so the
+function figures and the power, whose workload run starts with the new reset,
+are also given from the working-tree sign-off at commit ec83dbe (`SIGNOFF PASS
+aldabra_usx: 30 passed`) on the same layout.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
@@ -59,11 +76,11 @@ faults`) and the own checks, which all passed.
 | DRC, LVS | clean | DRC clean (extra rules included, no density check), LVS clean | r08, 37757df |
 | Equivalence, RTL comparison, crossings, structure | pass | pass | r08, 37757df |
 | Gate-level simulation | every run from every start | pass, synthesized and final netlists | r08, 37757df |
-| Power, workload run, typical corner | reported | 85.0 mW | r08, 37757df |
+| Power, workload run, typical corner | reported | 85.0 mW (37757df), 84.9 mW (ec83dbe) | r08 |
 | Static IR drop | 3% per rail | 0.19% VDD and VSS, fed at the assumed TopMetal2 straps | r08, 37757df |
 | Latency, input to sector output | 22 cycles plus 9 x delay | 20 cycles plus 9 x delay | testbench, r08 sign-off |
 | Throughput | 9 cycles per sample | 9.0 | testbench workload run, r08 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r08 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (ec83dbe); 27 of 30, 19 of 20 in the release 1.0 runs | r08 sign-off |
 | RTL coverage by the bench | 90% of lines and branches | 100% of lines, 99.5% of branches | r08 sign-off |
 | Synthesized cells (sign-off's size check) | at most 1.5 x 66,000 | 66,082, 62,295 without buffers and ties | r08, 13550bd |
 | Die area, frozen outline | 2,701,000 to 2,742,000 um2 | 2,728,393 um2 (1351.68 x 2018.52 um) | r08, 37757df |
@@ -87,7 +104,8 @@ in it. The function was neither cut nor padded to move the count.
 
 Closed for revision A: the specification, interface, floorplan and review
 table; the reference model and its cases; the RTL with the ECO B comparison
-live; the testbench, whose ten runs all pass; mutants and coverage in CI; the
+live; the testbench, whose ten runs all pass, also from 40 random start
+states at RTL and on every final netlist; mutants and coverage in CI; the
 constraints for `func` and `shift`; the flow from synthesis to GDS with scan,
 clock trees, spare cells for both ECOs, routing, repair on extracted routes, the
 clock trim, the route ECO stage, fill and GDS; the hand-off views, committed in
@@ -105,63 +123,58 @@ with the attempts that failed (r07).
 | E18 margin 1.695 ns | the check read the reset tree's recovery paths | the check reads the data inputs that ECO A changes (3.566 ns) | r08 |
 | no ECO stage on the routed database | | clock trim and route ECO stages, GRT-0703 traced to `remove_buffers` inside an incremental route | r06, r08 |
 
-ECO A and ECO B are closed:
+Closed for ECO A and revision B: the layout scripts (ECO A takes only the
+summers' spares, and both apply one spare freeness test), the patched and
+resynthesized RTL, the bench with both changes (review rows B1 to B4 in
+*Aldabra-USX design review*), the sign-off of each in the working tree with
+every own check, ECO B's own step against ECO A, and the committed views. The
+revision B chain first missed setup by 13 ps on a power unit path that its
+reroute had loaded, and the route ECO stage now unloads the slowest shared
+stage of such a path (record *Revision B, ECO B on ECO A*).
 
-| Figure | ECO A | ECO B |
-|---|---|---|
-| Layout | metal-only (`base_layers` frozen) from 56 spare gates beside the sector summers | 236 new cells and 35 spares beside the squelch loop, 68 `nand2` replaced by `a21oi` force gates, 49 gates resized, then the main flow's route ECO stage |
-| Cells added, removed, resized, moved (sign-off) | 0, 0, 0, 0 | 251, 76, 49, 28 |
-| Moved share of 75,203 instances (bound 701) | 0% | 0.037% |
-| Nets routed again (sign-off) | 251 | 855 |
-| Equivalence, RTL comparison | pass, pass | pass, pass |
-| Worst changed-path slack, slow setup | +2.960 ns (E18 and clear paths) | +0.259 ns (squelch state D), +0.290 ns (read data), +3.289 ns (`FASTRET_STATUS`), `make eco-b-paths` |
-| Setup WNS, hold WNS, whole design | +0.004 ns slow, +0.040 ns fast | +0.005 ns slow, +0.032 ns fast |
-| Own checks on the ECO layout | feed points, floorplan, scan shift (8 chains), clock measurements, TopMetal2: pass | feed points, floorplan, scan shift (8 chains), clock measurements, TopMetal2: pass |
-| Hand-off views | committed in `views/aldabra_usx_eco_a` | committed in `views/aldabra_usx_eco_b` |
-| Record in *Aldabra-USX runs* | *ECO A on revision A's routed database* | *ECO B, fast return on revision A* |
+Open:
 
-ECO A's figures are those of its `--record` run on the layout of commit
-51bd168 and of its release run at 37757df on the same layout, rebuilt from
-the clean checkout. ECO B's are those of its `--record` run at commit 37757df
-and of its release run on the same layout, rebuilt from the clean checkout. The ECO A clock
-measurements had stopped on 11 spare tie nets: those nets lost every load to
-the ECO and carry no wire, and the measurement script now leaves out nets with
-no load (a loaded net without parasitics still fails it).
-
-Open: nothing is open in any revision. The weaknesses below stay listed.
+- The release 1.1 run, one `make signoff SIGNOFF_FLAGS=--release` from a clean
+  clone, has not been made. `make signoff` now builds the revisions side by
+  side, which is expected to take about four hours, and has not yet been run
+  as one invocation in that form. Row B3's cover is that run.
+- Nothing is open in sign-off itself: `signoff/pending` is empty.
 
 ## Known weaknesses
 
-Four mutants are known to survive the bench: the missing resets of two data
-registers whose value is not observed (`u_regs.write_data_q`,
-`u_power_est.part_slot`), an inverted lane-count constant in the register file
-whose writes the route sequencer masks again, and a stuck commit-wait flag in
-the register file. They are within the bars. The release run drew three of
-them (`lane_present`, `part_slot`, `commit_wait`), and an earlier function run
-drew `write_data_q` as well. Per-cycle traces of every output port over the
-bench runs did not change with any of them when they were studied, and no
-stimulus that the specification allows was found to reach them. The one branch that the bench
-does not reach is the reset synchronizer's `test_mode` bypass, which scan uses.
+Two mutants survive in every recent draw: an inverted lane-count constant in
+the register file, whose writes the route sequencer masks again, and the
+missing reset of `u_power_est.part_slot`, whose value is not observed. The
+missing reset of `u_regs.write_data_q` survived in ECO A's run at ec83dbe and
+in the release 1.0 runs, and was set aside by sign-off's rule in the runs of
+revision A and revision B at ec83dbe, so the count varies between runs (27 or
+28 of 30, 19 or 20 of 20 in control), within the bars. The stuck commit-wait
+flag, which had survived, is now caught: the `resets` run cuts a commit with
+`axi_aresetn` and checks the response of the first write after it. That test
+catches the mutant only where the commit is decided while that write waits
+for its response (3 of its 13 boundary positions), and the refused-commit half
+of the sweep was not seen against the mutant, since the run stops at ten
+errors. The one branch that the bench does not reach is the reset
+synchronizer's `test_mode` bypass, which scan uses.
 
-An RTL simulation that starts from random register values with `rst_n`
-already low never applies the asynchronous resets of the registers behind the
-gated route-table clocks, because no reset edge occurs and their clock does not
-run during reset. Some bench seeds then fail early at RTL level. The hardware
-resets on the level, so this is taken as a simulation effect, and it was not
-run on the netlists beyond sign-off's starts.
+The bench holds `rst_n` and `axi_aresetn` high for four `clk` cycles and then
+asserts them for 12, so that a random start state still gives every
+asynchronous reset an edge, also behind the gated route-table clocks, which do
+not run during reset. Before that change, seeds 13, 22, 30, 38 and 40 of the
+`resets` run failed on every revision's RTL and seeds 10, 18 and 31 on
+revision A's final netlist. Now the `resets` and `workload` runs pass from 40
+random starts on the RTL (`make test`) and on the final netlist of every
+revision (own checks). The netlist models take their resets on the pin's edge
+as the RTL does, so these runs check the bench's reset sequence and the reset
+wiring, not a reset that acts on the level alone.
 
 Revision A meets setup with 3.8 ps at the slow corner, ECO A with 3.9 ps and
-ECO B with 5.1 ps. The margin comes from the route ECO stage, which mends weak
-drivers of long routed wires in the squelch loop, the alignment buffers'
-address logic and the power unit. ECO B's reroute alone took four paths of
-the power unit to -0.020 ns, which the same stage then mended. Any change to
-the layout must be timed again. ECO B's hold margin is 31.9 ps at the fast
-corner, against 40.0 ps in revision A.
-
-The route ECO stage counts antenna diodes as loads in its fanout check, as
-OpenSTA's fanout report does. On ECO B it added seven buffers to three force
-nets whose fanout was over 8 only through the diodes that the ECO's antenna
-repair had placed on them. Sign-off's electrical check passed before and after.
+revision B with 25.8 ps. The margin comes from the route ECO stage, which mends
+weak drivers of long routed wires in the squelch loop, the alignment buffers'
+address logic and the power unit. ECO B's reroute took eight paths of the
+power unit to as low as -0.043 ns in revision B, which the same stage then
+mended. Any change to the layout must be timed again. Revision B's hold margin
+is 33.3 ps at the fast corner, against 40.0 ps in revision A.
 
 The RTL comparison of each revision is not a full proof: 480 of about 21,850
 compare points, all in the capture multipliers, rest on 20,000 random cycles.
@@ -176,7 +189,8 @@ The IR-drop figure rests on the chip's TopMetal2 straps as the integration
 notes assume them.
 
 Three whole sign-off runs side by side ran the 47 GB machine out of memory in
-an earlier session; the targets run the revisions one after another.
+an earlier session, so `make signoff` lets one `signoff run` at a time hold its
+lock while the layouts build beside it.
 
 ## Using the repository
 
@@ -185,8 +199,10 @@ The test command, which CI runs:
     make test
 
 It runs the model's self-test, checks that the committed test cases equal the
-generator's output, runs the four-state reset check in Icarus, runs
-`signoff run signoff/aldabra_usx.toml --only lock,design,bench,mutants,coverage`,
+generator's output, runs the four-state reset check in Icarus, runs the
+testbench's `resets` and `workload` runs on revision A's RTL from 40 fixed
+random start states in Verilator (`make test-random-start`, about 2 minutes),
+runs `signoff run signoff/aldabra_usx.toml --only lock,design,bench,mutants,coverage`,
 takes the flow through global placement with its constraint, macro, supply and
 floorplan checks, and runs `signoff run --early` on the placed database.
 
@@ -194,11 +210,15 @@ The whole sign-off of every revision runs outside CI:
 
     make signoff SIGNOFF_FLAGS=--release
 
-It runs `make signoff-a`, `make signoff-eco-a` and `make signoff-eco-b` one
-after another, since a sign-off run needs about 8 GB, and goes on to the next
-revision when one fails. `SIGNOFF_FLAGS=--record` writes each run's figures to
+It runs `make signoff-a`, `make signoff-eco-a` and `make signoff-rev-b` side by
+side (`make -k -j3`), so that ECO A and revision B are built while revision A
+is judged, and goes on with the others when one fails. A sign-off run needs
+about 8 GB and three at once ran the 47 GB machine out of memory, so each
+`signoff run` waits for a lock file (`build/signoff.lock`) and they run one at
+a time. `SIGNOFF_FLAGS=--record` writes each run's figures to
 `runs/signoff.csv` instead (the two flags cannot be combined). On a clean
-checkout it takes about five hours.
+checkout it is expected to take about four hours: two for revision A's flow at
+8 threads, then ECO A's and revision B's layouts beside the sign-off runs.
 
 `make signoff-a` builds every stage of revision A to GDS (about 2 hours at 8
 threads, the clock trim and route ECO stages at 4), builds the hand-off views,
@@ -218,20 +238,28 @@ the `axi_aclk` delay chain, chosen on the extracted clock trees) and the route
 ECO, which mends the last violations on the routed database in rounds that
 are each extracted and timed again.
 
-Each ECO revision is built from revision A's final database. `make eco-a`
-runs ECO A's metal-only layout script at 2 threads (about 20 minutes) and
-writes its final views and GDS to `build/eco_a/final`. `make signoff-eco-a`
-then applies the patch in `eco/eco_a/` to a copy of the RTL in
-`build/eco_a/rtl`, synthesizes it with revision A's settings, builds the ECO's
+ECO A is built from revision A's final database and revision B from ECO A's.
+`make eco-a` runs ECO A's metal-only layout script at 2 threads (about 20
+minutes) and writes its final views and GDS to `build/eco_a/final`.
+`make signoff-eco-a` then applies the patch in `eco/eco_a/` to a copy of the
+RTL in `build/eco_a/rtl`, synthesizes it with revision A's settings, builds the
 hand-off views, runs `signoff run signoff/aldabra_usx_eco_a.toml` and runs the
-own checks of the layout on the ECO layout (`make eco-a-own-checks`: feed
-points, floorplan, scan shift, clock measurements, TopMetal2). `make eco-b`
-runs ECO B's layout script at 4 threads and then the main flow's route ECO,
-fill and final stages on its result (about 45 minutes), and
-`make signoff-eco-b` does the rest as for ECO A. `make eco-a-image` and
-`make eco-b-image` draw each change against revision A. The specification's
-section *ECO revisions* gives each rule, what counts as an instance for the
-1% bound and which spare cells each ECO uses.
+own checks of the layout on it (`make eco-a-own-checks`). `make rev-b` builds
+ECO A first if needed, runs ECO B's layout script on ECO A's final database
+at 4 threads and then the main flow's route ECO, fill and final stages (about
+an hour), and writes `build/rev_b/final`. `make signoff-rev-b` applies ECO A's
+patch and then ECO B's to a copy of the RTL, synthesizes it, builds the views,
+runs `signoff run signoff/aldabra_usx_rev_b.toml` (frozen start: revision A's
+final database), runs ECO B's own step (`make rev-b-step`: the same
+configuration's frozen table against ECO A's final database) and the own
+checks (`make rev-b-own-checks`: those of every layout, the changed-path slack
+of `make rev-b-paths` and the pin list against revision A's). The own checks
+of every layout are the feed points, the floorplan with the SRAM places, the
+scan shift through all 8 chains, the random-start runs on the final netlist
+(`make random-start-final`), the clock measurements and TopMetal2.
+`make eco-a-image` and `make rev-b-image` draw each change against revision A.
+The specification's section *ECO revisions* gives each rule, what counts as an
+instance for the 1% bound and which spare cells each ECO uses.
 
 Hand-off views: `make views` writes GDS, DEF, the final netlist with and
 without supply pins, SPEF at the slow, typical and fast corners, the SDC of
@@ -239,9 +267,9 @@ each mode, an abstract LEF, Liberty views at three corners (each written in a
 session of its own) and the pin list to `build/views/A` in about 4 minutes.
 `make views-update` copies the small views into `views/aldabra_usx`, where
 sign-off's `rebuilt` check compares them with the built ones. `make
-eco-a-views`, `make eco-b-views` and their `-update` targets do the same for
-the ECO revisions, into `views/aldabra_usx_eco_a` and
-`views/aldabra_usx_eco_b`. They are
+eco-a-views`, `make rev-b-views` and their `-update` targets do the same for
+ECO A and revision B, into `views/aldabra_usx_eco_a` and
+`views/aldabra_usx_rev_b`. They are
 described in *Aldabra-USX integration notes*, section *Hand-off views*.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make dplace`,
