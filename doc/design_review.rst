@@ -284,7 +284,9 @@ chain, each with its failing case, its fix and the run that covers it.
        combined mode, the bench tests for both defines first and reads that
        set, and revision B's design file has both defines and both the
        ``rounding`` and ``fast_return`` runs.
-     - revision B's bench and gate-level runs in its sign-off
+     - revision B's bench (16 of 16 items) and gate-level runs (24 of 24) in
+       its sign-off at ec83dbe; with the rounding-only set the ``cases`` run
+       fails with 10 errors from frame 61 on
    * - B2
      - ECO B's sign-off passed ``-D start=`` with the same variable that starts
        its layout script. In the chain that start is ECO A's database, so the
@@ -295,7 +297,9 @@ chain, each with its failing case, its fix and the run that covers it.
        frozen start and the sign-off target passes none. ECO B's own step is a
        second run of the same configuration's frozen table with ECO A's final
        database as the start, in a folder of its own.
-     - revision B's sign-off run and ECO B's step, both counts in the run record
+     - revision B's sign-off at ec83dbe (28 cells moved against revision A)
+       and ECO B's step (28 against ECO A), both in the record *Revision B,
+       ECO B on ECO A*
    * - B3
      - ECO B's routed database depended on its script and the route inputs
        alone, and its start was only tested for existence, so a changed ECO A
@@ -303,7 +307,9 @@ chain, each with its failing case, its fix and the run that covers it.
      - moderate
      - ECO A's final database is a prerequisite of revision B's layout, by
        content, as revision A's final database is of ECO A's layout.
-     - the release run's ``make signoff`` from a clean checkout
+     - open until the release run's ``make signoff`` from a clean checkout;
+       in the working tree, ``make rev-b-gds`` rebuilt ECO A first once
+       ECO A's script had changed
    * - B4
      - ECO A took the nearest free spare of a kind anywhere on the die, and
        ECO B treated every ``spare_squelch_*`` cell as free and cut its ties,
@@ -313,5 +319,7 @@ chain, each with its failing case, its fix and the run that covers it.
        apply one freeness test (inputs on tie cells, output open, a spare
        flop's output on the scan chain alone), and ECO B's script stops on a
        squelch spare that is in use.
-     - revision B's layout log and equivalence; the script seen stopping on a
-       start with ECO B already in it; ECO A rebuilt equal to release 1.0
+     - revision B's layout log (150 ``spare_squelch_*`` cells, every one
+       free) and equivalence; the script seen stopping on
+       ``spare_squelch_99`` on a start with ECO B already in it; ECO A
+       rebuilt with a DEF and netlist equal to release 1.0's

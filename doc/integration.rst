@@ -256,13 +256,13 @@ of its own netlist. The software-visible change of each is described in
 Known misses
 ------------
 
-Revision A is signed off on the layout of run r08 with no open item, and each
-ECO revision on its own layout with no open item. Their setup margins at the
-slow corner are 3.8 ps (A), 3.9 ps (ECO A) and 5.1 ps (ECO B), so the internal
-paths meet timing with almost nothing in hand, and the Liberty views cannot
-show them. ECO B's hold margin at the fast corner is 31.9 ps, against 40.0 ps
-in revision A. The
-views' optimism at the inputs is given under *Hand-off views*, and the IR-drop
-figure rests on the TopMetal2 straps assumed under *Power*. The ECO revisions
-are described in *Aldabra-USX specification*, section *ECO revisions*.
-
+Revision A is signed off on the layout of run r08, and ECO A and revision B
+on their own layouts, each with no open item. Their setup margins at the slow
+corner are 3.8 ps (A), 3.9 ps (ECO A) and 25.8 ps (B), so the internal paths
+meet timing with little in hand, and the Liberty views cannot show them.
+Revision B's hold margin at the fast corner is 33.3 ps, against 40.0 ps in
+revision A. Revision B has been signed off in the working tree, not yet in a
+release run from a clean checkout. The views' optimism at the inputs is given
+under *Hand-off views*, and the IR-drop figure rests on the TopMetal2 straps
+assumed under *Power*. The revisions are described in *Aldabra-USX
+specification*, section *ECO revisions*.

@@ -176,6 +176,12 @@ power unit to as low as -0.043 ns in revision B, which the same stage then
 mended. Any change to the layout must be timed again. Revision B's hold margin
 is 33.3 ps at the fast corner, against 40.0 ps in revision A.
 
+The route ECO stage counts antenna diodes as loads in its fanout check, as
+OpenSTA's fanout report does. On ECO B on revision A it added seven buffers to
+three force nets whose fanout was over 8 only through the diodes that the
+ECO's antenna repair had placed on them. In revision B it added none.
+Sign-off's electrical check passed in both.
+
 The RTL comparison of each revision is not a full proof: 480 of about 21,850
 compare points, all in the capture multipliers, rest on 20,000 random cycles.
 The equivalence check of each revision passed in full.
