@@ -656,7 +656,7 @@ check_placement -verbose
 check_supplies
 save_stage 6_1_eco_b_fill
 
-# Write the ECO's own views and time its changed paths. make eco-b takes the layout on
+# Write the ECO's own views and time its changed paths. make rev-b takes the layout on
 # through the route ECO, fill and final stages, which write the final views.
 set final $eco/layout
 file mkdir $final
