@@ -273,8 +273,11 @@ signoff:
 	echo "signoff: every revision ended with status $$status"; \
 	exit $$status
 
+# The views are built inside the recipe, after the GDS, because their rules name the final
+# database by absolute path, which no rule makes
 signoff-a: gds $(LOG_DIR)/synth_report.log
 	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	echo "signoff-a: command and own checks ended with status $$status"; \

@@ -102,6 +102,3 @@ $(VIEWS_NAME)_%.lib: $(VIEWS_WORK)/func_model.sdc $(VIEWS_NAME)_%.spef $(VIEWS_I
 views-compare: $(VIEWS_LARGE) $(VIEWS_SMALL) scripts/compare_views.py scripts/compare_views.tcl
 	python3 scripts/compare_views.py --views $(VIEWS_DIR) --odb $(VIEWS_INPUT_ODB) --out $(VIEWS_WORK)/compare \
 		2>&1 | tee $(VIEWS_WORK)/compare.log
-
-# Build the views ahead of sign-off, whose rebuilt check compares them with the committed copies
-signoff-a: views
