@@ -137,7 +137,9 @@ Open:
 - The release 1.1 run, one `make signoff SIGNOFF_FLAGS=--release` from a clean
   clone, has not been made. `make signoff` now builds the revisions side by
   side, which is expected to take about four hours, and has not yet been run
-  as one invocation in that form. Row B3's cover is that run.
+  as one invocation in that form. In the working tree its parts ran as
+  `make -k -j2 signoff-a signoff-eco-a` beside `make signoff-rev-b`, and the
+  lock held the three `signoff run`s one at a time. Row B3's cover is that run.
 - Nothing is open in sign-off itself: `signoff/pending` is empty.
 
 ## Known weaknesses
