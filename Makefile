@@ -339,5 +339,13 @@ check-topmetal2: $(OWN_GDS)
 	mkdir -p $(OWN_DIR)
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(OWN_GDS) 2>&1 | tee $(OWN_DIR)/topmetal2.log
 
+# Stricter antenna probe of the GDS: the kit's deck with no diode counted for any gate. It
+# takes about 13 minutes a GDS and is not one of the own checks; it fails over a ratio of 220.
+.PHONY: antenna-strict
+antenna-strict: $(OWN_GDS)
+	mkdir -p $(OWN_DIR)
+	$(PYTHON_EXE) scripts/antenna_strict.py $(OWN_GDS) --out $(OWN_DIR)/antenna_strict 2>&1 | \
+		tee $(OWN_DIR)/antenna_strict.log
+
 # ECO revisions and hand-off views
 -include flow/eco_a.mk flow/rev_b.mk flow/views.mk

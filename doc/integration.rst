@@ -187,6 +187,15 @@ south edge.
        mid-height (about 1029 to 1084 um)
      - Metal3, Metal5
 
+Antennas
+   The block's input nets carry their own antenna diodes, which the kit's
+   deck counts. A stricter count that credits no diode at all (record
+   *Antenna probe with no diode counted* in *Aldabra-USX runs*) finds the
+   gates behind ``dl_in[34]`` and ``dl_in[57]`` at ratios of 202.8 and
+   201.1 against the rule's 200 from the block's wiring alone. Your wiring to
+   those pins adds to it: check their nets with the chip's antenna deck, or
+   give each input pin a diode of its own at the top.
+
 Power
 -----
 

@@ -175,3 +175,4 @@ Records
 - *ECO B, fast return on revision A*
 - *Release 1.0, sign-off from a clean checkout*
 - *Revision B, ECO B on ECO A*
+- *Antenna probe with no diode counted*

@@ -196,6 +196,14 @@ for it.
 The IR-drop figure rests on the chip's TopMetal2 straps as the integration
 notes assume them.
 
+Sign-off's antenna check passes on every revision. A stricter probe that
+credits no diode to any gate (`make antenna-strict`, record *Antenna probe
+with no diode counted*) finds four gates in revision A and ECO A and five in
+revision B at ratios of 200.1 to 202.8 against the rule's 200, each credited
+with a diode by the kit's own deck. Two of them sit behind the inputs
+`dl_in[34]` and `dl_in[57]`, whose nets the chip's wiring will lengthen, and
+the integration notes ask the chip to check them.
+
 Three whole sign-off runs side by side ran the 47 GB machine out of memory in
 an earlier session, so `make signoff` lets one `signoff run` at a time hold its
 lock while the layouts build beside it.
@@ -282,7 +290,9 @@ described in *Aldabra-USX integration notes*, section *Hand-off views*.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make dplace`,
 `make cts`, `make route`, `make gds`, `make flow-image`, `make congestion-image`,
-`make check-floorplan`, `make scan-sim`, `make views-compare`.
+`make check-floorplan`, `make scan-sim`, `make views-compare`, and `make
+antenna-strict`, the antenna probe above (about 14 minutes a GDS; `OWN_GDS`
+and `OWN_DIR` select another revision's GDS).
 
 `build/` holds every generated file. It can be a link to a cache folder, and it
 is never committed.
