@@ -285,8 +285,9 @@ chain, each with its failing case, its fix and the run that covers it.
        set, and revision B's design file has both defines and both the
        ``rounding`` and ``fast_return`` runs.
      - revision B's bench (16 of 16 items) and gate-level runs (24 of 24) in
-       its sign-off at ec83dbe; with the rounding-only set the ``cases`` run
-       fails with 10 errors from frame 61 on
+       its sign-off at ec83dbe and in the release 1.1 run; with the
+       rounding-only set the ``cases`` run fails with 10 errors from frame
+       61 on
    * - B2
      - ECO B's sign-off passed ``-D start=`` with the same variable that starts
        its layout script. In the chain that start is ECO A's database, so the
@@ -299,7 +300,7 @@ chain, each with its failing case, its fix and the run that covers it.
        database as the start, in a folder of its own.
      - revision B's sign-off at ec83dbe (28 cells moved against revision A)
        and ECO B's step (28 against ECO A), both in the record *Revision B,
-       ECO B on ECO A*
+       ECO B on ECO A*, and the same counts in the release 1.1 run
    * - B3
      - ECO B's routed database depended on its script and the route inputs
        alone, and its start was only tested for existence, so a changed ECO A
@@ -307,9 +308,11 @@ chain, each with its failing case, its fix and the run that covers it.
      - moderate
      - ECO A's final database is a prerequisite of revision B's layout, by
        content, as revision A's final database is of ECO A's layout.
-     - open until the release run's ``make signoff`` from a clean checkout;
-       in the working tree, ``make rev-b-gds`` rebuilt ECO A first once
-       ECO A's script had changed
+     - the release 1.1 run (``make signoff`` from a clean clone of 8f70fcf):
+       revision B's layout started only once ECO A's final database was
+       written, and revision B passed sign-off with its own checks; in the
+       working tree, ``make rev-b-gds`` rebuilt ECO A first once ECO A's
+       script had changed
    * - B4
      - ECO A took the nearest free spare of a kind anywhere on the die, and
        ECO B treated every ``spare_squelch_*`` cell as free and cut its ties,

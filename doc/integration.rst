@@ -270,8 +270,8 @@ on their own layouts, each with no open item. Their setup margins at the slow
 corner are 3.8 ps (A), 3.9 ps (ECO A) and 25.8 ps (B), so the internal paths
 meet timing with little in hand, and the Liberty views cannot show them.
 Revision B's hold margin at the fast corner is 33.3 ps, against 40.0 ps in
-revision A. Revision B has been signed off in the working tree, not yet in a
-release run from a clean checkout. The views' optimism at the inputs is given
+revision A. All three were signed off together in release 1.1, one run from
+a clean checkout. The views' optimism at the inputs is given
 under *Hand-off views*, and the IR-drop figure rests on the TopMetal2 straps
 assumed under *Power*. The revisions are described in *Aldabra-USX
 specification*, section *ECO revisions*.

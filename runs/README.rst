@@ -176,3 +176,4 @@ Records
 - *Release 1.0, sign-off from a clean checkout*
 - *Revision B, ECO B on ECO A*
 - *Antenna probe with no diode counted*
+- *Release 1.1, sign-off from a clean checkout*

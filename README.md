@@ -27,21 +27,33 @@ ECO B applied on ECO A's routed database, so it carries both changes.
 | ECO A | sector outputs rounded half to even, metal-only from 56 spares beside the summers | `SIGNOFF PASS`, own checks pass | 0, 0, 0, 0 against A (251 nets routed again) | pass, pass | +2.960 ns setup (E18), +2.973 ns (clear) | +0.004 ns slow, +0.040 ns fast | `views/aldabra_usx_eco_a` | `make eco-a signoff-eco-a` |
 | B | ECO A, then the fast return of a strong input and `FASTRET_STATUS` | `SIGNOFF PASS`, own checks pass | 246, 76, 49, 28 against A (0.037% of 75,203, bound 701); ECO B's step against ECO A the same, 811 nets routed again | pass, pass | +0.259 ns setup (read data), +0.301 ns (squelch state D), +3.121 ns (`FASTRET_STATUS`); +0.292 ns hold | +0.026 ns slow, +0.033 ns fast | `views/aldabra_usx_rev_b` | `make rev-b signoff-rev-b` |
 
-These figures come from the sign-off runs of the working tree at commit
-ec83dbe, each with `SIGNOFF_FLAGS=--record`: `SIGNOFF PASS aldabra_usx: 30
-passed`, `SIGNOFF PASS aldabra_usx-eco_a: 31 passed` and `SIGNOFF PASS
-aldabra_usx-rev_b: 31 passed`, with every own check passed (records *Revision
-B, ECO B on ECO A* and *ECO A on revision A's routed database* in
-*Aldabra-USX runs*). ECO A's layout was rebuilt with the summers-only spare
-rule and is equal to release 1.0's. Revision A's layout is release 1.0's.
+These figures come from the release 1.1 run, one `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of commit 8f70fcf (record *Release
+1.1, sign-off from a clean checkout* in *Aldabra-USX runs*). They equal those
+of the working tree's runs at commit ec83dbe with `--record` (records
+*Revision B, ECO B on ECO A* and *ECO A on revision A's routed database*).
+ECO A's layout, rebuilt with the summers-only spare rule, is equal to release
+1.0's, and revision A's layout is release 1.0's.
 
-### Release 1.1, open
+### Release 1.1
 
-Release 1.1 is one `make signoff SIGNOFF_FLAGS=--release` from a clean clone,
-with an empty build folder and `HOME`, which builds revision A, ECO A and
-revision B to GDS and signs each off with the own checks. That run has not
-been made yet, so revision B is signed off in the working tree only, and
-release 1.0 is the last release.
+Release 1.1 holds revision A, ECO A and revision B, built to GDS and signed off
+by one `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit
+8f70fcf, with an empty build folder outside the checkout and an empty `HOME`.
+The run took 225 minutes and ended with status 0. Commits after 8f70fcf add
+the antenna probe and documents only, and change no input of the flows or of
+sign-off.
+
+| Revision | Release run | Own checks | Cells added, removed, resized, moved | Equivalence, RTL comparison | Worst changed-path slack | Setup, hold (whole design) | Mutants | Views |
+|---|---|---|---|---|---|---|---|---|
+| A | `SIGNOFF PASS aldabra_usx: 31 passed` | pass | | pass, pass (480 of 21,833 points on random cycles) | | +0.0038 ns slow, +0.0400 ns fast | 28 of 30, 20 of 20 | `views/aldabra_usx`, rebuilt 7 of 7 |
+| ECO A | `SIGNOFF PASS aldabra_usx-eco_a: 32 passed` | pass | 0, 0, 0, 0 against A; 251 nets routed again | pass, pass (480 of 21,833) | +2.973 ns setup (clear), +2.960 ns (E18) | +0.0039 ns slow, +0.0402 ns fast | 27 of 30, 20 of 20 | `views/aldabra_usx_eco_a`, rebuilt 7 of 7 |
+| B | `SIGNOFF PASS aldabra_usx-rev_b: 32 passed` | pass, pin list equal to A's (845 pins) | 246, 76, 49, 28 against A (0.037% of 75,203, bound 701), 1,059 nets; ECO B's step against ECO A: 246, 76, 49, 28, 811 nets | pass, pass (480 of 21,857) | +0.259 ns setup (read data), +0.292 ns hold | +0.0258 ns slow, +0.0333 ns fast | 28 of 30, 20 of 20 | `views/aldabra_usx_rev_b`, rebuilt 7 of 7 |
+
+Closed in release 1.1: revision B (both ECOs in one routed database), its
+sign-off, ECO B's own step, its views and the review findings B1 to B4.
+Open: nothing in sign-off (`signoff/pending` is empty); the weaknesses below
+stand.
 
 ### Release 1.0
 
@@ -58,13 +70,12 @@ and figures, except the mutants: 27 of 30 caught in every revision (survivors
 
 Figures are those of run r08 (RTL 13550bd, flow 5deadc8), rebuilt from a clean
 checkout and judged there at commit 37757df by `make signoff-a
-SIGNOFF_FLAGS=--release`: `signoff run signoff/aldabra_usx.toml --release`
-(`SIGNOFF PASS aldabra_usx: 31 passed; not applicable: frozen, levels,
-faults`) and the own checks, which all passed. The testbench has changed since
-(reset edge after a random start, the commit cut by `axi_aresetn`), so the
-function figures and the power, whose workload run starts with the new reset,
-are also given from the working-tree sign-off at commit ec83dbe (`SIGNOFF PASS
-aldabra_usx: 30 passed`) on the same layout.
+SIGNOFF_FLAGS=--release` (`SIGNOFF PASS aldabra_usx: 31 passed; not
+applicable: frozen, levels, faults`) and the own checks, which all passed. The
+release 1.1 run rebuilt the same layout from a clean clone of 8f70fcf and
+judged it again with the changed testbench (reset edge after a random start,
+the commit cut by `axi_aresetn`): `SIGNOFF PASS aldabra_usx: 31 passed`, every
+own check passed, and every figure below equal except where a row gives two.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
@@ -76,18 +87,18 @@ aldabra_usx: 30 passed`) on the same layout.
 | DRC, LVS | clean | DRC clean (extra rules included, no density check), LVS clean | r08, 37757df |
 | Equivalence, RTL comparison, crossings, structure | pass | pass | r08, 37757df |
 | Gate-level simulation | every run from every start | pass, synthesized and final netlists | r08, 37757df |
-| Power, workload run, typical corner | reported | 85.0 mW (37757df), 84.9 mW (ec83dbe) | r08 |
+| Power, workload run, typical corner | reported | 85.0 mW (37757df), 84.9 mW (release 1.1, new reset sequence) | r08 |
 | Static IR drop | 3% per rail | 0.19% VDD and VSS, fed at the assumed TopMetal2 straps | r08, 37757df |
 | Latency, input to sector output | 22 cycles plus 9 x delay | 20 cycles plus 9 x delay | testbench, r08 sign-off |
 | Throughput | 9 cycles per sample | 9.0 | testbench workload run, r08 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (ec83dbe); 27 of 30, 19 of 20 in the release 1.0 runs | r08 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (release 1.1); 27 of 30, 19 of 20 in the release 1.0 runs | r08 sign-off |
 | RTL coverage by the bench | 90% of lines and branches | 100% of lines, 99.5% of branches | r08 sign-off |
 | Synthesized cells (sign-off's size check) | at most 1.5 x 66,000 | 66,082, 62,295 without buffers and ties | r08, 13550bd |
 | Die area, frozen outline | 2,701,000 to 2,742,000 um2 | 2,728,393 um2 (1351.68 x 2018.52 um) | r08, 37757df |
 | Utilization | 46% at floorplan | 46.4% at floorplan, 56.0% routed | r08, 37757df |
 | Outline | east and west edges 1.5 x north and south | core 1336.32 x 2003.40 um | r08, 37757df |
 | Placed instances | about 70,000 (corrected plan) | 75,203 routed, without fill | r08, 37757df |
-| SRAM clock lead, slow corner | 0.25 to 0.55 ns | 0.373 to 0.449 ns | `make measure-clocks`, r08 |
+| SRAM clock lead, slow corner | 0.25 to 0.55 ns | 0.374 to 0.449 ns (release 1.1; run r08's record gives 0.373 for the same layout) | `make measure-clocks`, r08 |
 | `clk` to `axi_aclk` insertion offset | within 0.15 ns | +0.008 ns slow, +0.064 ns fast | `make measure-clocks`, r08 |
 | ECO A margins, slow corner | 0.5 ns on the clear path, 2 ns at E18 | 3.598 ns, 3.566 ns | `make measure-clocks`, r08 |
 | Scan shift through every chain | 8 chains flushed | pass, 6,751 flops, final netlist | `make scan-sim-final`, r08 |
@@ -126,31 +137,29 @@ with the attempts that failed (r07).
 Closed for ECO A and revision B: the layout scripts (ECO A takes only the
 summers' spares, and both apply one spare freeness test), the patched and
 resynthesized RTL, the bench with both changes (review rows B1 to B4 in
-*Aldabra-USX design review*), the sign-off of each in the working tree with
-every own check, ECO B's own step against ECO A, and the committed views. The
+*Aldabra-USX design review*), the sign-off of each with every own check, in
+the working tree and in the release 1.1 run, ECO B's own step against ECO A, and the committed views. The
 revision B chain first missed setup by 13 ps on a power unit path that its
 reroute had loaded, and the route ECO stage now unloads the slowest shared
 stage of such a path (record *Revision B, ECO B on ECO A*).
 
+All three revisions were signed off together in the release 1.1 run.
+
 Open:
 
-- The release 1.1 run, one `make signoff SIGNOFF_FLAGS=--release` from a clean
-  clone, has not been made. `make signoff` now builds the revisions side by
-  side, which is expected to take about four hours, and has not yet been run
-  as one invocation in that form. In the working tree its parts ran as
-  `make -k -j2 signoff-a signoff-eco-a` beside `make signoff-rev-b`, and the
-  lock held the three `signoff run`s one at a time. Row B3's cover is that run.
 - Nothing is open in sign-off itself: `signoff/pending` is empty.
+- The weaknesses below.
 
 ## Known weaknesses
 
 Two mutants survive in every recent draw: an inverted lane-count constant in
 the register file, whose writes the route sequencer masks again, and the
 missing reset of `u_power_est.part_slot`, whose value is not observed. The
-missing reset of `u_regs.write_data_q` survived in ECO A's run at ec83dbe and
-in the release 1.0 runs, and was set aside by sign-off's rule in the runs of
-revision A and revision B at ec83dbe, so the count varies between runs (27 or
-28 of 30, 19 or 20 of 20 in control), within the bars. The stuck commit-wait
+missing reset of `u_regs.write_data_q` survived in ECO A's runs at ec83dbe and
+in release 1.1 and in the release 1.0 runs, and was set aside by sign-off's
+rule in the runs of revision A and revision B at ec83dbe and in release 1.1,
+so the count varies between runs (27 or 28 of 30, 19 or 20 of 20 in control),
+within the bars. The stuck commit-wait
 flag, which had survived, is now caught: the `resets` run cuts a commit with
 `axi_aresetn` and checks the response of the first write after it. That test
 catches the mutant only where the commit is decided while that write waits
@@ -232,9 +241,10 @@ is judged, and goes on with the others when one fails. A sign-off run needs
 about 8 GB and three at once ran the 47 GB machine out of memory, so each
 `signoff run` waits for a lock file (`build/signoff.lock`) and they run one at
 a time. `SIGNOFF_FLAGS=--record` writes each run's figures to
-`runs/signoff.csv` instead (the two flags cannot be combined). On a clean
-checkout it is expected to take about four hours: two for revision A's flow at
-8 threads, then ECO A's and revision B's layouts beside the sign-off runs.
+`runs/signoff.csv` instead (the two flags cannot be combined). From a clean
+clone it took 225 minutes in the release 1.1 run: 111 for revision A's flow at
+8 threads, then ECO A's layout (40 minutes) and revision B's (about 50)
+beside the sign-off runs.
 
 `make signoff-a` builds every stage of revision A to GDS (about 2 hours at 8
 threads, the clock trim and route ECO stages at 4), builds the hand-off views,
