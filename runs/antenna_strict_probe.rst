@@ -14,12 +14,12 @@ its diode.
 Runs
 ----
 
-On the final GDS of the working tree at commit 8f70fcf (the layouts that the
-release 1.1 run rebuilt equal, DEF, netlist and SPEF): revision A with
-``make antenna-strict``, ECO A with ``make antenna-strict
-OWN_GDS=build/eco_a/final/aldabra_usx.gds OWN_DIR=build/eco_a/own``, and
-revision B with the same deck by hand. Each took about 14 minutes at one
-thread. Excerpt of revision A::
+On the final GDS of each revision in the working tree, whose DEF, netlist
+and SPEF equal those that the release 1.1 run rebuilt from commit 8f70fcf:
+revision A with ``make antenna-strict``, ECO A with ``make antenna-strict
+OWN_GDS=build/eco_a/final/aldabra_usx.gds OWN_DIR=build/eco_a/own`` and
+revision B in the same way with ``build/rev_b``. Each took about 14 minutes
+at one thread. Excerpt of revision A::
 
     antenna-strict: Ant.b_Metal3: 6 gate polygons
     antenna-strict: Ant.b_Metal4: 6 gate polygons
