@@ -213,9 +213,10 @@ with a diode by the kit's own deck. Two of them sit behind the inputs
 `dl_in[34]` and `dl_in[57]`, whose nets the chip's wiring will lengthen, and
 the integration notes ask the chip to check them.
 
-Three whole sign-off runs side by side ran the 47 GB machine out of memory in
-an earlier session, so `make signoff` lets one `signoff run` at a time hold its
-lock while the layouts build beside it.
+Three whole sign-off runs side by side once ran the 47 GB machine out of
+memory, so `make signoff` lets one `signoff run` at a time hold its lock while
+the layouts build beside it. In the release 1.1 run no `signoff run` had to
+wait for it.
 
 ## Using the repository
 
