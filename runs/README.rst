@@ -177,3 +177,4 @@ Records
 - *Revision B, ECO B on ECO A*
 - *Antenna probe with no diode counted*
 - *Release 1.1, sign-off from a clean checkout*
+- *Bench from random starts and the surviving mutants*

@@ -179,3 +179,49 @@ registers, their reset recovery included, and the core reset tree's recovery
 slack (1.695 ns) set the figure. ECO A changes only the data inputs, so the
 clock measurements now read the data inputs alone. On r06's layout that gives
 2.198 ns, on r08's 3.566 ns.
+
+Classes left open by r06
+------------------------
+
+Every class of miss that run r06 left open was fixed at its cause in this run.
+Run r07, whose capture regions were not kept, is one of the attempts that
+failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class open in r06
+     - Cause
+     - Fix
+     - Run
+   * - setup, ``func``, -0.500 ns
+     - capture units spread beyond their pair's height in a 130 um strip, and
+       weak gates on long routed wires
+     - east strip widened to 220 um (review row C8), route ECO stage on
+       extracted routes
+     - r07, r08
+   * - SRAM data input slews
+     - hold buffers added after the design-rule repair
+     - design rules repaired again after the hold repair, route ECO
+     - r08
+   * - hold, ``shift``, -0.017 ns
+     - hold repaired in ``shift`` on placement estimates only
+     - ``shift`` hold repaired again on the extracted routes
+     - r08
+   * - ``scan_out`` without a port buffer
+     - the AND gate drove the port
+     - a ``sg13g2_buf_4`` behind each gate
+     - r08
+   * - SRAM lead, ``clk`` to ``axi_aclk`` offset
+     - taps and delay chain chosen on placement estimates
+     - clock trim on the extracted clock trees
+     - r08
+   * - E18 margin 1.695 ns
+     - the check read the reset tree's recovery paths
+     - the check reads the data inputs that ECO A changes (3.566 ns)
+     - r08
+   * - no ECO stage on the routed database
+     -
+     - clock trim and route ECO stages, GRT-0703 traced to
+       ``remove_buffers`` inside an incremental route
+     - r06, r08

@@ -118,3 +118,15 @@ Summary
      - 0.037%
      - pass against the resynthesized changed RTL
      - +0.259 ns setup, +0.291 ns hold
+
+One make signoff from a clean clone
+-----------------------------------
+
+The release was tried later as one ``make signoff`` invocation from a clean
+clone of e72ea40. It ran 307 minutes and gave the same verdicts and figures,
+except the mutants: 27 of 30 caught in every revision (survivors
+``write_data_q``, ``lane_present``, ``part_slot``) and 19 of 20 in control.
+
+ECO B on revision A was retired after this release. ``make signoff`` and the
+views now carry ECO B only in revision B (record *Revision B, ECO B on ECO
+A*), and the records of ECO B on revision A stay in this folder.

@@ -22,6 +22,12 @@ counts and does not sign off by design. Each full run compared the lock, the
 rebuilt views (7 of 7 items) and the recorded figures of ``runs/signoff.csv``
 (17 of 17 items).
 
+Up to this record, the commits after 8f70fcf add only the antenna probe and
+documents, and change no input of the flows or of sign-off. The release closed revision B (both ECOs in
+one routed database), its sign-off, ECO B's own step, its views and the
+design review's findings B1 to B4. Nothing was left open in sign-off
+(``signoff/pending`` is empty).
+
 Timeline
 --------
 
@@ -124,7 +130,9 @@ Figures against the README
 The survivors were ``lane_present`` and ``part_slot`` in revisions A and B
 and also ``write_data_q`` in ECO A, where sign-off drew it; in A and B it was
 set aside by sign-off's rule. These are the figures of the working-tree runs
-at ec83dbe that the README gave, every one.
+at ec83dbe that the README gave, every one. The mutant figures of every
+recorded run are in the record *Bench from random starts and the surviving
+mutants*.
 
 Own checks
 ----------
