@@ -77,9 +77,9 @@ no entry takes them. `u_power_est.part_slot` loads the reset `operand_slot` at
 every `clk` edge, and at the first edge after the core reset every value it
 selects is still zero, as is the register it would overwrite. `write_data_q`
 loads `wr_data` at every edge after the core reset and is read only under
-`write_go && write_full_q`, and `write_go`, reset as well, is first set at an
-edge at which `write_data_q` also loads, so the reset value never reaches a
-register.
+`write_go && write_full_q` or by the table write that this starts one edge
+later, and `write_go`, reset as well, is first set at an edge at which
+`write_data_q` also loads, so the reset value never reaches a register.
 
 The `resets` run catches the stuck commit-wait flag at only 3 of the 13 boundary
 positions of its cut commit, and the refused-commit half of that sweep was not
