@@ -72,8 +72,12 @@ $(VIEWS_NAME).v $(VIEWS_NAME)_power.v $(VIEWS_WORK)/$(DESIGN_NAME)_bloated.lef &
 	VIEWS_ODB=$< VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
 		$(VIEWS_OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(VIEWS_WORK)/views.log
 
-$(VIEWS_NAME).lef: $(VIEWS_WORK)/$(DESIGN_NAME)_bloated.lef flow/scripts/abstract_obs.py
-	python3 flow/scripts/abstract_obs.py $< $@
+# Abstract with its obstructions, then the antenna data of every signal pin from the routed database
+$(VIEWS_NAME).lef: $(VIEWS_WORK)/$(DESIGN_NAME)_bloated.lef flow/scripts/abstract_obs.py \
+		flow/scripts/abstract_antenna.py $(VIEWS_INPUT_ODB)
+	python3 flow/scripts/abstract_obs.py $< $(VIEWS_WORK)/$(DESIGN_NAME)_obs.lef
+	openroad -python -threads 1 flow/scripts/abstract_antenna.py --odb $(VIEWS_INPUT_ODB) \
+		--lef $(VIEWS_WORK)/$(DESIGN_NAME)_obs.lef --out $@ 2>&1 | tee $(VIEWS_WORK)/abstract_antenna.log
 
 # Pin list
 $(VIEWS_NAME)_pins.csv: $(VIEWS_INPUT_DEF) flow/scripts/pin_list.py
