@@ -215,9 +215,9 @@ clean-flow:
 CI_DIR = build/ci
 SIGNOFF_CONFIG = signoff/aldabra_usx.toml
 
-.PHONY: test test-model test-xprop test-random-start test-function test-early
+.PHONY: test test-model test-xprop test-random-start test-antenna-top test-function test-early
 
-test: test-model test-xprop test-random-start
+test: test-model test-xprop test-random-start test-antenna-top
 	$(MAKE) --no-print-directory test-function > $(CI_DIR)/function.log 2>&1 & function_job=$$!; \
 	$(MAKE) --no-print-directory ci-flow test-early; flow_status=$$?; \
 	wait $$function_job; function_status=$$?; \
@@ -229,7 +229,7 @@ test-model:
 	mkdir -p $(CI_DIR)/cases
 	python3 model/test_model.py
 	python3 tests/cases/gen_cases.py --out $(CI_DIR)/cases
-	diff -r --exclude=gen_cases.py --exclude=__pycache__ tests/cases $(CI_DIR)/cases
+	diff -r --exclude=gen_cases.py --exclude=__pycache__ --exclude=antenna_top tests/cases $(CI_DIR)/cases
 	@echo "test-model: committed cases equal the generator's"
 
 # Four-state check that no control output is unknown after reset
@@ -239,6 +239,26 @@ test-xprop:
 # Bench runs from random start states on the RTL, so that every reset must act on its level
 test-random-start:
 	python3 scripts/random_start.py --design design.json --tests resets,workload --out $(CI_DIR)/random_start
+
+# Chip-level antenna check of the committed abstract: a long chip wire to dl_in[34] must break
+# the ratio with the abstract's antenna data and pass with a copy stripped of it, on one route
+ANTENNA_TOP_LEF ?= views/$(DESIGN_NAME)/$(DESIGN_NAME).lef
+ANTENNA_TOP_DIR ?= $(CI_DIR)/antenna_top
+ANTENNA_TOP_RUN = openroad -exit -no_init -threads 2 tests/cases/antenna_top/antenna_top.tcl
+
+test-antenna-top:
+	rm -rf $(ANTENNA_TOP_DIR)/with_data $(ANTENNA_TOP_DIR)/without_data
+	mkdir -p $(ANTENNA_TOP_DIR)
+	grep -v '^[[:space:]]*ANTENNA' $(ANTENNA_TOP_LEF) >$(ANTENNA_TOP_DIR)/stripped.lef
+	status=0; \
+	ANTENNA_LEF=$(ANTENNA_TOP_LEF) ANTENNA_EXPECT=violation ANTENNA_OUT=$(ANTENNA_TOP_DIR)/with_data \
+		$(ANTENNA_TOP_RUN) 2>&1 | tee $(ANTENNA_TOP_DIR)/with_data.log || status=1; \
+	ANTENNA_LEF=$(ANTENNA_TOP_DIR)/stripped.lef ANTENNA_EXPECT=clean ANTENNA_OUT=$(ANTENNA_TOP_DIR)/without_data \
+		$(ANTENNA_TOP_RUN) 2>&1 | tee $(ANTENNA_TOP_DIR)/without_data.log || status=1; \
+	cmp $(ANTENNA_TOP_DIR)/with_data/antenna_top.def $(ANTENNA_TOP_DIR)/without_data/antenna_top.def || \
+		{ status=1; echo "test-antenna-top: the two runs routed differently"; }; \
+	echo "test-antenna-top: $(ANTENNA_TOP_LEF) ended with status $$status"; \
+	exit $$status
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
