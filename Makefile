@@ -303,7 +303,7 @@ signoff-a: gds $(LOG_DIR)/synth_report.log
 	echo "signoff-a: command and own checks ended with status $$status"; \
 	exit $$status
 
-own-checks: test-xprop own-checks-layout
+own-checks: test-xprop own-checks-layout views-compare
 
 # The layout's own checks. An ECO revision passes its database, GDS, parasitics and folder.
 OWN_ODB ?= $(FINAL_ODB)

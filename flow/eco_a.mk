@@ -90,11 +90,15 @@ eco-a-views: $(ECO_A_GDS)
 eco-a-views-update: $(ECO_A_GDS)
 	$(MAKE) --no-print-directory views-update $(ECO_A_VIEWS)
 
-# The own checks on the ECO layout: feed points, floorplan, scan shift, clocks, TopMetal2
+# The own checks on the ECO layout: feed points, floorplan, scan shift, clocks, TopMetal2 and
+# the views against flat timing
 eco-a-own-checks: $(ECO_A_GDS)
+	status=0; \
 	$(MAKE) --no-print-directory own-checks-layout OWN_ODB=$(ECO_A_ODB) OWN_GDS=$(ECO_A_GDS) \
 		OWN_SPEF=$(ECO_A_FINAL)/$(DESIGN_NAME)_CORNER.spef OWN_DIR=$(ECO_A_DIR)/own \
-		OWN_DESIGN=eco/eco_a/design.json
+		OWN_DESIGN=eco/eco_a/design.json || status=1; \
+	$(MAKE) --no-print-directory views-compare $(ECO_A_VIEWS) || status=1; \
+	exit $$status
 
 # The ECO's layout, views, sign-off and own checks, as make signoff runs them
 signoff-eco-a: $(ECO_A_GDS) $(ECO_A_SYNTH)

@@ -129,7 +129,8 @@ rev-b-pins: rev-b-views
 	@echo "rev-b-pins: the pin list of revision B equals revision A's ($$(($$(wc -l <$(PINS_A)) - 1)) pins)"
 
 # The own checks on revision B: feed points, floorplan with the SRAM places, scan shift,
-# clock measurements, TopMetal2, the changed-path slack and the pin list
+# clock measurements, TopMetal2, the changed-path slack, the pin list and the views against
+# flat timing
 rev-b-own-checks: $(REV_B_GDS)
 	status=0; \
 	$(MAKE) --no-print-directory own-checks-layout OWN_ODB=$(REV_B_ODB) OWN_GDS=$(REV_B_GDS) \
@@ -137,6 +138,7 @@ rev-b-own-checks: $(REV_B_GDS)
 		OWN_DESIGN=eco/rev_b/design.json || status=1; \
 	$(MAKE) --no-print-directory rev-b-paths || status=1; \
 	$(MAKE) --no-print-directory rev-b-pins || status=1; \
+	$(MAKE) --no-print-directory views-compare $(REV_B_VIEWS) || status=1; \
 	exit $$status
 
 # Revision B's layout, views, sign-off, ECO B's own step and the own checks, as make signoff
