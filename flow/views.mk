@@ -142,10 +142,10 @@ $(VIEWS_WORK)/view_$(1)_$(2).txt: $(VIEWS_WORK)/raw_$(1)_$(2).lib $(VIEWS_WORK)/
 		$$(VIEWS_OPENROAD) flow/scripts/port_timing.tcl >$(VIEWS_WORK)/view_$(1)_$(2).log 2>&1
 
 $(VIEWS_WORK)/first_$(1)_$(2)_max.lib $(VIEWS_WORK)/first_$(1)_$(2)_min.lib &: $(VIEWS_WORK)/raw_$(1)_$(2).lib \
-		$(VIEWS_WORK)/flat_$(1)_$(2).txt $(VIEWS_WORK)/view_$(1)_$(2).txt $(MARGIN) $(GRID)
+		$(VIEWS_WORK)/flat_$(1)_$(2).txt $(VIEWS_WORK)/view_$(1)_$(2).txt $(VIEWS_NAME).lef $(MARGIN) $(GRID)
 	python3 $(MARGIN) --raw $(VIEWS_WORK)/raw_$(1)_$(2).lib --flat $(VIEWS_WORK)/flat_$(1)_$(2).txt \
 		--view $(VIEWS_WORK)/view_$(1)_$(2).txt --drivers $(VIEWS_WORK)/drivers_$(1)_$(2).txt \
-		--leakage $(VIEWS_WORK)/leakage_$(1)_$(2).txt --cell-libs $$(firstword $($(call upper,$(2))_LIB_FILES)) \
+		--leakage $(VIEWS_WORK)/leakage_$(1)_$(2).txt --lef $(VIEWS_NAME).lef --cell-libs $$(firstword $($(call upper,$(2))_LIB_FILES)) \
 		--library $(DESIGN_NAME)_$(1)_$(2) --max-out $(VIEWS_WORK)/first_$(1)_$(2)_max.lib \
 		--min-out $(VIEWS_WORK)/first_$(1)_$(2)_min.lib
 
@@ -159,7 +159,7 @@ $(VIEWS_WORK)/first_$(1)_$(2).txt: $(VIEWS_WORK)/first_$(1)_$(2)_max.lib $(VIEWS
 $(VIEWS_NAME)_$(1)_$(2)_max.lib $(VIEWS_NAME)_$(1)_$(2)_min.lib &: $(VIEWS_WORK)/first_$(1)_$(2).txt $(MARGIN)
 	python3 $(MARGIN) --raw $(VIEWS_WORK)/raw_$(1)_$(2).lib --flat $(VIEWS_WORK)/flat_$(1)_$(2).txt \
 		--view $(VIEWS_WORK)/view_$(1)_$(2).txt --drivers $(VIEWS_WORK)/drivers_$(1)_$(2).txt \
-		--leakage $(VIEWS_WORK)/leakage_$(1)_$(2).txt --cell-libs $$(firstword $($(call upper,$(2))_LIB_FILES)) \
+		--leakage $(VIEWS_WORK)/leakage_$(1)_$(2).txt --lef $(VIEWS_NAME).lef --cell-libs $$(firstword $($(call upper,$(2))_LIB_FILES)) \
 		--first-view $$< --library $(DESIGN_NAME)_$(1)_$(2) \
 		--max-out $(VIEWS_NAME)_$(1)_$(2)_max.lib --min-out $(VIEWS_NAME)_$(1)_$(2)_min.lib \
 		| tee $(VIEWS_WORK)/margin_$(1)_$(2).log

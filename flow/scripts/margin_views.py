@@ -14,6 +14,7 @@ parser.add_argument("--view", required=True, help="port slack of the raw view un
 parser.add_argument("--first-view", help="port slack of this script's first views under the driving cells")
 parser.add_argument("--drivers", required=True, help="driver and internal load of each output")
 parser.add_argument("--leakage", required=True)
+parser.add_argument("--lef", required=True, help="the block's abstract, for its footprint")
 parser.add_argument("--cell-libs", required=True, nargs="+", help="the corner's cell libraries")
 parser.add_argument("--guard", type=float, default=0.002, help="pessimism added to every arc, ns")
 parser.add_argument("--library", required=True, help="library name stem of the written views")
@@ -231,9 +232,13 @@ library.items.insert(position, template_group)
 
 # Cell area and leakage
 leakage = float(open(arguments.leakage).read().split()[1])
+size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", open(arguments.lef).read(), re.M)
+if not size:
+    fail(f"no SIZE in {arguments.lef}")
+footprint = float(size.group(1)) * float(size.group(2))
 for number, item in enumerate(cell.items):
     if isinstance(item, str) and item.startswith("area"):
-        cell.items[number] = f"area : {float(item.split(':')[1].strip().rstrip(';')):.3f};"
+        cell.items[number] = f"area : {footprint:.3f};"
 cell.items.insert(1, f"cell_leakage_power : {leakage * 1e12:.1f};")
 
 
