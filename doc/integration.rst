@@ -26,7 +26,8 @@ domain directly, so in ``shift`` they are timed as ordinary inputs on their
 clocks.
 
 The insertion delay from each clock port to the block's registers is given in
-the Liberty views as the minimum and maximum clock tree path of that port. The
+the Liberty views as the minimum and maximum clock tree path of that port, at
+an ideal edge at the port and without derates. The
 0.1 ns allowed above between the two clocks applies at the ports, and the
 block's own trees are timed inside it.
 
@@ -37,14 +38,15 @@ The block is signed off flat, with port budgets measured from the mean clock
 arrival at its registers. It has no inner partition, so no flat timing across
 a hierarchy applies inside it. You receive it as the views below, all written
 from the final routed database of one revision by ``make views``. The command
-takes about three minutes and writes them to ``build/views/A`` for revision A.
+takes about 25 minutes and writes them to ``build/views/A`` for revision A.
 ``make eco-a-views`` and ``make rev-b-views`` write the same views of ECO A's
 metal revision and of revision B to ``build/views/eco_a`` and
 ``build/views/rev_b``. ``make views-update`` copies the small views of
 revision A into ``views/aldabra_usx``, and ``make eco-a-views-update`` and
 ``make rev-b-views-update`` copy the others into ``views/aldabra_usx_eco_a``
 and ``views/aldabra_usx_rev_b``, where they are committed. Each revision's
-sign-off checks that its committed views equal a fresh build.
+sign-off checks that its committed views equal a fresh build, and its own
+checks compare its Liberty views with flat timing (``make views-compare``).
 
 .. list-table::
    :header-rows: 1
@@ -64,11 +66,13 @@ sign-off checks that its committed views equal a fresh build.
    * - Parasitics, one for each corner
      - ``aldabra_usx_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - built
-   * - Abstract
+   * - Abstract with antenna data
      - ``aldabra_usx.lef``
      - committed
-   * - Liberty, one for each corner
-     - ``aldabra_usx_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - Liberty, late and early, for each mode and corner
+     - ``aldabra_usx_func_slow_max.lib``, ``aldabra_usx_func_slow_min.lib``
+       and so on for ``func`` and ``shift`` at ``slow``, ``typical`` and
+       ``fast`` (twelve files)
      - committed
    * - Constraints, one for each mode
      - ``aldabra_usx_func.sdc``, ``aldabra_usx_shift.sdc``
@@ -119,37 +123,153 @@ Constraints
    register names taken literally.
 
 Liberty
-   Each view is written by ``write_timing_model`` in a session that loads only
-   its own corner's libraries and SPEF. Its constraints are those of ``func``
-   without a driving cell on the clock ports, because the model would
-   otherwise add that cell's delay to every arc. A view contains the setup and
-   hold arcs of every input against its clock, the clock-to-output delay of
-   every output as a table over load, and the clock tree path of each clock
-   port. Its figures are the corner's delays without derates, because
-   ``write_timing_model`` does not apply the SDC's derates or clock
-   uncertainty. It also leaves out the port budgets, which your constraints
-   supply, the ``shift`` mode, the paths inside the block and any power data.
-   Because ``func`` holds ``test_mode`` and ``scan_en`` at 0, those two ports
-   and ``scan_out`` have no arcs, and ``scan_in`` has only the setup and hold
-   of the scan flops. ``VDD`` and ``VSS`` appear as input pins without arcs.
+   Each mode and corner has a late view (``_max``) and an early view
+   (``_min``). Read the late one for setup and the early one for hold, as
+   OpenSTA does with ``read_liberty -max`` and ``read_liberty -min`` at one
+   corner. The two differ only in the clock-to-output delays: every setup and
+   hold arc is the same in both. Time ``func`` with the ``func`` views and
+   ``test_mode`` and ``scan_en`` held at 0. Time ``shift`` with the ``shift``
+   views and ``test_mode`` held at 1; ``scan_en`` is a timed input there,
+   because it changes between shift and capture, and ``test_mode`` is a
+   static pin without arcs in either mode. The ``shift`` views carry the setup
+   and hold of ``scan_in`` and ``scan_en``, the clock-to-output of
+   ``scan_out``, and the arcs of every other port at the shift clock.
 
-   Since the derates inside the block are missing, the views are optimistic
-   at the inputs. On the layout of run r08, with 5% derates set at the chip,
-   the views gave more slack than flat timing of the block under the same
-   constraints at every input, by up to 0.16 ns in setup and 0.23 ns in hold
-   at the slow corner, and up to 0.07 and 0.09 ns at the fast corner. At the
-   outputs they gave up to 0.11 ns less setup slack and up to 0.08 ns more
-   hold slack. Keep that much margin at the ports, or time the block flat from
-   its netlist and SPEF where a port path is tight. ``make views-compare``
-   repeats this comparison for a revision at all three corners in about a
-   minute, and fails if a port is timed in only one of the two.
+   Apply your own 5% OCV derates to the block's arcs, as to any cell
+   (``set_timing_derate -early 0.95 -late 1.05``). The views are fitted to
+   that: the clock-to-output delays are set so that, derated, they give the
+   block's own derated timing. Setup and hold arcs are checks, which OpenSTA
+   does not derate by default, and they carry the block's derates already.
+
+   Each input's setup and hold arcs are tables over the clock transition at
+   the clock pin (``related_pin_transition``) and the data transition at the
+   pin (``constrained_pin_transition``), from 0 to 2.5 ns, and every
+   clock-to-output delay is a table over the clock transition and the load.
+   Every input, the clocks included, has ``max_transition`` 2.5 ns, which is
+   the cells' own 2.5074 ns rounded down. Every output has ``max_capacitance``
+   of the cell that drives it less the block's own wire and pins on the net,
+   and at most the largest load of its tables (0.3 pF). The cell has the
+   block's area and the leakage of the corner from the power analysis of the
+   session that writes the view (about 0.016 mW at typical, as in sign-off's
+   power check).
+
+   How the arcs are set. ``write_timing_model`` gives each arc at one drive
+   and without the block's derates, because it applies neither the SDC's
+   derates nor its uncertainty. The block is then timed at the chip's side,
+   flat from its netlist and SPEF and through that first view, with the
+   constraints below, at every pair of data and clock transitions of the
+   tables and halfway between them, and with each of the kit's buffers
+   ``sg13g2_buf_1`` to ``sg13g2_buf_16`` driving every input. Each arc is
+   moved by the difference in port slack, view less flat, for each pin and
+   for rise and fall separately. A table entry is then raised further where
+   interpolation halfway to the next entry would give less than flat timing,
+   and by what is left at the driving cells, where the view sees the pin as
+   one capacitance and the block sees its wire. Every arc finally carries
+   2 ps more, and its figures are rounded outwards to 0.01 ps. The
+   chip-side constraints clock every port at the port itself, 0 ns of input
+   and output delay on its own clock (``clk`` or ``axi_aclk``), 0.22 ns of
+   setup and 0.05 ns of hold uncertainty, 20 fF on every output, the derates
+   above, and in ``func`` no hold check from the reset ports, which are
+   asynchronous there.
+
+   ``make views-compare`` is the check of that, run as one of each revision's
+   own checks. It times the flat block and the views at the chip's side in
+   every mode and corner, at transitions a quarter of the way between the
+   tables' own, at the tables' far corner and under each of the kit's
+   buffers, and fails where a port is timed on one side only, where any port
+   is more than 1 ps optimistic in the view, or where a signal pin of the
+   abstract lacks antenna data. It gives:
+
+   .. list-table:: Views against flat timing, revision A, ``make
+      views-compare`` at bb6ff2c (ns, view less flat, positive is optimism)
+      :header-rows: 1
+
+      * - Mode
+        - Corner
+        - Port checks
+        - Largest optimism
+        - Largest pessimism
+        - Largest pessimism under ``sg13g2_buf_4``
+      * - ``func``
+        - slow
+        - 46,480
+        - +0.0004
+        - 0.0216
+        - 0.0158
+      * - ``func``
+        - typical
+        - 46,480
+        - -0.0001
+        - 0.0184
+        - 0.0127
+      * - ``func``
+        - fast
+        - 46,480
+        - -0.0007
+        - 0.0151
+        - 0.0107
+      * - ``shift``
+        - slow
+        - 47,040
+        - +0.0004
+        - 0.0484
+        - 0.0484
+      * - ``shift``
+        - typical
+        - 47,040
+        - -0.0001
+        - 0.0391
+        - 0.0387
+      * - ``shift``
+        - fast
+        - 47,040
+        - -0.0007
+        - 0.0265
+        - 0.0259
+
+   ECO A gives the same figures and revision B the same within 0.1 ps. A port
+   check is one port, setup or hold, rise or fall, under one drive.
+
+   The pessimism left is at most 0.022 ns in ``func`` and 0.048 ns in
+   ``shift`` at the slow corner. In ``func`` it is largest at ``dl_in`` hold
+   and comes from the driving-cell allowance, which is the largest over the
+   five buffers for each pin, from the tables' interpolation and from the 2 ps
+   guard. In ``shift`` it is largest at ``scan_out`` setup. Each ``scan_out``
+   leaves through a gate that ``scan_en`` also drives, and a slow edge on
+   ``scan_en`` slows that gate's output in flat timing by up to 41 ps at
+   2.5 ns. The view has no arc from ``scan_en`` to ``scan_out``, so its
+   clock-to-output delays take the worst over every data transition. Outside the tables' range, at data or clock transitions over
+   2.5 ns or loads over 0.3 pF, the views are not checked. The views are
+   checked at 20 fF on each output, and the delays at other loads follow the
+   first view's own load tables. Every data input takes the same transition
+   in the fitting and in the check, and where two clocks reach one pin both
+   take the same clock transition.
 
 Abstract
    The LEF obstructs Metal1 to Metal5 over the whole die area, with the
-   signal pins on their own layers at the edges. The ``VDD`` and ``VSS`` pins are the
-   TopMetal1 stripes described under *Power*, and TopMetal1 is obstructed
-   between, above and below them but not over them, so your TopMetal2 vias can
-   land on the stripes. Nothing is drawn or obstructed on TopMetal2.
+   signal pins on their own layers at the edges. The ``VDD`` and ``VSS`` pins
+   are the TopMetal1 stripes described under *Power*, and TopMetal1 is
+   obstructed between, above and below them but not over them, so your
+   TopMetal2 vias can land on the stripes. Nothing is drawn or obstructed on
+   TopMetal2.
+
+   Every signal pin carries antenna data computed from the routed database
+   and the kit's cell figures: ``ANTENNAGATEAREA`` (the gate area of every
+   cell input on the net inside the block), ``ANTENNADIFFAREA`` (the
+   diffusion of the driver and of any antenna diode on the net),
+   ``ANTENNAPARTIALMETALAREA`` for each metal layer of the block's own wiring
+   of the net, and ``ANTENNAPARTIALCUTAREA`` for each via layer. For example
+   ``dl_in[34]`` has 0.1092 um2 of gate, no diffusion and 21.245 um2 of
+   Metal3, and ``dl_in[57]`` 0.1092 um2 of gate and 20.677 um2 of Metal5.
+   OpenROAD's ``check_antennas`` at the chip reads the gate and diffusion
+   areas of a macro pin and adds the chip's own wiring, but it leaves out the
+   partial metal and cut areas, so it counts less metal than the block holds.
+   The metal figures are totals for each layer, with no order of connection,
+   so a deck that adds them layer by layer counts more than the block's
+   staged count. ``make test`` shows that the chip's check reads the data: a
+   small chip placement with a long Metal3 wire to ``dl_in[34]`` reports the
+   pin's net over the ratio with the committed abstract and nothing with a
+   copy stripped of its antenna lines.
 
 Pins
 ----
@@ -188,8 +308,9 @@ south edge.
      - Metal3, Metal5
 
 Antennas
-   The block's input nets carry their own antenna diodes, which the kit's
-   deck counts. A stricter count that credits no diode at all (record
+   Of the 504 input pins, 110 have an antenna diode on their net inside the
+   block, and the abstract gives the gate, diffusion and metal area behind
+   every pin (see *Abstract* under *Hand-off views*). A stricter count that credits no diode at all (record
    *Antenna probe with no diode counted* in *Aldabra-USX runs*) finds the
    gates behind ``dl_in[34]`` and ``dl_in[57]`` at ratios of 202.8 and
    201.1 against the rule's 200 from the block's wiring alone. Your wiring to
@@ -271,7 +392,6 @@ corner are 3.8 ps (A), 3.9 ps (ECO A) and 25.8 ps (B), so the internal paths
 meet timing with little in hand, and the Liberty views cannot show them.
 Revision B's hold margin at the fast corner is 33.3 ps, against 40.0 ps in
 revision A. All three were signed off together in release 1.1, one run from
-a clean checkout. The views' optimism at the inputs is given
-under *Hand-off views*, and the IR-drop figure rests on the TopMetal2 straps
-assumed under *Power*. The revisions are described in *Aldabra-USX
+a clean checkout. The views' pessimism is given under *Hand-off views*, and
+the IR-drop figure rests on the TopMetal2 straps assumed under *Power*. The revisions are described in *Aldabra-USX
 specification*, section *ECO revisions*.

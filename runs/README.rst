@@ -178,3 +178,4 @@ Records
 - *Antenna probe with no diode counted*
 - *Release 1.1, sign-off from a clean checkout*
 - *Bench from random starts and the surviving mutants*
+- *Liberty views fitted to flat timing, and antenna data in the abstract*

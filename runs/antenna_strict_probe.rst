@@ -59,9 +59,11 @@ and ``dl_in[57]`` at the south edge (202.8 and 201.1), a data input of the
 SRAM of ``g_input[2]`` (200.1, a gate inside the macro's layout) and an
 input of the capture register ``g_input[5].u_capture/write_data[9]``
 (200.5). Revision B adds one gate of two polygons, also just over 200. Each
-is at most 1.4% over the rule. Since the kit's deck passes each of them
-while its unprotected ratio is over 200, that deck credits each with a diode
-on its net.
+is at most 1.4% over the rule, and the kit's deck passes each of them. For
+``dl_in[34]`` and ``dl_in[57]`` that is not the credit of a diode cell: the
+final database of revision A holds no diode on either net, which joins the
+port to one delay gate (``sg13g2_dlygate4sd3_1``). Why the kit's deck passes
+those two nets was not traced.
 
 The probe was seen failing: its first run through the make target wrote its
 report beside the GDS instead of in its own folder and stopped with ``FAIL no

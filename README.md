@@ -43,6 +43,8 @@ passed`, every own check passed). Where release 1.1 differed, a row gives both.
 | ECO A margins, slow corner | 0.5 ns on the clear path, 2 ns at E18 | 3.598 ns, 3.566 ns | `make measure-clocks`, r08 |
 | Scan shift through every chain | 8 chains flushed | pass, 6,751 flops, final netlist | `make scan-sim-final`, r08 |
 | TopMetal2 spacing (TM2.bR) | no violation | nothing drawn on TopMetal2 | `make check-topmetal2`, r08 |
+| Liberty views against flat timing, every port, mode and corner | at most 1 ps optimistic | +0.4 ps at most; pessimism at most 0.022 ns (`func`) and 0.048 ns (`shift`), slow corner | `make views-compare`, bb6ff2c |
+| Antenna data in the abstract | every signal pin | 845 of 845, read by a chip-level antenna check | `make views-compare`, `make test-antenna-top`, bb6ff2c |
 
 ## Revisions
 
@@ -52,7 +54,10 @@ passed`, every own check passed). Where release 1.1 differed, a row gives both.
 | ECO A | sector outputs rounded half to even, metal-only from 56 spares beside the summers | `SIGNOFF PASS aldabra_usx-eco_a: 32 passed`, own checks pass | 0, 0, 0, 0 | 251 | +0.0039 ns, +0.0402 ns | +2.960 ns setup (E18), +2.973 ns (clear) | 27 of 30, 20 of 20 in release 1.1; 27 of 30 and 19 to 20 of 20 in every run | `views/aldabra_usx_eco_a` |
 | B | ECO A, then the fast return of a strong input and `FASTRET_STATUS` | `SIGNOFF PASS aldabra_usx-rev_b: 32 passed`, own checks pass | 246, 76, 49, 28 (0.037% of 75,203, bound 701), the same in ECO B's own step against ECO A | 1,059 (811 in ECO B's step) | +0.0258 ns, +0.0333 ns | +0.259 ns setup (read data), +0.292 ns hold | 28 of 30, 20 of 20 in release 1.1 and in every run | `views/aldabra_usx_rev_b` |
 
-ECO A can go out alone as a metal revision. Release 1.1 signed off all three in
+Each views folder holds the abstract with the antenna data of every signal pin,
+the pin list, the SDC of each mode and late and early Liberty views of `func`
+and `shift` at three corners, fitted to flat timing of that revision's layout
+(bb6ff2c). ECO A can go out alone as a metal revision. Release 1.1 signed off all three in
 one `make signoff SIGNOFF_FLAGS=--release` from a clean clone of 8f70fcf, equal
 to the working tree's `--record` runs at ec83dbe. Release 1.0 (37757df) also
 held the retired ECO B on revision A. Records *Release 1.1, sign-off from a
@@ -103,15 +108,19 @@ The RTL comparison is not a full proof, since 480 of about 21,850 compare points
 (capture multipliers) rest on 20,000 random cycles. The equivalence check of
 each revision passed in full.
 
-The Liberty views are optimistic at the inputs by up to 0.16 ns of setup and
-0.23 ns of hold at the slow corner against flat timing on r08, because
-`write_timing_model` ignores derates. The IR-drop figure rests on the assumed
-TopMetal2 straps. The integration notes cover both.
+The Liberty views are fitted to flat timing at 20 fF on each output and with
+one transition on every data input at a time, up to 2.5 ns, and assume that
+the chip derates the block's arcs by 5% as its own. Outside that they are not
+checked (record *Liberty views fitted to flat timing, and antenna data in the
+abstract*). The IR-drop figure rests on the assumed TopMetal2 straps. The
+integration notes cover both.
 
 A probe that credits no diode (record *Antenna probe with no diode counted*)
 finds four gates in revision A and ECO A and five in B at ratios of 200.1 to
-202.8 against 200, though sign-off's check passes. The integration notes ask the
-chip to check `dl_in[34]` and `dl_in[57]`, whose nets its wiring will lengthen.
+202.8 against 200, though sign-off's check passes. Two sit behind `dl_in[34]`
+and `dl_in[57]`, whose nets hold no diode. The abstract now gives the chip the
+gate, diffusion and metal area behind every pin, and OpenROAD's antenna check
+at the chip reads the gate and diffusion areas but not the metal ones.
 
 Three sign-off runs side by side once ran the 47 GB machine out of memory, so
 they now take turns on a lock. In release 1.1 none had to wait for it.
@@ -119,7 +128,8 @@ they now take turns on a lock. In release 1.1 none had to wait for it.
 ## Using the repository
 
 CI runs `make test`: the model's self-test, the four-state reset check, the
-random-start runs (about 2 minutes), `signoff run --only
+random-start runs (about 2 minutes), a chip-level antenna check of the
+committed abstract, `signoff run --only
 lock,design,bench,mutants,coverage`, and the flow through global placement with
 its checks and `signoff run --early`. `make signoff SIGNOFF_FLAGS=--release`
 signs off all three revisions outside CI, in 225 minutes from a clean clone in
