@@ -73,57 +73,43 @@ weaknesses below stand.
 
 ## Known weaknesses
 
-Two mutants survive in every recent draw and a third, `u_regs.write_data_q`,
-unless sign-off's rule sets it aside, so counts vary within the bars (record
-*Bench from random starts and the surviving mutants*). No stimulus the interface
-allows reaches them. An inverted lane count in `u_regs.lane_present` passes
-shadow writes to lane 2, but the route sequencer builds only lanes 0 and 1, so
-no entry takes them. `u_power_est.part_slot` loads the reset `operand_slot` at
-every `clk` edge, and at the first edge after the core reset every value it
-selects is still zero, as is the register it would overwrite. `write_data_q`
-loads `wr_data` at every edge after the core reset and is read only under
-`write_go && write_full_q` or by the table write that this starts one edge
-later, and `write_go`, reset as well, is first set at an edge at which
-`write_data_q` also loads, so the reset value never reaches a register.
+Two mutants survive in every recent draw and a third, `u_regs.write_data_q`, in
+some, so counts vary within the bars (record *Bench from random starts and the
+surviving mutants*). No stimulus the interface allows reaches them. An inverted
+lane count in `u_regs.lane_present` passes shadow writes to lane 2, which the
+route sequencer does not build. `u_power_est.part_slot` loads the reset
+`operand_slot` at every edge, and at the first edge after reset every value it
+selects is still zero. `write_data_q` loads `wr_data` at every edge after reset
+and is read only once `write_go`, itself reset, has been set at an edge at which
+`write_data_q` also loaded, so its reset value never reaches a register.
 
-The `resets` run catches the stuck commit-wait flag at only 3 of the 13 boundary
-positions of its cut commit, and the refused-commit half of that sweep was not
-seen against the mutant. The one branch that the bench never reaches is the
-reset synchronizer's `test_mode` bypass, which scan uses.
+The `resets` run catches the stuck commit-wait flag at only 3 of 13 boundary
+positions, and the bench never reaches the reset synchronizer's `test_mode`
+bypass. The random-start runs give both resets an edge, so they check the reset
+wiring, not a reset that acts on its level alone.
 
-The random-start runs give both resets an edge, and the netlist models take
-resets on the pin's edge as the RTL does. So they check the bench's reset
-sequence and the reset wiring, not a reset that acts on the level alone.
+Slow-corner setup margins are 3.8 ps (A), 3.9 ps (ECO A) and 25.8 ps (B), and
+B's hold margin is 33.3 ps at the fast corner, so any layout change must be
+timed again. The RTL comparison is not a full proof: 480 of about 21,850 compare
+points rest on 20,000 random cycles, while each revision's equivalence check
+passed in full.
 
-Slow-corner setup margins are 3.8 ps in revision A, 3.9 ps in ECO A and 25.8 ps
-in B, after the route ECO stage mended weak drivers on long wires (in B, eight
-power unit paths from as low as -0.043 ns). Any layout change must be timed
-again. B's hold margin is 33.3 ps at the fast corner, against 40.0 ps in A.
-
-The route ECO stage counts antenna diodes as loads in its fanout check, as
-OpenSTA does. It added seven buffers to three force nets for that alone in ECO B
-on revision A, and none in revision B. Sign-off's electrical check passed.
-
-The RTL comparison is not a full proof, since 480 of about 21,850 compare points
-(capture multipliers) rest on 20,000 random cycles. The equivalence check of
-each revision passed in full.
-
-The Liberty views are fitted to flat timing at 20 fF on each output and with
-one transition on every data input at a time, up to 2.5 ns, and assume that
-the chip derates the block's arcs by 5% as its own. Outside that they are not
-checked (record *Liberty views fitted to flat timing, and antenna data in the
-abstract*). The IR-drop figure rests on the assumed TopMetal2 straps. The
-integration notes cover both.
+The Liberty views are fitted at 20 fF on each output and one transition on
+every data input at a time, up to 2.5 ns, and assume that the chip derates the
+block's arcs by 5% (record *Liberty views fitted to flat timing, and antenna
+data in the abstract*). The IR-drop figure rests on the assumed TopMetal2
+straps. The integration notes cover both.
 
 A probe that credits no diode (record *Antenna probe with no diode counted*)
-finds four gates in revision A and ECO A and five in B at ratios of 200.1 to
-202.8 against 200, though sign-off's check passes. Two sit behind `dl_in[34]`
-and `dl_in[57]`, whose nets hold no diode. The abstract now gives the chip the
-gate, diffusion and metal area behind every pin, and OpenROAD's antenna check
-at the chip reads the gate and diffusion areas but not the metal ones.
+finds gates behind `dl_in[34]` and `dl_in[57]` at ratios of 202.8 and 201.1
+against 200, and two more inside (three in B), though sign-off's check passes.
+The chip now has the gate, diffusion and metal area behind every pin in the
+abstract, and OpenROAD's check at the chip reads the gate and diffusion areas.
 
-Three sign-off runs side by side once ran the 47 GB machine out of memory, so
-they now take turns on a lock. In release 1.1 none had to wait for it.
+The route ECO stage counts antenna diodes as loads in its fanout check, as
+OpenSTA does, which added seven buffers in an earlier ECO B run and none in
+revision B. Three sign-off runs side by side once ran the 47 GB machine out of
+memory, so they take turns on a lock.
 
 ## Using the repository
 
