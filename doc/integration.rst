@@ -181,7 +181,8 @@ Liberty
    abstract lacks antenna data. It gives:
 
    .. list-table:: Views against flat timing, revision A, ``make
-      views-compare`` at bb6ff2c (ns, view less flat, positive is optimism)
+      views-compare`` in release 1.2 (ns, view less flat, positive is
+      optimism)
       :header-rows: 1
 
       * - Mode
@@ -391,7 +392,7 @@ on their own layouts, each with no open item. Their setup margins at the slow
 corner are 3.8 ps (A), 3.9 ps (ECO A) and 25.8 ps (B), so the internal paths
 meet timing with little in hand, and the Liberty views cannot show them.
 Revision B's hold margin at the fast corner is 33.3 ps, against 40.0 ps in
-revision A. All three were signed off together in release 1.1, one run from
-a clean checkout. The views' pessimism is given under *Hand-off views*, and
+revision A. All three were signed off together in releases 1.1 and 1.2, each
+one run from a clean checkout. The views' pessimism is given under *Hand-off views*, and
 the IR-drop figure rests on the TopMetal2 straps assumed under *Power*. The revisions are described in *Aldabra-USX
 specification*, section *ECO revisions*.

@@ -179,3 +179,4 @@ Records
 - *Release 1.1, sign-off from a clean checkout*
 - *Bench from random starts and the surviving mutants*
 - *Liberty views fitted to flat timing, and antenna data in the abstract*
+- *Release 1.2, sign-off from a clean checkout*

@@ -15,7 +15,8 @@ over AXI4-Lite. A 160-bit downlink bus crosses it through two pipeline stages.
 
 The figures are revision A's, on run r08's layout (RTL 13550bd, flow 5deadc8)
 signed off from a clean checkout at 37757df (`SIGNOFF PASS aldabra_usx: 31
-passed`, every own check passed). Where release 1.1 differed, a row gives both.
+passed`, every own check passed). Releases 1.1 and 1.2 rebuilt the same layout
+and gave the same figures, apart from the rows that name them.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
@@ -31,42 +32,44 @@ passed`, every own check passed). Where release 1.1 differed, a row gives both.
 | Static IR drop | 3% per rail | 0.19% VDD and VSS, fed at the assumed TopMetal2 straps | r08, 37757df |
 | Latency, input to sector output | 22 cycles plus 9 x delay | 20 cycles plus 9 x delay | testbench, r08 sign-off |
 | Throughput | 9 cycles per sample | 9.0 | testbench workload run, r08 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (release 1.1); 27 of 30, 19 of 20 in the release 1.0 runs | r08 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (release 1.2); 28 of 30 in release 1.1; 27 of 30, 19 of 20 in the release 1.0 runs | r08 sign-off |
 | RTL coverage by the bench | 90% of lines and branches | 100% of lines, 99.5% of branches | r08 sign-off |
 | Synthesized cells (sign-off's size check) | at most 1.5 x 66,000 | 66,082, 62,295 without buffers and ties | r08, 13550bd |
 | Die area, frozen outline | 2,701,000 to 2,742,000 um2 | 2,728,393 um2 (1351.68 x 2018.52 um) | r08, 37757df |
 | Utilization | 46% at floorplan | 46.4% at floorplan, 56.0% routed | r08, 37757df |
 | Outline | east and west edges 1.5 x north and south | core 1336.32 x 2003.40 um | r08, 37757df |
 | Placed instances | about 70,000 (corrected plan) | 75,203 routed, without fill | r08, 37757df |
-| SRAM clock lead, slow corner | 0.25 to 0.55 ns | 0.374 to 0.449 ns (release 1.1; run r08's record gives 0.373 for the same layout) | `make measure-clocks`, r08 |
+| SRAM clock lead, slow corner | 0.25 to 0.55 ns | 0.374 to 0.449 ns (releases 1.1 and 1.2; run r08's record gives 0.373 for the same layout) | `make measure-clocks`, r08 |
 | `clk` to `axi_aclk` insertion offset | within 0.15 ns | +0.008 ns slow, +0.064 ns fast | `make measure-clocks`, r08 |
 | ECO A margins, slow corner | 0.5 ns on the clear path, 2 ns at E18 | 3.598 ns, 3.566 ns | `make measure-clocks`, r08 |
 | Scan shift through every chain | 8 chains flushed | pass, 6,751 flops, final netlist | `make scan-sim-final`, r08 |
 | TopMetal2 spacing (TM2.bR) | no violation | nothing drawn on TopMetal2 | `make check-topmetal2`, r08 |
-| Liberty views against flat timing, every port, mode and corner | at most 1 ps optimistic | +0.4 ps at most; pessimism at most 0.022 ns (`func`) and 0.048 ns (`shift`), slow corner | `make views-compare`, bb6ff2c |
-| Antenna data in the abstract | every signal pin | 845 of 845, read by a chip-level antenna check | `make views-compare`, `make test-antenna-top`, bb6ff2c |
+| Liberty views against flat timing, every port, mode and corner | at most 1 ps optimistic | +0.4 ps at most; pessimism at most 0.022 ns (`func`) and 0.048 ns (`shift`), slow corner | `make views-compare`, release 1.2 |
+| Antenna data in the abstract | every signal pin | 845 of 845, read by a chip-level antenna check | `make views-compare`, release 1.2; `make test-antenna-top` |
 
 ## Revisions
 
-| Revision | Change | Release 1.1 sign-off | Added, removed, resized, moved against A | Nets routed again | Setup slow, hold fast | Worst changed path | Mutants caught | Views |
+| Revision | Change | Release 1.2 sign-off | Added, removed, resized, moved against A | Nets routed again | Setup slow, hold fast | Worst changed path | Mutants caught | Views against flat timing |
 |---|---|---|---|---|---|---|---|---|
-| A | base design, RTL 13550bd, layout of run r08 | `SIGNOFF PASS aldabra_usx: 31 passed`, own checks pass | | | +0.0038 ns, +0.0400 ns | | 28 of 30, 20 of 20 in release 1.1; 27 to 28 of 30 and 19 to 20 of 20 over all runs (27 in release 1.0's one `make signoff` from e72ea40 and in the working tree's last run on release 1.1's RTL and bench, 28 at ec83dbe and in release 1.1) | `views/aldabra_usx` |
-| ECO A | sector outputs rounded half to even, metal-only from 56 spares beside the summers | `SIGNOFF PASS aldabra_usx-eco_a: 32 passed`, own checks pass | 0, 0, 0, 0 | 251 | +0.0039 ns, +0.0402 ns | +2.960 ns setup (E18), +2.973 ns (clear) | 27 of 30, 20 of 20 in release 1.1; 27 of 30 and 19 to 20 of 20 in every run | `views/aldabra_usx_eco_a` |
-| B | ECO A, then the fast return of a strong input and `FASTRET_STATUS` | `SIGNOFF PASS aldabra_usx-rev_b: 32 passed`, own checks pass | 246, 76, 49, 28 (0.037% of 75,203, bound 701), the same in ECO B's own step against ECO A | 1,059 (811 in ECO B's step) | +0.0258 ns, +0.0333 ns | +0.259 ns setup (read data), +0.292 ns hold | 28 of 30, 20 of 20 in release 1.1 and in every run | `views/aldabra_usx_rev_b` |
+| A | base design, RTL 13550bd, layout of run r08 | `SIGNOFF PASS aldabra_usx: 31 passed`, own checks pass | | | +0.0038 ns, +0.0400 ns | | 27 of 30 and 20 of 20 in release 1.2; 27 to 28 of 30 and 19 to 20 of 20 over all runs | `views/aldabra_usx`, optimism +0.4 ps at most, pessimism 0.022 ns (`func`) and 0.048 ns (`shift`) at slow |
+| ECO A | sector outputs rounded half to even, metal-only from 56 spares beside the summers | `SIGNOFF PASS aldabra_usx-eco_a: 32 passed`, own checks pass | 0, 0, 0, 0 | 251 | +0.0039 ns, +0.0402 ns | +2.960 ns setup (E18), +2.973 ns (clear) | 27 of 30 and 20 of 20 in release 1.2; 27 of 30 and 19 to 20 of 20 in every run | `views/aldabra_usx_eco_a`, as A |
+| B | ECO A, then the fast return of a strong input and `FASTRET_STATUS` | `SIGNOFF PASS aldabra_usx-rev_b: 32 passed`, own checks pass | 246, 76, 49, 28 (0.037% of 75,203, bound 701), the same in ECO B's own step against ECO A | 1,059 (811 in ECO B's step) | +0.0258 ns, +0.0333 ns | +0.259 ns setup (read data), +0.292 ns hold | 27 of 30 and 20 of 20 in release 1.2; 27 to 28 of 30 and 20 of 20 over all runs | `views/aldabra_usx_rev_b`, as A within 0.1 ps |
 
 Each views folder holds the abstract with the antenna data of every signal pin,
 the pin list, the SDC of each mode and late and early Liberty views of `func`
-and `shift` at three corners, fitted to flat timing of that revision's layout
-(bb6ff2c). ECO A can go out alone as a metal revision. Release 1.1 signed off all three in
-one `make signoff SIGNOFF_FLAGS=--release` from a clean clone of 8f70fcf, equal
-to the working tree's `--record` runs at ec83dbe. Release 1.0 (37757df) also
-held the retired ECO B on revision A. Records *Release 1.1, sign-off from a
-clean checkout* and *Release 1.0, sign-off from a clean checkout* give them.
+and `shift` at three corners, fitted to flat timing of that revision's layout.
+ECO A can go out alone as a metal revision. Release 1.2 signed off all three
+in one `make signoff SIGNOFF_FLAGS=--release` from a clean clone of bb6ff2c,
+with layouts equal to release 1.1's (record *Release 1.2, sign-off from a clean
+checkout*). The survivors of each run are named under the weaknesses; which
+are drawn varies (record *Bench from random starts and the surviving
+mutants*). Earlier releases have records of their own.
 
 ## Closed and open
 
-All three revisions are signed off with every own check and handed over as
-committed views, and review rows B1 to B4 are covered. Run r08 fixed every class
+All three revisions are signed off with every own check in release 1.2 and
+handed over as committed views, fitted to flat timing in both modes and with
+antenna data in the abstract, and review rows B1 to B4 are covered. Run r08 fixed every class
 of miss that r06 left open (record *r08, wider east strip, clock trim and route
 ECO*). Nothing is open in sign-off (`signoff/pending` is empty), and the
 weaknesses below stand.
@@ -118,8 +121,8 @@ random-start runs (about 2 minutes), a chip-level antenna check of the
 committed abstract, `signoff run --only
 lock,design,bench,mutants,coverage`, and the flow through global placement with
 its checks and `signoff run --early`. `make signoff SIGNOFF_FLAGS=--release`
-signs off all three revisions outside CI, in 225 minutes from a clean clone in
-release 1.1.
+signs off all three revisions outside CI, in 289 minutes from a clean clone in
+release 1.2.
 
 You need OpenROAD, Yosys with `read_slang`, OpenROAD flow scripts
 (`$FLOW_HOME`), KLayout's Python module (`$PYTHON_EXE`), Verilator, Icarus
