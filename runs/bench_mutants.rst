@@ -151,13 +151,28 @@ Mutant figures by run
      - 28 of 30
      - 20 of 20
      - ``lane_present``, ``part_slot``
+   * - A
+     - release 1.2, clean clone of bb6ff2c
+     - 27 of 30
+     - 20 of 20
+     - ``write_data_q``, ``lane_present``, ``part_slot``
+   * - ECO A
+     - release 1.2, clean clone of bb6ff2c
+     - 27 of 30
+     - 20 of 20
+     - ``write_data_q``, ``lane_present``, ``part_slot``
+   * - B
+     - release 1.2, clean clone of bb6ff2c
+     - 27 of 30
+     - 20 of 20
+     - ``write_data_q``, ``lane_present``, ``part_slot``
    * - ECO B on revision A (retired)
      - release 1.0, one ``make signoff`` from a clean clone of e72ea40
      - 27 of 30
      - 19 of 20
      - ``write_data_q``, ``lane_present``, ``part_slot``
 
-Revision A thus caught 27 to 28 of 30, ECO A 27 of 30 and revision B 28 of 30,
+Revision A thus caught 27 to 28 of 30, ECO A 27 of 30 and revision B 27 to 28 of 30,
 with 19 or 20 of 20 in control. The third revision A row is the working
 tree's last sign-off of revision A before the release 1.1 clone, run without
 ``--record`` or ``--release``. Its RTL, bench, constraints and design file
