@@ -53,9 +53,11 @@ module usx_axil_slave (
   logic write_busy;
   logic write_waiting;
   logic write_start;
+  logic write_handshake;
   logic read_busy;
   logic read_waiting;
   logic read_start;
+  logic read_handshake;
 
   // Response toggle copies
   logic wr_resp_seen;
@@ -97,10 +99,14 @@ module usx_axil_slave (
   assign rd_resp_event = rd_resp_toggle ^ rd_resp_seen;
 
   // Ready is raised for exactly one cycle once the registered valids are
-  // seen. The master holds its valid until the handshake, so the handshake
-  // falls on the edge that ends that cycle.
-  assign write_start = !write_busy && aw_valid_q && w_valid_q && !core_in_reset;
-  assign read_start  = !read_busy && ar_valid_q && !core_in_reset;
+  // seen, and a request is passed on only if its valids are still high at the
+  // edge that ends that cycle. The valids are taken straight from the pins for
+  // that, as BREADY and RREADY are, because a master drops them while
+  // ARESETn is low, before this domain's reset arrives.
+  assign write_start     = !write_busy && aw_valid_q && w_valid_q && !core_in_reset;
+  assign write_handshake = s_axi_awvalid && s_axi_wvalid;
+  assign read_start      = !read_busy && ar_valid_q && !core_in_reset;
+  assign read_handshake  = s_axi_arvalid;
 
   // Write channel
   always_ff @(posedge axi_aclk or negedge axi_rst_n) begin
@@ -123,15 +129,20 @@ module usx_axil_slave (
         write_busy    <= 1'b1;
       end
 
-      // Pass the accepted write on
+      // Close both channels, and pass the write on at its handshake. Without
+      // one no transfer took place, and the channel is free again.
       if (s_axi_awready) begin
         s_axi_awready <= 1'b0;
         s_axi_wready  <= 1'b0;
-        wr_toggle     <= !wr_toggle;
-        wr_addr       <= aw_addr_q;
-        wr_data       <= w_data_q;
-        wr_strb_full  <= &w_strb_q;
-        write_waiting <= 1'b1;
+        if (write_handshake) begin
+          wr_toggle     <= !wr_toggle;
+          wr_addr       <= aw_addr_q;
+          wr_data       <= w_data_q;
+          wr_strb_full  <= &w_strb_q;
+          write_waiting <= 1'b1;
+        end else begin
+          write_busy    <= 1'b0;
+        end
       end
 
       // Take the response, or answer SLVERR once core reset is seen. The
@@ -169,12 +180,16 @@ module usx_axil_slave (
         read_busy     <= 1'b1;
       end
 
-      // Pass the accepted read on
+      // Close the channel, and pass the read on at its handshake
       if (s_axi_arready) begin
         s_axi_arready <= 1'b0;
-        rd_toggle     <= !rd_toggle;
-        rd_addr       <= ar_addr_q;
-        read_waiting  <= 1'b1;
+        if (read_handshake) begin
+          rd_toggle    <= !rd_toggle;
+          rd_addr      <= ar_addr_q;
+          read_waiting <= 1'b1;
+        end else begin
+          read_busy    <= 1'b0;
+        end
       end
 
       // Take the response

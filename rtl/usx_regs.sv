@@ -208,9 +208,12 @@ module usx_regs #(
     end else begin
       table_write    <= write_enable && write_shadow && lane_present;
       commit_request <= write_enable && write_commit;
+      // A commit waits from the cycle in which the route sequencer sees its
+      // request, so only a copy decided from then on answers it. A copy decided
+      // at the edge that registers the request served an earlier commit.
       // A commit whose write was cut off by axi reset is still carried out,
       // but its response is dropped so that it cannot answer a later write.
-      if (write_enable && write_commit) begin
+      if (commit_request) begin
         commit_wait <= 1'b1;
       end else if (commit_done || axi_in_reset) begin
         commit_wait <= 1'b0;
