@@ -156,12 +156,20 @@ The slave implements AXI4-Lite with these signals: ``s_axi_awvalid``,
 ``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``. There are no protection
 signals. Address bits 1:0 are ignored.
 
-Every ``s_axi_*`` input and output is registered on ``axi_aclk`` at the
-boundary. The slave holds one write and one read at a time. A write is accepted
-when both its address and its data have arrived, and no further write is
+Every ``s_axi_*`` output is driven by an ``axi_aclk`` register, and every
+input except ``s_axi_bready`` and ``s_axi_rready`` is registered on
+``axi_aclk`` at the boundary. Those two, and ``s_axi_awvalid``,
+``s_axi_wvalid`` and ``s_axi_arvalid`` beside their boundary registers, act on
+the handshake registers straight from their pins, so that a transfer takes
+place exactly at an edge where its valid and its ready are both high.
+
+The slave holds one write and one read at a time. A write's address and data
+are accepted at the same edge, once both have arrived, and no further write is
 accepted until its response has been taken. Reads work alike and are
 independent of writes. Each accepted request reaches the ``clk`` domain as a
-single-cycle pulse and acts exactly once.
+single-cycle pulse and acts exactly once. A write whose handshake falls on
+``clk`` edge A acts at edge A+2 (a shadow table entry at A+3), and a read whose
+handshake falls on edge A returns the state after edge A+1.
 
 Responses are OKAY (``2'b00``) or SLVERR (``2'b10``). SLVERR is returned for:
 
@@ -299,8 +307,17 @@ Requests that meet
    * - A write to ``STATUS`` in the cycle in which hardware sets a bit
      - The bit ends set. Setting wins over clearing.
    * - A shadow write while a commit is pending
-     - Cannot be accepted, because the commit write is the slave's one
-       outstanding write until its response, which is held until the boundary.
+     - Cannot be accepted in normal operation, because the commit write is the
+       slave's one outstanding write until its response, which is held until
+       the boundary. After ``axi_aresetn`` alone, a commit already passed to the
+       ``clk`` domain stays pending while the slave accepts new writes, and a
+       shadow write may or may not be in that commit's copy. The check runs on
+       the copied data. After an AXI reset, read ``STATUS.COMMIT_PENDING`` as 0
+       before you write the shadow table.
+   * - A commit accepted while an earlier one is still pending in the ``clk``
+       domain (possible only after ``axi_aresetn`` alone)
+     - Is checked, copied and answered at the first boundary after it acts,
+       together with the earlier one if that is still pending.
    * - A read while a commit is pending
      - Is answered normally. ``STATUS.COMMIT_PENDING`` reads 1 and
        ``STATUS.COMMIT_REFUSED`` still shows the result of earlier commits.

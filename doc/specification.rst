@@ -89,10 +89,11 @@ The cycle in which the strobe is sampled is phase 0 of the frame.
 Frame lock
    After ``rst_n`` the frame counter is unlocked. Nothing is written to the
    buffers and every ``ul_out_valid`` stays low. The first strobe locks the
-   counter without error, and buffer writes, fill counts and outputs start with
-   that strobe's frame. The first two ``clk`` edges that sample ``rst_n`` high
-   still hold the logic in reset, because of the synchronizer. A strobe is
-   accepted from the third such edge on.
+   counter without error and sets ``STATUS.LOCKED`` at its edge E0. Buffer
+   writes, fill counts and outputs start with that strobe's frame. The first
+   two ``clk`` edges that sample ``rst_n`` high still hold the logic in reset,
+   because of the synchronizer. A strobe is accepted from the third such edge
+   on.
 
 Locked operation
    The counter then runs freely with a period of nine cycles, whether or not
@@ -108,8 +109,8 @@ Missing strobe
 
 Early or late strobe
    A strobe at any phase other than 0 realigns the counter to that strobe and
-   sets ``STATUS.REALIGN``. The realigning strobe's sample is written and its
-   frame proceeds normally.
+   sets ``STATUS.REALIGN`` at edge E1 after its own edge E0. The realigning
+   strobe's sample is written and its frame proceeds normally.
 
 Dropped frames
    A frame is output unless the next strobe comes fewer than nine cycles after
@@ -153,14 +154,17 @@ emits zero.
 
 Table commit
    Software writes the shadow table and then writes ``COMMIT``. While the frame
-   counter is locked, the shadow table is checked and copied to the active table
-   at the next frame boundary, after the table is read for slot 7 of one frame
-   and before it is read for slot 0 of the next, and the commit write is
-   answered then. The boundary comes within nine cycles because the locked
-   counter keeps running when strobes stop. A realigning strobe restarts the
-   frame, so the boundary then comes within nine cycles of the last realigning
-   strobe. While the counter is unlocked the check and copy take place at once. Every frame's eight slots are read with one table,
-   because each slot's gain and sector travel down the pipeline with its sample.
+   counter is locked, the shadow table is checked and copied to the active
+   table at the next frame boundary, and the commit write is answered then. The
+   copy is made at edge E8 of the frame in progress, at which the counter
+   enters phase 8, or at that edge of the running count when no strobe came, so
+   the next frame is the first one read with the new table. The boundary comes
+   within nine cycles because the locked counter keeps running when strobes
+   stop. A realigning strobe restarts the frame, so the boundary then comes
+   within nine cycles of the last realigning strobe. While the counter is
+   unlocked the check and copy take place at once. Every frame's eight slots
+   are read with one table, because each slot's gain and sector travel down the
+   pipeline with its sample.
 
 Conflict check
    A commit in which two enabled entries of one slot name the same input is
@@ -180,16 +184,19 @@ Power of a sample
 
 Input estimate
    For each strobe, the raw sample of input ``i`` (zero if its valid was low),
-   before squelch scaling, updates ``P_in[i] = P_in[i] - (P_in[i] >> 6) + (p >> 6)``.
-   The estimate is 32 bits, starts at zero after ``rst_n`` and averages over about
-   64 samples. A sample updates inputs ``2j`` and ``2j + 1`` (``j`` = 0 to 3)
-   if the next strobe comes more than ``j`` cycles after its own, and leaves
-   them out otherwise. With strobes four or more cycles apart every input is
-   updated.
+   before squelch scaling, updates
+   ``P_in[i] = P_in[i] - (P_in[i] >> 6) + (p >> 6)``. The estimate is 32 bits,
+   starts at zero after ``rst_n`` and averages over about 64 samples. A sample
+   updates inputs ``2j`` and ``2j + 1`` (``j`` = 0 to 3) if the next strobe
+   comes more than ``j`` cycles after its own, and leaves them out otherwise.
+   With strobes four or more cycles apart every input is updated. ``P_in`` of
+   inputs ``2j`` and ``2j + 1`` is registered together with their ``p`` at edge
+   E3+j after the strobe edge E0.
 
 Sector estimate
    Each sector output sample updates ``P_sec[k]`` in the same way, from its
-   rounded and saturated value.
+   rounded and saturated value. ``P_sec[k]`` is registered at edge E22+k after
+   the frame's strobe edge E0.
 
 Strong input
    Every ``clk`` cycle the squelch loop registers a flag ``s[i]`` for each
@@ -239,8 +246,11 @@ Timing
    decision can miss the last sector update.
 
 Squelch disabled
-   While ``CTRL.SQUELCH_EN`` is clear, every factor is 256 and every mute flag is
-   clear. The estimators keep running.
+   While ``CTRL.SQUELCH_EN`` is clear, every factor is 256 and every mute flag
+   is clear. The estimators keep running. The factors become 256 and the mute
+   flags clear one edge after the write that clears ``SQUELCH_EN`` acts (edge
+   A+3 for a handshake at edge A), so a strobe sampled at that edge is still
+   scaled by the old factors.
 
 Because a muted input only returns when its own estimate reaches its unmute
 threshold, muting that brings a sector below its target does not bring the input
@@ -311,7 +321,9 @@ that the other domain is about to capture. Both clocks run during reset.
        Uplink inputs are ignored and ``ul_out_valid`` is low while it lasts.
        An AXI4-Lite transfer that has been accepted and not answered is
        answered with SLVERR, and no new transfer is accepted until it ends. The
-       downlink keeps flowing.
+       reset takes effect at the second ``clk`` edge that samples the pin low,
+       and a transfer that the ``clk`` domain answered before then may keep its
+       normal response. The downlink keeps flowing.
    * - ``axi_aresetn``
      - 4 ``axi_aclk`` cycles
      - Clears the AXI4-Lite slave. ``BVALID`` and ``RVALID`` fall and no
