@@ -38,7 +38,7 @@ and gave the same figures, apart from the rows that name them.
 | Die area, frozen outline | 2,701,000 to 2,742,000 um2 | 2,728,393 um2 (1351.68 x 2018.52 um) | r08, 37757df |
 | Utilization | 46% at floorplan | 46.4% at floorplan, 56.0% routed | r08, 37757df |
 | Outline | east and west edges 1.5 x north and south | core 1336.32 x 2003.40 um | r08, 37757df |
-| Placed instances | about 70,000 (corrected plan) | 75,203 routed, without fill | r08, 37757df |
+| Placed instances | about 33,000 | missed: 75,203 routed, without fill, because the kit has no full-adder cell and the squelch loop's comparators and threshold registers were outside the estimate, at `LANES = 2` | r08, 37757df |
 | SRAM clock lead, slow corner | 0.25 to 0.55 ns | 0.374 to 0.449 ns (releases 1.1 and 1.2; run r08's record gives 0.373 for the same layout) | `make measure-clocks`, r08 |
 | `clk` to `axi_aclk` insertion offset | within 0.15 ns | +0.008 ns slow, +0.064 ns fast | `make measure-clocks`, r08 |
 | ECO A margins, slow corner | 0.5 ns on the clear path, 2 ns at E18 | 3.598 ns, 3.566 ns | `make measure-clocks`, r08 |
@@ -71,8 +71,10 @@ All three revisions are signed off with every own check in release 1.2 and
 handed over as committed views, fitted to flat timing in both modes and with
 antenna data in the abstract, and review rows B1 to B4 are covered. Run r08 fixed every class
 of miss that r06 left open (record *r08, wider east strip, clock trim and route
-ECO*). Nothing is open in sign-off (`signoff/pending` is empty), and the
-weaknesses below stand.
+ECO*). The size target is open: the block has 75,203 placed instances
+against about 33,000, 2.3 times the size that the chip was planned around
+(row `placed_instances` in `signoff/pending`, and *Aldabra-USX
+specification*, *Planned size*). Nothing else is open, and the weaknesses below stand.
 
 ## Known weaknesses
 
