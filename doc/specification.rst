@@ -544,7 +544,7 @@ base layers (every cell and its place, the SRAMs and fill included), the clock
 tree, the pins, the pin order and the outline.
 
 To build ECO A, run ``make eco-a`` after revision A's GDS. It runs the layout
-script on revision A's routed database at two threads and writes the
+script on revision A's routed database at four threads and writes the
 database, DEF, netlist, parasitics and GDS to ``build/eco_a/final``. ``make
 signoff-eco-a`` then patches a copy of the RTL in ``build/eco_a/rtl`` with
 ``eco/eco_a/round_half_even.patch``, synthesizes it with revision A's
@@ -648,7 +648,7 @@ Revision B
 
 To build revision B, run ``make rev-b``. It depends on ECO A's final database,
 so ECO A is built first and revision B is built again whenever ECO A changes.
-It runs ``flow/scripts/eco_b.tcl`` on ECO A's final database at four threads,
+It runs ``flow/scripts/eco_b.tcl`` on ECO A's final database at eight threads,
 then the main flow's route ECO, fill and final stages, and writes the
 database, DEF, netlist, parasitics and GDS to ``build/rev_b/final``. ``make
 signoff-rev-b`` patches a copy of the RTL in ``build/rev_b/rtl`` with ECO A's

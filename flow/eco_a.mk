@@ -3,7 +3,7 @@
 ECO_A_DIR = build/eco_a
 ECO_A_PATCH = eco/eco_a/round_half_even.patch
 ECO_A_CONFIG = signoff/aldabra_usx_eco_a.toml
-ECO_A_THREADS = 2
+ECO_A_THREADS = 4
 
 # Revision A's routed database is the start. ECO_A_START may name another copy of it.
 ECO_A_START ?= $(FINAL_ODB)

@@ -10,7 +10,7 @@ REV_B_ODB = $(REV_B_FINAL)/$(DESIGN_NAME).odb
 REV_B_DEF = $(REV_B_FINAL)/$(DESIGN_NAME).def
 REV_B_GDS = $(REV_B_FINAL)/$(DESIGN_NAME).gds
 REV_B_CONFIG = signoff/aldabra_usx_rev_b.toml
-REV_B_THREADS = 4
+REV_B_THREADS = 8
 
 # The layout starts from ECO A's final database, which is a prerequisite, so that revision B
 # is built again whenever ECO A changes. Sign-off's frozen table compares revision B with
