@@ -28,9 +28,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# Removing a buffer from a routed net stops the incremental global route with GRT-0703 (no
+# segment at the pin position), so the setup repair here only sizes, swaps, clones and splits.
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone,split"
+repair_timing -setup -skip_last_gasp -sequence "sizeup,swap,clone,split"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # Hold buffers at the SRAM data inputs drove them past their slew limit, so the design rules
