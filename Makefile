@@ -131,22 +131,22 @@ $(DB_DIR)/5_2_detail_route.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/detai
 		$(DB_DIR)/5_1_global_route.odb)
 	$(call run_stage,detail_route)
 
-$(DB_DIR)/5_3_route_repair.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/route_repair.tcl \
+$(DB_DIR)/5_3_route_repair.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/route_repair.tcl flow/scripts/incremental_route.tcl \
 		$(DB_DIR)/5_2_detail_route.odb)
 	$(call run_stage,route_repair)
 
-$(DB_DIR)/5_4_shift_hold_route.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/shift_hold_route.tcl \
+$(DB_DIR)/5_4_shift_hold_route.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/shift_hold_route.tcl flow/scripts/incremental_route.tcl \
 		flow/scripts/route_eco_extract.tcl \
 		$(DB_DIR)/5_3_route_repair.odb)
 	$(call run_stage,shift_hold_route)
 
 # SRAM clock taps and the axi_aclk delay chain, trimmed on the extracted clock trees
-$(DB_DIR)/5_5_clock_trim.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/clock_trim.tcl \
+$(DB_DIR)/5_5_clock_trim.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/clock_trim.tcl flow/scripts/incremental_route.tcl \
 		$(DB_DIR)/5_4_shift_hold_route.odb)
 	$(call run_stage,clock_trim)
 
 # Last violations, mended by edits on the routed database
-$(DB_DIR)/5_6_route_eco.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/route_eco.tcl \
+$(DB_DIR)/5_6_route_eco.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/route_eco.tcl flow/scripts/incremental_route.tcl \
 		flow/scripts/route_eco_extract.tcl flow/scripts/route_eco_timing.tcl \
 		$(DB_DIR)/5_5_clock_trim.odb)
 	$(call run_stage,route_eco)

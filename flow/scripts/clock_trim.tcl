@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/incremental_route.tcl
 set script [file normalize [info script]]
 
 # Pin the thread count, since the router's result depends on it

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 rename set_thread_count flow_set_thread_count
 proc set_thread_count {count} {}
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/incremental_route.tcl
 rename set_thread_count {}
 rename flow_set_thread_count set_thread_count
 set_thread_count $::env(ECO_THREADS)

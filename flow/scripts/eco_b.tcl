@@ -3,6 +3,7 @@
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/incremental_route.tcl
 set_thread_count $::env(ECO_B_THREADS)
 
 set eco $::env(FLOW_DIR)

@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/incremental_route.tcl
 
 # Pin the thread count, since the router's result depends on it
 set_thread_count 4

@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/incremental_route.tcl
 read_db $results/5_2_detail_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -20,6 +21,7 @@ report_corners "detailed route, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set before [net_pins]
+set places [placed_cells]
 
 # Design rules, setup and hold on the extracted parasitics. Nets that the repair touches are
 # estimated from their placement until they are routed again.
@@ -39,7 +41,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 # are repaired once more after the hold repair
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_connect
-detailed_placement
+legalize_new_cells $places
 
 # Route the changed nets again
 reroute_changed_nets $before route_repair

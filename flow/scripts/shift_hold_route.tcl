@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/incremental_route.tcl
 read_db $results/5_3_route_repair.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
