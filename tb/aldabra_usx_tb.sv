@@ -45,6 +45,10 @@ module aldabra_usx_tb;
   // A two-stage synchronizer lets the logic run at the third clk edge after a reset pin rises.
   localparam int RELEASE_EDGES = 3;
 
+  // A write acts two clk edges after its handshake, and a commit is copied at edge E8 of the frame in progress
+  localparam int WRITE_ACT_EDGES = 2;
+  localparam int COPY_PHASE = 8;
+
   // An OKAY may still arrive this many clk cycles after rst_n falls, from a request answered before the reset acted.
   localparam int OKAY_WINDOW = 12;
 
@@ -992,6 +996,13 @@ module aldabra_usx_tb;
   // The AXI4-Lite master has one issuer and one responder per channel, so that a request can be presented while
   // the previous one waits for its response.
 
+  // Drop every request valid as soon as axi_aresetn falls, as an AXI master must while ARESETn is low
+  always @(negedge axi_aresetn) begin
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+  end
+
   task automatic post_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
                             output int ticket);
     request_t request;
@@ -1372,12 +1383,13 @@ module aldabra_usx_tb;
     int expect_response;
     expect_response = strobes == 4'hF ? OKAY : SLVERR;
 
-    // Write cut by axi_aresetn, acted once or not at all
+    // Write cut by axi_aresetn. Without a handshake no transfer took place and the register keeps its value.
+    // After one, the write acted once or not at all.
     if (response == NO_RESPONSE) begin
       if (axi_epoch == axi_before)
         return;
       cut_lost++;
-      if (core_epoch == core_before && strobes == 4'hF) begin
+      if (accepted >= 0 && core_epoch == core_before && strobes == 4'hF) begin
         uncertain_valid = 1;
         uncertain_address = address;
         uncertain_old = old_value;
@@ -2067,6 +2079,7 @@ module aldabra_usx_tb;
       end
     join
     resolve_uncertain();
+    check_register(target);
 
     // A late replay of the cut write would overwrite this value
     new_value = $urandom();
@@ -2258,6 +2271,271 @@ module aldabra_usx_tb;
     write_register(ADDR_STATUS, 32'h3);
   endtask
 
+  // Entry 4 is enabled (sector 2, input 4, delay 2), so a stray copy of it shows in the outputs. Entry 5 stays
+  // disabled, so a copy of it shows only in ACTIVE_ROUTE[5].
+  localparam int HELD_ENTRY = 4;
+  localparam logic [31:0] HELD_ROUTE = 32'h8000_2402;
+  localparam logic [31:0] HELD_ROUTE_OFF = 32'h0000_2402;
+  localparam int SPARE_ENTRY = 5;
+  localparam logic [31:0] SPARE_ROUTE = 32'h0000_1305;
+
+  // Cycles from the handshake of a commit copied at once to its response, the least that any commit takes
+  longint commit_turnaround;
+
+  // Cycles from presenting a write to its handshake
+  longint handshake_lag;
+
+  // Commit a known table while the counter is unlocked after rst_n
+  task automatic known_table();
+    int response;
+    int core_before;
+    longint accepted;
+    longint answered;
+    drain();
+    pulse_reset(CORE, CORE_RESET_MIN);
+    wait_clk(RELEASE_EDGES + 2);
+    set_entry(0, route_word(1, 0, 1, 0), random_gain());
+    set_entry(HELD_ENTRY, HELD_ROUTE, random_gain());
+    set_entry(SPARE_ENTRY, SPARE_ROUTE, random_gain());
+    set_entry(8, route_word(1, 3, 6, 1), random_gain());
+    core_before = core_epoch;
+    axi_write(ADDR_COMMIT, $urandom(), 4'hF, response, accepted, answered);
+    finish_commit(0, response, core_before, accepted, answered);
+    commit_turnaround = answered - accepted;
+    handshake_lag = accepted - wr_issue_edge;
+    $display("resets: unlocked commit answered %0d cycles after its handshake, %0d after it was presented",
+             commit_turnaround, answered - wr_issue_edge);
+    start_strobes();
+    wait_frames(3);
+  endtask
+
+  // Write of CTRL or COMMIT abandoned by axi_aresetn in its ready cycle, with a read of CTRL beside the write of
+  // CTRL. The pin falls offset cycles after the request is presented, after the edge that raises ready.
+  task automatic abandoned_request(input bit is_commit, input int offset);
+    logic [11:0] address;
+    logic [31:0] old_value;
+    logic [31:0] data;
+    logic [31:0] route;
+    int response;
+    int read_response;
+    int core_before;
+    int axi_before;
+    int count;
+    longint accepted;
+    longint answered;
+    longint read_accepted;
+    longint read_answered;
+    longint fall_edge;
+    string request_text;
+    string register_text;
+
+    // Make the write visible if it acts
+    if (is_commit) begin
+      address = ADDR_COMMIT;
+      request_text = "commit";
+      register_text = "ACTIVE_ROUTE[5]";
+      route = shadow_route[SPARE_ENTRY];
+      route[7:0] = route[7:0] + 8'd1;
+      set_entry(SPARE_ENTRY, route, shadow_gain[SPARE_ENTRY]);
+      old_value = active_route[SPARE_ENTRY];
+    end else begin
+      address = ADDR_CTRL;
+      request_text = "CTRL write and read";
+      register_text = "CTRL";
+      if (reg_ctrl != CTRL_RESET)
+        write_register(ADDR_CTRL, CTRL_RESET);
+      old_value = reg_ctrl;
+    end
+    wait_clk(4);
+
+    // Present the request, then drop axi_aresetn while ready is high
+    core_before = core_epoch;
+    axi_before = axi_epoch;
+    count = wr_issue_count;
+    read_response = NO_RESPONSE;
+    read_accepted = -1;
+    fork
+      axi_write(address, 32'h0000_3801, 4'hF, response, accepted, answered);
+      if (!is_commit)
+        axi_read(ADDR_CTRL, data, read_response, read_accepted, read_answered);
+      begin
+        wait (wr_issue_count != count);
+        @(negedge clk);
+        while (cycle < wr_issue_edge + offset)
+          @(negedge clk);
+        if (!(s_axi_awready && s_axi_wready && s_axi_awvalid && s_axi_wvalid))
+          error($sformatf("write to %h: ready not high %0d cycles after it was presented", address, offset));
+        if (!is_commit && !(s_axi_arready && s_axi_arvalid))
+          error($sformatf("read of CTRL: ready not high %0d cycles after it was presented", offset));
+        fall_edge = cycle;
+        pulse_reset(AXI, AXI_RESET_MIN);
+      end
+    join
+    $display("resets: %s abandoned, axi_aresetn falling after edge %0d, %0d cycles after presenting", request_text,
+             fall_edge, fall_edge - wr_issue_edge);
+
+    // Expect neither a handshake nor a response
+    judge_write(address, 32'h0000_3801, 4'hF, old_value, core_before, axi_before, response, accepted, answered);
+    if (response != NO_RESPONSE || accepted >= 0)
+      error($sformatf("abandoned write: handshake at %0d and response %0d, expected neither", accepted, response));
+    if (!is_commit && (read_response != NO_RESPONSE || read_accepted >= 0))
+      error($sformatf("abandoned read: handshake at %0d and response %0d, expected neither", read_accepted,
+                      read_response));
+
+    // Read back after the reset and after two more frames
+    for (int round = 0; round < 2; round++) begin
+      axi_read(is_commit ? ADDR_ACTIVE + 12'(8 * SPARE_ENTRY) : ADDR_CTRL, data, response, accepted, answered);
+      if (response != OKAY)
+        error($sformatf("read of %s after the abandoned request answered %0d", register_text, response));
+      else if (data !== old_value)
+        error($sformatf("%s reads %h %0d cycles after the abandoned request, expected %h", register_text, data,
+                        answered - fall_edge, old_value));
+      else
+        $display("resets: %s reads %h %0d cycles later", register_text, data, answered - fall_edge);
+      wait_frames(2);
+    end
+  endtask
+
+  // Strobe plan of second_commit
+  longint hold_pause;
+  bit hold_release;
+  bit second_answered;
+
+  // Send strobes two cycles apart, so that each one realigns the counter and a pending commit waits. The strobe
+  // after the pause comes ten cycles later, which lets the one copy at edge E8 of the pause strobe through.
+  // Stop when released, or 24 cycles after the pause if the second commit is still unanswered, so that it gets
+  // a copy of its own.
+  task automatic hold_strobes();
+    int count;
+    count = strobes_sent;
+    while (!hold_release && !(hold_pause >= 0 && !second_answered && cycle >= hold_pause + 24)) begin
+      @(negedge clk);
+      if (strobes_sent != count) begin
+        count = strobes_sent;
+        if (last_sent_edge == hold_pause)
+          next_strobe = hold_pause + 10;
+        else if (hold_pause > last_sent_edge && hold_pause < last_sent_edge + 2)
+          next_strobe = hold_pause;
+        else
+          next_strobe = last_sent_edge + 2;
+      end
+    end
+    strobe_on = 0;
+  endtask
+
+  // A commit left pending by axi_aresetn is copied at edge E8 of the pause strobe. A second commit acts shift
+  // cycles after that copy, and only a copy after the edge at which it acts may answer it.
+  task automatic second_commit(input int shift);
+    int response;
+    int first_response;
+    int core_before;
+    int count;
+    longint accepted;
+    longint answered;
+    longint first_accepted;
+    longint first_answered;
+    longint strobe_edge;
+    longint present_edge;
+    longint act_edge;
+    longint copy_edge;
+    longint served_edge;
+    longint expected_answer;
+    logic [31:0] status;
+    logic [31:0] data;
+    int read_response;
+    longint read_accepted;
+    longint read_answered;
+
+    // Enable entry 4 in the shadow table, as in the active one
+    set_entry(HELD_ENTRY, HELD_ROUTE, shadow_gain[HELD_ENTRY]);
+
+    // Hold the boundary off, then cut the first commit with axi_aresetn
+    hold_pause = -1;
+    hold_release = 0;
+    second_answered = 0;
+    start_strobes();
+    fork
+      hold_strobes();
+    join_none
+    wait_strobe(strobe_edge);
+    wait_strobe(strobe_edge);
+    open_commit_window();
+    count = wr_accept_count;
+    fork
+      axi_write(ADDR_COMMIT, $urandom(), 4'hF, first_response, first_accepted, first_answered);
+      begin
+        wait (wr_accept_count != count);
+        @(negedge clk);
+        pulse_reset(AXI, AXI_RESET_MIN);
+      end
+    join
+    if (first_response != NO_RESPONSE)
+      error($sformatf("second_commit: first commit cut by axi_aresetn answered %0d", first_response));
+
+    // Write a shadow gain, which the pending copy takes
+    write_register(ADDR_SHADOW + 12'(8 * HELD_ENTRY + 4), random_gain());
+    open_commit_window();
+
+    // Plan the second commit on an axi_aclk edge, and the pause strobe from it
+    @(negedge clk);
+    present_edge = cycle + (axi_aclk ? 2 : 1);
+    while (present_edge < cycle + 10)
+      present_edge += 2;
+    act_edge = present_edge + handshake_lag + WRITE_ACT_EDGES;
+    copy_edge = act_edge - shift;
+    hold_pause = copy_edge - COPY_PHASE;
+    if (next_strobe > hold_pause)
+      next_strobe = hold_pause;
+
+    // Present the second commit
+    while (cycle < present_edge - 1)
+      @(negedge clk);
+    core_before = core_epoch;
+    axi_write(ADDR_COMMIT, $urandom(), 4'hF, response, accepted, answered);
+    second_answered = 1;
+    if (wr_issue_edge != present_edge || accepted != present_edge + handshake_lag)
+      error($sformatf("second_commit: commit presented at %0d with its handshake at %0d, planned %0d and %0d",
+                      wr_issue_edge, accepted, present_edge, present_edge + handshake_lag));
+    finish_commit(0, response, core_before, accepted, answered);
+
+    // Check the copy that answered it. The response is taken at an axi_aclk edge, so a copy one clk cycle later
+    // than an unlocked commit's is still answered at the same edge.
+    served_edge = shift < 0 ? copy_edge : last_sent_edge + COPY_PHASE;
+    expected_answer = accepted + commit_turnaround + 2 * ((served_edge - act_edge - 1) / 2);
+    if (answered - accepted < commit_turnaround)
+      error($sformatf("second_commit: answered %0d cycles after its handshake, expected at least %0d",
+                      answered - accepted, commit_turnaround));
+    else if (answered != expected_answer)
+      error($sformatf("second_commit: answered at %0d, expected %0d from the copy at %0d", answered,
+                      expected_answer, served_edge));
+
+    // Clear entry 4 in the shadow table only, then read STATUS
+    write_register(ADDR_SHADOW + 12'(8 * HELD_ENTRY), HELD_ROUTE_OFF);
+    axi_read(ADDR_STATUS, status, read_response, read_accepted, read_answered);
+    if (read_response != OKAY)
+      error($sformatf("second_commit: STATUS read answered %0d", read_response));
+    else if (status[9])
+      error($sformatf("second_commit: STATUS reads %h after the commit response, expected COMMIT_PENDING 0",
+                      status));
+    else if (status !== status_value())
+      error($sformatf("second_commit: STATUS reads %h, expected %h", status, status_value()));
+
+    // Stop the strobes, then look for a copy without a commit
+    hold_release = 1;
+    wait (!strobe_on);
+    wait_frames(4);
+    axi_read(ADDR_ACTIVE + 12'(8 * HELD_ENTRY), data, read_response, read_accepted, read_answered);
+    if (read_response != OKAY)
+      error($sformatf("second_commit: ACTIVE_ROUTE[4] read answered %0d", read_response));
+    else if (data !== HELD_ROUTE)
+      error($sformatf("second_commit: ACTIVE_ROUTE[4] reads %h %0d cycles after the last strobe, expected %h",
+                      data, read_answered - last_sent_edge, HELD_ROUTE));
+    $display("resets: second commit acting at %0d, %0d after the pending copy at %0d, answered after %0d cycles",
+             act_edge, shift, copy_edge, answered - accepted);
+    $display("resets: copy for it expected at %0d, then STATUS %h and ACTIVE_ROUTE[4] %h", served_edge, status,
+             data);
+  endtask
+
   task automatic test_resets();
     int kinds [3];
     kinds = '{CORE, AXI, BOTH};
@@ -2363,6 +2641,19 @@ module aldabra_usx_tb;
                  refuse, offset + FRAME - 1);
         commit_axi_cut(offset, refuse != 0);
       end
+
+    // Abandon requests with axi_aresetn in their ready cycle, before the handshake
+    $display("resets: rst_n, then a known table for the abandoned requests and the late commits");
+    known_table();
+    for (int offset = 4; offset < 6; offset++) begin
+      abandoned_request(0, offset);
+      abandoned_request(1, offset);
+    end
+
+    // Sweep a second commit across the copy of a commit left pending by axi_aresetn
+    for (int shift = -4; shift <= 4; shift++)
+      second_commit(shift);
+    write_register(ADDR_STATUS, 32'h3);
     start_strobes();
     check_registers();
   endtask
