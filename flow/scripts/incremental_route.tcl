@@ -12,6 +12,13 @@ proc global_route {args} {
     global_route_stock {*}$args
 }
 
+# The antenna repair routes its nets globally again. Without the same allowance it marks their
+# guides as congested there, and the detailed router then refuses them (DRT-0352).
+rename repair_antennas repair_antennas_stock
+proc repair_antennas {args} {
+    repair_antennas_stock {*}$args -allow_congestion
+}
+
 # Cells with their master and place, to find those that a repair added, sized or moved
 proc placed_cells {} {
     set places {}
