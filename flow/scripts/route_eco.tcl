@@ -241,30 +241,45 @@ proc mend_driver {pin_name reason} {
     puts "route_eco: $reason, placed [get_full_name $buffer] at the $master driver"
 }
 
-# Slowest stage of a failing setup path whose driver also feeds loads off the path, where
-# each of those loads has the slack to wait for a buffer, as {driver pin, stage delay, loads}
-set isolate_slack 0.15
-proc shared_stage {path} {
+# Stages of a failing setup path whose driver also feeds loads off the path, as {driver pin,
+# stage delay, loads}. Their loads' slack is read only once every path has been read, because
+# a slack query updates the required times and frees the paths still held (signal 11).
+proc shared_stages {path} {
     set points [get_property $path points]
-    set best {}
+    set found {}
     for {set index 1} {$index < [llength $points] - 1} {incr index} {
         set pin [get_property [lindex $points $index] pin]
         if {[get_property $pin direction] ne "output"} continue
         set next [get_full_name [get_property [lindex $points [expr {$index + 1}]] pin]]
         set loads {}
         foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-            if {[get_full_name $load] eq $next} continue
-            if {[get_property $load slack_max] < $::isolate_slack} {
-                set loads {}
-                break
+            if {[get_full_name $load] ne $next} {
+                lappend loads $load
             }
-            lappend loads $load
         }
         if {![llength $loads]} continue
         set delay [expr {[get_property [lindex $points [expr {$index + 1}]] arrival]
             - [get_property [lindex $points [expr {$index - 1}]] arrival]}]
-        if {![llength $best] || $delay > [lindex $best 1]} {
-            set best [list [get_full_name $pin] $delay $loads]
+        lappend found [list [get_full_name $pin] $delay $loads]
+    }
+    return $found
+}
+
+# Slowest of those stages where each load off the path has the slack to wait for a buffer
+set isolate_slack 0.15
+proc pick_shared_stage {stages} {
+    set best {}
+    foreach stage $stages {
+        lassign $stage pin delay loads
+        set ready 1
+        foreach load $loads {
+            if {[get_property $load slack_max] < $::isolate_slack} {
+                set ready 0
+                break
+            }
+        }
+        if {$ready && (![llength $best] || $delay > [lindex $best 1])} {
+            set best $stage
         }
     }
     return $best
@@ -276,20 +291,14 @@ proc shared_stage {path} {
 proc mend_setup {} {
     set stages {}
     set shared {}
+    set unweak {}
     foreach corner $::env(CORNERS) {
         foreach path [find_timing_paths -path_delay max -corner $corner -slack_max 0 \
             -group_path_count 1000 -endpoint_path_count 1] {
             set endpoint [get_full_name [get_property $path endpoint]]
             set weak [weak_stages $path]
             if {![llength $weak]} {
-                set stage [shared_stage $path]
-                if {![llength $stage]} {
-                    puts "route_eco: setup at $endpoint has no weak driver on its path, left as it is"
-                } elseif {![dict exists $shared [lindex $stage 0]]} {
-                    dict set shared [lindex $stage 0] [list [lindex $stage 2] [format \
-                        "setup at %s, %s takes %.3f ns with no weak driver on the path" \
-                        $endpoint [lindex $stage 0] [lindex $stage 1]]]
-                }
+                lappend unweak [list $endpoint [shared_stages $path]]
             }
             foreach stage $weak {
                 lassign $stage pin delay slew
@@ -298,6 +307,17 @@ proc mend_setup {} {
                         $endpoint $pin $delay $slew]
                 }
             }
+        }
+    }
+    foreach row $unweak {
+        lassign $row endpoint found
+        set stage [pick_shared_stage $found]
+        if {![llength $stage]} {
+            puts "route_eco: setup at $endpoint has no weak driver on its path, left as it is"
+        } elseif {![dict exists $shared [lindex $stage 0]]} {
+            dict set shared [lindex $stage 0] [list [lindex $stage 2] [format \
+                "setup at %s, %s takes %.3f ns with no weak driver on the path" \
+                $endpoint [lindex $stage 0] [lindex $stage 1]]]
         }
     }
     dict for {pin reason} $stages {
