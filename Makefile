@@ -28,7 +28,7 @@ FLOORPLAN_ODB = $(DB_DIR)/2_5_pdn.odb
 PLACE_ODB = $(DB_DIR)/3_2_scan_chains.odb
 DPLACE_ODB = $(DB_DIR)/3_4_detail_place.odb
 CTS_ODB = $(DB_DIR)/4_3_shift_hold.odb
-ROUTE_ODB = $(DB_DIR)/5_6_route_eco.odb
+ROUTE_ODB = $(DB_DIR)/5_7_reset_delay_trim.odb
 FINAL_DIR = $(FLOW_DIR)/final
 FINAL_ODB = $(FINAL_DIR)/$(DESIGN_NAME).odb
 FINAL_DEF = $(FINAL_DIR)/$(DESIGN_NAME).def
@@ -151,9 +151,15 @@ $(DB_DIR)/5_6_route_eco.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/route_ec
 		$(DB_DIR)/5_5_clock_trim.odb)
 	$(call run_stage,route_eco)
 
+# Shortest delay cells between the reset ports and their synchronizers
+$(DB_DIR)/5_7_reset_delay_trim.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/reset_delay_trim.tcl \
+		flow/scripts/incremental_route.tcl $(DB_DIR)/5_6_route_eco.odb)
+	$(call run_stage,reset_delay_trim)
+
 # Filler cells and the final views
 $(DB_DIR)/6_1_fill.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/fill.tcl $(ROUTE_ODB))
-	$(call run_stage,fill)
+	mkdir -p $(LOG_DIR) && FILL_INPUT=$(basename $(notdir $(ROUTE_ODB))) \
+		/usr/bin/time -f "fill: %e s, %M KB" $(OPENROAD) flow/scripts/fill.tcl 2>&1 | tee $(LOG_DIR)/fill.log
 
 $(FINAL_ODB): $(call hashes,$(ROUTE_INPUTS) flow/scripts/final.tcl $(DB_DIR)/6_1_fill.odb)
 	$(call run_stage,final)
