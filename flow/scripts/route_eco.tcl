@@ -97,7 +97,11 @@ proc rule_violators {check} {
     set text [utl::redirectStringEnd]
     set pins {}
     foreach line [split $text \n] {
-        if {[regexp {^(\S+)\s+\S+\s+\S+\s+(-?[\d.]+) \(VIOLATED\)} $line -> pin slack]} {
+        if {[regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)?\s*\(VIOLATED\)} $line -> pin limit value slack]} {
+            # The fanout report leaves the slack column empty, so the limit less the fanout stands in
+            if {$slack eq ""} {
+                set slack [expr {$limit - $value}]
+            }
             lappend pins [list $pin $slack]
         }
     }

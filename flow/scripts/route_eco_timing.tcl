@@ -33,7 +33,11 @@ foreach check {max_slew max_capacitance max_fanout} {
     utl::redirectStringBegin
     report_check_types -$check -violators -digits 4
     foreach line [split [utl::redirectStringEnd] \n] {
-        if {[regexp {^(\S+)\s+\S+\s+\S+\s+(-?[\d.]+) \(VIOLATED\)} $line -> pin slack]} {
+        if {[regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)?\s*\(VIOLATED\)} $line -> pin limit value slack]} {
+            # The fanout report leaves the slack column empty, so the limit less the fanout stands in
+            if {$slack eq ""} {
+                set slack [expr {$limit - $value}]
+            }
             lappend rows [list $check $pin $slack]
         }
     }
