@@ -388,7 +388,10 @@ Known misses
 ------------
 
 Revision A is signed off on the layout of run r08, and ECO A and revision B
-on their own layouts, each with no open item. Their setup margins at the slow
+on their own layouts, each with no open item. Those layouts and the committed
+views are of the RTL before the AXI handshake and commit-response mend, which
+changes only the AXI4-Lite slave's handshake logic and the commit response.
+The mended RTL has no signed-off layout and no views yet. Their setup margins at the slow
 corner are 3.8 ps (A), 3.9 ps (ECO A) and 25.8 ps (B), so the internal paths
 meet timing with little in hand, and the Liberty views cannot show them.
 Revision B's hold margin at the fast corner is 33.3 ps, against 40.0 ps in

@@ -62,6 +62,10 @@ full run of revision A (below) they were::
     survivor 24 (all): rtl/usx_power_est.sv:147: u_power_est.part_slot is never reset
 
 No stimulus that the interface allows can tell any of them from the design.
+Since the AXI handshake mend (fe443a2) a fourth is drawn among the control
+mutants::
+
+    survivor 104 (control): rtl/usx_axil_slave.sv:137: u_axil_slave.write_handshake stuck at 1 as the condition of 'if (write_handshake) begin', in the logic of u_axil_slave.wr_data
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +91,13 @@ No stimulus that the interface allows can tell any of them from the design.
        later. ``write_go`` is reset as well and is first set at an edge at
        which ``write_data_q`` also loads, so its reset value can never reach
        a register.
+   * - ``u_axil_slave.write_handshake`` stuck at 1 in the logic of ``wr_data``
+     - The mutant loads ``wr_data`` at the end of a ready cycle without a
+       handshake, while ``wr_toggle`` stays. The ``clk`` domain reads
+       ``wr_data`` only once the toggle changes, and the toggle changes only at
+       a handshake, which loads ``wr_data`` at the same edge. Where the valids
+       fell because ``axi_aresetn`` fell, the slave's reset also clears
+       ``wr_data`` one edge later.
 
 Sign-off sets ``write_data_q`` aside in some draws by its rule for mutants
 that change only idle RAM pins, unused reads or scan mode, and redraws it in
@@ -166,6 +177,12 @@ Mutant figures by run
      - 27 of 30
      - 20 of 20
      - ``write_data_q``, ``lane_present``, ``part_slot``
+   * - A
+     - ``make test`` at 4b60492, after the handshake mend (``--only`` run of
+       the function checks)
+     - 27 of 30
+     - 19 of 20
+     - ``write_data_q``, ``lane_present``, ``part_slot``, ``write_handshake``
    * - ECO B on revision A (retired)
      - release 1.0, one ``make signoff`` from a clean clone of e72ea40
      - 27 of 30

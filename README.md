@@ -16,7 +16,9 @@ over AXI4-Lite. A 160-bit downlink bus crosses it through two pipeline stages.
 The figures are revision A's, on run r08's layout (RTL 13550bd, flow 5deadc8)
 signed off from a clean checkout at 37757df (`SIGNOFF PASS aldabra_usx: 31
 passed`, every own check passed). Releases 1.1 and 1.2 rebuilt the same layout
-and gave the same figures, apart from the rows that name them.
+and gave the same figures, apart from the rows that name them. They are of the
+RTL before the AXI handshake and commit-response mend (fe443a2). The mended RTL
+is laid out again in run r09 and is not signed off yet (*Closed and open*).
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
@@ -38,7 +40,7 @@ and gave the same figures, apart from the rows that name them.
 | Die area, frozen outline | 2,701,000 to 2,742,000 um2 | 2,728,393 um2 (1351.68 x 2018.52 um) | r08, 37757df |
 | Utilization | 46% at floorplan | 46.4% at floorplan, 56.0% routed | r08, 37757df |
 | Outline | east and west edges 1.5 x north and south | core 1336.32 x 2003.40 um | r08, 37757df |
-| Placed instances | about 33,000 | missed: 75,203 routed, without fill, because the kit has no full-adder cell and the squelch loop's comparators and threshold registers were outside the estimate, at `LANES = 2` | r08, 37757df |
+| Placed instances | about 33,000 | missed: 75,203 routed, without fill (75,219 in run r09), because the kit has no full-adder cell and the squelch loop's comparators and threshold registers were outside the estimate, at `LANES = 2` | r08, 37757df; r09, 824f334 |
 | SRAM clock lead, slow corner | 0.25 to 0.55 ns | 0.374 to 0.449 ns (releases 1.1 and 1.2; run r08's record gives 0.373 for the same layout) | `make measure-clocks`, r08 |
 | `clk` to `axi_aclk` insertion offset | within 0.15 ns | +0.008 ns slow, +0.064 ns fast | `make measure-clocks`, r08 |
 | ECO A margins, slow corner | 0.5 ns on the clear path, 2 ns at E18 | 3.598 ns, 3.566 ns | `make measure-clocks`, r08 |
@@ -67,14 +69,33 @@ mutants*). Earlier releases have records of their own.
 
 ## Closed and open
 
-All three revisions are signed off with every own check in release 1.2 and
-handed over as committed views, fitted to flat timing in both modes and with
-antenna data in the abstract, and review rows B1 to B4 are covered. Run r08 fixed every class
-of miss that r06 left open (record *r08, wider east strip, clock trim and route
-ECO*). The size target is open: the block has 75,203 placed instances
-against about 33,000, 2.3 times the size that the chip was planned around
-(row `placed_instances` in `signoff/pending`, and *Aldabra-USX
-specification*, *Planned size*). Nothing else is open, and the weaknesses below stand.
+Release 1.2 signed off all three revisions of the RTL before the mend, with
+every own check, and handed them over as committed views, fitted to flat timing
+in both modes and with antenna data in the abstract. Review rows B1 to B4 are
+covered.
+
+The RTL now mends two faults that `axi_aresetn` alone could cause: a write or
+read abandoned before its handshake acted, and a commit acting at the edge of a
+pending commit's copy was answered by that copy, which was then made again
+without a commit. The slave passes a request on only at its handshake, and a
+commit waits from the cycle in which the route sequencer sees it. The `resets`
+run tests both, and both tests fail on the RTL before the mend (commit
+336ecda). Open:
+
+- Sign-off of the mended RTL. Revision A is routed again in run r09, with four
+  faults of the routed-design stages mended on the way (record *r09, revision
+  A again after the AXI handshake mend*). A sign-off run of that layout alone
+  failed three checks: `rebuilt`, since the committed views are still release
+  1.2's; `electrical`, with one SRAM output at 64.9 fF against 64; and
+  `clocks`, with one register clock pin at 207.8 ps of slew against 150 at
+  the typical corner. ECO A's layout script stopped on it at its own fanout
+  check, at a net of 5 loads and 4 antenna diodes, which OpenSTA counts and
+  sign-off does not. Revision B is not made again yet, so neither ECO layout
+  and no `make signoff` of the mended RTL exists (row
+  `handshake_mend_signoff` in `signoff/pending`).
+- The size target: the block has 75,219 placed instances (run r09) against
+  about 33,000, 2.3 times the size that the chip was planned around (row
+  `placed_instances`, and *Aldabra-USX specification*, *Planned size*).
 
 ## Known weaknesses
 
@@ -87,6 +108,10 @@ route sequencer does not build. `u_power_est.part_slot` loads the reset
 selects is still zero. `write_data_q` loads `wr_data` at every edge after reset
 and is read only once `write_go`, itself reset, has been set at an edge at which
 `write_data_q` also loaded, so its reset value never reaches a register.
+Since the handshake mend a control mutant that holds the handshake condition
+of `u_axil_slave.wr_data` at 1 survives too: it loads `wr_data` without a
+handshake, but the `clk` domain reads it only after a toggle, and a toggle
+changes only at a handshake, which loads `wr_data` at the same edge.
 
 The `resets` run catches the stuck commit-wait flag at only 3 of 13 boundary
 positions, and the bench never reaches the reset synchronizer's `test_mode`
@@ -111,9 +136,11 @@ against 200, and two more inside (three in B), though sign-off's check passes.
 The chip now has the gate, diffusion and metal area behind every pin in the
 abstract, and OpenROAD's check at the chip reads the gate and diffusion areas.
 
-The route ECO stage counts antenna diodes as loads in its fanout check, as
-OpenSTA does, which added seven buffers in an earlier ECO B run and none in
-revision B. Three sign-off runs side by side once ran the 47 GB machine out of
+The route ECO stage and ECO A's layout script count antenna diodes as loads in
+their fanout checks, as OpenSTA does and sign-off does not. That added seven
+buffers in an earlier ECO B run, and it stopped ECO A on run r09. Until
+commit 0118979 the route ECO did not read fanout violations at all, since
+their report leaves the slack column empty. Three sign-off runs side by side once ran the 47 GB machine out of
 memory, so they take turns on a lock.
 
 ## Using the repository
