@@ -151,6 +151,16 @@ kept. Every result rebuilds from the commit that a row names.
      - 0
      - 1,501,818 (56.1%)
      - 75,379
+   * - r09, AXI handshake mend, reset delay trim
+     - 824f334
+     - GDS, sign-off run of revision A alone
+     - +0.029
+     - 0.000
+     - +0.051
+     - allowed in incremental routes
+     - 0
+     - 1,502,373 (56%)
+     - 75,219
 
 The ECO and revision B rows were routed incrementally on run r08's database, and their global
 route overflow was not read. From r04 on, WNS, TNS and hold are sign-off's, on the final layout with
@@ -180,3 +190,4 @@ Records
 - *Bench from random starts and the surviving mutants*
 - *Liberty views fitted to flat timing, and antenna data in the abstract*
 - *Release 1.2, sign-off from a clean checkout*
+- *r09, revision A again after the AXI handshake mend*

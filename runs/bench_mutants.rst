@@ -183,6 +183,11 @@ Mutant figures by run
      - 27 of 30
      - 19 of 20
      - ``write_data_q``, ``lane_present``, ``part_slot``, ``write_handshake``
+   * - A
+     - run r09's layout at 824f334, sign-off run of its own
+     - 28 of 30
+     - 19 of 20
+     - ``lane_present``, ``part_slot``, ``write_handshake``
    * - ECO B on revision A (retired)
      - release 1.0, one ``make signoff`` from a clean clone of e72ea40
      - 27 of 30
