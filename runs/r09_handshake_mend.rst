@@ -123,7 +123,11 @@ committed views still release 1.2's. Besides ``rebuilt``, which had to fail
 
 Neither was in the flow's own reports: the route ECO's timing sessions
 reported no capacitance violation at that SRAM output, and the flow checks no
-clock pin slew. Slack,
+clock pin slew. Read afterwards in OpenSTA on the same database, the SRAM
+output drives one repeater (``g_input[4].u_buffer/wire23975``, sg13g2_buf_4)
+over 65 fF at the slow corner, and the register's clock pin hangs on a trunk
+net of the tree (``clknet_7_120_0_clk_regs``, 0.160 pF of wire) beside five
+leaf buffers, 150 um from its driver. Slack,
 equivalence, the RTL comparison, crossings, the bench, gate-level simulation,
 coverage, mutants, routing, antennas, power, IR drop, LVS, DRC and the rest
 passed::
