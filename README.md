@@ -76,8 +76,8 @@ covered.
 
 The RTL now mends two faults that `axi_aresetn` alone could cause: a write or
 read abandoned before its handshake acted, and a commit acting at the edge of a
-pending commit's copy was answered by that copy, which was then made again
-without a commit. The slave passes a request on only at its handshake, and a
+pending commit's copy was answered by that copy and copied again a frame
+later, taking in shadow writes made after its response. The slave passes a request on only at its handshake, and a
 commit waits from the cycle in which the route sequencer sees it. The `resets`
 run tests both, and both tests fail on the RTL before the mend (commit
 336ecda). Open:
@@ -85,7 +85,8 @@ run tests both, and both tests fail on the RTL before the mend (commit
 - Sign-off of the mended RTL. Revision A is routed again in run r09, with four
   faults of the routed-design stages mended on the way (record *r09, revision
   A again after the AXI handshake mend*). A sign-off run of that layout alone
-  failed three checks: `rebuilt`, since the committed views are still release
+  passed 28 checks (setup +0.029 ns, hold +0.051 ns, DRC and LVS clean) and
+  failed three: `rebuilt`, since the committed views are still release
   1.2's; `electrical`, with one SRAM output at 64.9 fF against 64; and
   `clocks`, with one register clock pin at 207.8 ps of slew against 150 at
   the typical corner. ECO A's layout script stopped on it at its own fanout
