@@ -146,6 +146,12 @@ and sign-off does not. The route ECO had not seen the violation at all,
 because its parser wanted a figure in the slack column, which the fanout
 report leaves empty; commit 0118979 reads it. Revision B was not made again.
 
+With congestion allowed, some incremental global route of the route ECO
+writes its congestion report to a file whose name is a single control
+character, in the folder that the flow runs from (seen three times, each 1,712
+bytes, listing two tracks of overflow beside the ``ul_in_data`` pins on the
+east edge). Which call does it was not traced; the files were deleted.
+
 Still open on this layout: the SRAM output load, the one clock pin's slew,
 the fanout count, the views, ECO A and revision B, and a ``make signoff`` of
 all three.
