@@ -147,7 +147,7 @@ $(DB_DIR)/5_5_clock_trim.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/clock_t
 
 # Last violations, mended by edits on the routed database
 $(DB_DIR)/5_6_route_eco.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/route_eco.tcl flow/scripts/incremental_route.tcl \
-		flow/scripts/route_eco_extract.tcl flow/scripts/route_eco_timing.tcl \
+		flow/scripts/route_eco_extract.tcl flow/scripts/route_eco_timing.tcl flow/scripts/eco_rules.tcl \
 		$(DB_DIR)/5_5_clock_trim.odb)
 	$(call run_stage,route_eco)
 

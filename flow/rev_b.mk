@@ -69,7 +69,7 @@ rev_b_stage = mkdir -p $(REV_B_DIR)/logs && FLOW_DIR=$(REV_B_DIR) $(2) /usr/bin/
 	openroad -exit -no_init -threads $(REV_B_THREADS) flow/scripts/$(1).tcl 2>&1 | tee $(REV_B_DIR)/logs/$(1).log
 
 $(REV_B_DIR)/db/5_6_route_eco.odb: $(call hashes,$(REV_B_ROUTED) flow/scripts/route_eco.tcl flow/scripts/incremental_route.tcl \
-		flow/scripts/route_eco_extract.tcl flow/scripts/route_eco_timing.tcl)
+		flow/scripts/route_eco_extract.tcl flow/scripts/route_eco_timing.tcl flow/scripts/eco_rules.tcl)
 	$(call rev_b_stage,route_eco,ECO_INPUT=5_5_eco_b ECO_OUTPUT=5_6_route_eco)
 
 $(REV_B_DIR)/db/6_1_fill.odb: $(call hashes,$(REV_B_DIR)/db/5_6_route_eco.odb flow/scripts/fill.tcl)

@@ -3,13 +3,16 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/incremental_route.tcl
+source [file dirname [info script]]/eco_rules.tcl
 
 # Pin the thread count, since the router's result depends on it
 set_thread_count 4
 
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_5_clock_trim"}]
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_6_route_eco"}]
-set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+# Up to four rounds: in run r10 the third left a setup miss of 0.065 ns in u_power_est with
+# two weak drivers on its path, which only a further round mends
+set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 4}]
 read_db $results/$input.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set input_cells [llength [[ord::get_db_block] getInsts]]
@@ -366,6 +369,25 @@ proc mend_rules {} {
         mend_driver $pin_name "capacitance $slack pF at $pin_name"
         incr count
     }
+    # The SRAM outputs and register clock pins, each mended once a round: the net that keeps
+    # the old wire keeps its parasitics until the next extraction
+    foreach row [macro_load_violators] {
+        lassign $row pin_name slack
+        if {[dict exists $::rule_mended $pin_name]} continue
+        dict set ::rule_mended $pin_name 1
+        mend_driver $pin_name "SRAM output load $slack pF over its limit at $pin_name"
+        incr count
+    }
+    foreach row [clock_slew_violators] {
+        lassign $row pin_name slack
+        if {[dict exists $::rule_mended $pin_name]} continue
+        dict set ::rule_mended $pin_name 1
+        set pin [get_pins $pin_name]
+        set buffer [insert_buffer -load_pins $pin -buffer_cell $::buffer_cell -location [pin_xy $pin] \
+            -buffer_name eco_clock_buffer -net_name eco_clock_net]
+        puts "route_eco: clock slew $slack ns over its limit at $pin_name, [get_full_name $buffer] placed beside it"
+        incr count
+    }
     foreach row [rule_violators max_fanout] {
         lassign $row pin_name slack
         set loads [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == input"]
@@ -527,6 +549,7 @@ for {set round 1} {$round <= $max_rounds && $best_total} {incr round} {
     set before_pins [net_pins]
     set before_cells [cell_places]
     global_route -start_incremental
+    set ::rule_mended {}
 
     # Edit, with the design rules checked again after the hold cells
     set edits [mend_setup]

@@ -42,6 +42,13 @@ foreach check {max_slew max_capacitance max_fanout} {
         }
     }
 }
+# Rules that the violator report leaves out
+source [file dirname [info script]]/eco_rules.tcl
+foreach {check violators} {macro_load macro_load_violators clock_slew clock_slew_violators} {
+    foreach row [$violators] {
+        lappend rows [list $check {*}$row]
+    }
+}
 set file [open $::env(ECO_ROWS) w]
 foreach row $rows {
     puts $file $row
