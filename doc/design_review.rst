@@ -1,11 +1,13 @@
 Aldabra-USX design review
 =========================
 
-The plan was read against the requirements in two rounds by reviewers who had
-no part in it. Each row gives the failing case that was shown, its severity,
-the change to the plan or the reason for none, and the testbench run or flow
-run that covers it. Runs named ``test=NAME`` are runs of the top-level
-testbench. Rows marked open are not yet covered by a passing run.
+The plan was read against the requirements in two rounds: the first from three
+sides (ordinary operation; limits, errors and mode changes; the budgets), the
+second on the revision B chain of release 1.0. Each row gives the failing case
+that was shown, its severity, the change to the plan or the reason for none,
+and the testbench run or flow run that covers it. Runs named ``test=NAME`` are
+runs of the top-level testbench. Rows marked open are not yet covered by a
+passing run.
 
 First round
 -----------
