@@ -107,8 +107,8 @@ First round
      - The block is one level with no partition and its target is 3% per rail.
        The integration notes state the feed points and strap pitch, so that the
        chip can budget its own share.
-     - IR drop in the sign-off run of r08 (0.19% on VDD and VSS, fed at the
-       assumed strap crossings)
+     - IR drop in the sign-off runs of r08 (0.19% on VDD and VSS) and r10
+       (0.20% VDD, 0.22% VSS), fed at the assumed strap crossings
 
 Second round
 ------------

@@ -181,7 +181,7 @@ Liberty
    abstract lacks antenna data. It gives:
 
    .. list-table:: Views against flat timing, revision A, ``make
-      views-compare`` in release 1.2 (ns, view less flat, positive is
+      views-compare`` on run r10's layout (ns, view less flat, positive is
       optimism)
       :header-rows: 1
 
@@ -194,48 +194,51 @@ Liberty
       * - ``func``
         - slow
         - 46,480
-        - +0.0004
-        - 0.0216
-        - 0.0158
+        - +0.0001
+        - 0.0326
+        - 0.0324
       * - ``func``
         - typical
         - 46,480
-        - -0.0001
-        - 0.0184
-        - 0.0127
+        - +0.0002
+        - 0.0262
+        - 0.0255
       * - ``func``
         - fast
         - 46,480
-        - -0.0007
-        - 0.0151
-        - 0.0107
+        - -0.0005
+        - 0.0220
+        - 0.0217
       * - ``shift``
         - slow
         - 47,040
-        - +0.0004
-        - 0.0484
-        - 0.0484
+        - +0.0001
+        - 0.0471
+        - 0.0465
       * - ``shift``
         - typical
         - 47,040
-        - -0.0001
-        - 0.0391
-        - 0.0387
+        - +0.0002
+        - 0.0382
+        - 0.0379
       * - ``shift``
         - fast
         - 47,040
-        - -0.0007
-        - 0.0265
-        - 0.0259
+        - -0.0005
+        - 0.0258
+        - 0.0256
 
-   ECO A gives the same figures and revision B the same within 0.1 ps. A port
+   ECO A gives the same figures within 0.1 ps, and revision B within
+   0.4 ps. A port
    check is one port, setup or hold, rise or fall, under one drive.
 
-   The pessimism left is at most 0.022 ns in ``func`` and 0.048 ns in
-   ``shift`` at the slow corner. In ``func`` it is largest at ``dl_in`` hold
-   and comes from the driving-cell allowance, which is the largest over the
+   The pessimism left is at most 0.033 ns in ``func`` and 0.047 ns in
+   ``shift`` at the slow corner, both at the setup check of ``dl_in[57]``
+   with a falling input; why that port leads on this layout was not traced.
+   In release 1.2's views, on run r08's layout, it was at most 0.022 ns and
+   0.048 ns. In ``func`` it was largest at ``dl_in`` hold and came from the driving-cell allowance, which is the largest over the
    five buffers for each pin, from the tables' interpolation and from the 2 ps
-   guard. In ``shift`` it is largest at ``scan_out`` setup. Each ``scan_out``
+   guard. In ``shift`` it was largest at ``scan_out`` setup. Each ``scan_out``
    leaves through a gate that ``scan_en`` also drives, and a slow edge on
    ``scan_en`` slows that gate's output in flat timing by up to 41 ps at
    2.5 ns. The view has no arc from ``scan_en`` to ``scan_out``, so its
@@ -312,11 +315,16 @@ Antennas
    Of the 504 input pins, 110 have an antenna diode on their net inside the
    block, and the abstract gives the gate, diffusion and metal area behind
    every pin (see *Abstract* under *Hand-off views*). A stricter count that credits no diode at all (record
-   *Antenna probe with no diode counted* in *Aldabra-USX runs*) finds the
-   gates behind ``dl_in[34]`` and ``dl_in[57]`` at ratios of 202.8 and
-   201.1 against the rule's 200 from the block's wiring alone. Your wiring to
-   those pins adds to it: check their nets with the chip's antenna deck, or
-   give each input pin a diode of its own at the top.
+   *Antenna probe with no diode counted* in *Aldabra-USX runs*) finds, on
+   run r10's layout of revision A, the delay cell behind ``dl_in[158]`` at a
+   ratio of 200.8 against the rule's 200 from the block's wiring alone, and a
+   gate inside the SRAM of ``g_input[1]``, 39 um above its pins
+   ``A_ADDR[6]`` and ``A_ADDR[7]``, at 249.9 (record *r10, the SRAM output
+   load and the clock pin slew*). Sign-off's antenna check passes both. On
+   run r08's layout the probe found ``dl_in[34]`` and ``dl_in[57]`` at 202.8
+   and 201.1. Your wiring to those input pins adds to it: check their nets
+   with the chip's antenna deck, or give each input pin a diode of its own at
+   the top. The ECO revisions were not probed on the new layouts.
 
 Power
 -----
@@ -387,15 +395,14 @@ of its own netlist. The software-visible change of each is described in
 Known misses
 ------------
 
-Revision A is signed off on the layout of run r08, and ECO A and revision B
-on their own layouts, each with no open item. Those layouts and the committed
-views are of the RTL before the AXI handshake and commit-response mend, which
-changes only the AXI4-Lite slave's handshake logic and the commit response.
-The mended RTL has no signed-off layout and no views yet. Their setup margins at the slow
-corner are 3.8 ps (A), 3.9 ps (ECO A) and 25.8 ps (B), so the internal paths
-meet timing with little in hand, and the Liberty views cannot show them.
-Revision B's hold margin at the fast corner is 33.3 ps, against 40.0 ps in
-revision A. All three were signed off together in releases 1.1 and 1.2, each
-one run from a clean checkout. The views' pessimism is given under *Hand-off views*, and
-the IR-drop figure rests on the TopMetal2 straps assumed under *Power*. The revisions are described in *Aldabra-USX
-specification*, section *ECO revisions*.
+Revision A is signed off on the layout of run r10, and ECO A and revision B on
+their own layouts made from it, each with no open item, all three of the RTL
+with the AXI handshake and commit-response mend. They were signed off in the
+working tree, one make target each, and not yet in a release from a clean
+checkout. Their setup margins at the slow corner are 43.3 ps (A), 43.2 ps (ECO
+A) and 20.2 ps (B), so the internal paths meet timing with little in hand, and
+the Liberty views cannot show them. Revision B's hold margin at the fast corner
+is 44.6 ps, against 50.6 ps in revision A. The views' pessimism is given under
+*Hand-off views*, and the IR-drop figure rests on the TopMetal2 straps assumed
+under *Power*. The revisions are described in *Aldabra-USX specification*,
+section *ECO revisions*.

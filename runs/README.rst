@@ -161,9 +161,39 @@ kept. Every result rebuilds from the commit that a row names.
      - 0
      - 1,502,373 (56%)
      - 75,219
+   * - r10, SRAM output and clock pin rules in the route ECO
+     - 61bd3e1 (sign-off inputs 145435f)
+     - GDS, sign-off
+     - +0.043
+     - 0.000
+     - +0.051
+     - allowed in incremental routes
+     - 0
+     - 1,502,423 (56.1%)
+     - 75,216
+   * - ECO A on r10
+     - 61bd3e1 (sign-off inputs 145435f)
+     - GDS, sign-off
+     - +0.043
+     - 0.000
+     - +0.051
+     - incremental
+     - 0
+     - 1,502,423 (56.1%)
+     - 75,216
+   * - Revision B on r10's ECO A
+     - 61bd3e1 (sign-off inputs 145435f)
+     - GDS, sign-off
+     - +0.020
+     - 0.000
+     - +0.045
+     - incremental
+     - 0
+     - 1,504,485 (56.2%)
+     - 75,401
 
-The ECO and revision B rows were routed incrementally on run r08's database, and their global
-route overflow was not read. From r04 on, WNS, TNS and hold are sign-off's, on the final layout with
+The ECO and revision B rows were routed incrementally on run r08's database, or on r10's
+where the row says so, and their global route overflow was not read. From r04 on, WNS, TNS and hold are sign-off's, on the final layout with
 extracted parasitics, and the area counts the SRAMs. Utilization is that of
 the routed core without filler cells.
 
@@ -191,3 +221,4 @@ Records
 - *Liberty views fitted to flat timing, and antenna data in the abstract*
 - *Release 1.2, sign-off from a clean checkout*
 - *r09, revision A again after the AXI handshake mend*
+- *r10, the SRAM output load and the clock pin slew*

@@ -188,13 +188,29 @@ Mutant figures by run
      - 28 of 30
      - 19 of 20
      - ``lane_present``, ``part_slot``, ``write_handshake``
+   * - A
+     - run r10's layout, ``make signoff-a``, ``--record`` (inputs of
+       145435f)
+     - 28 of 30
+     - 19 of 20
+     - ``lane_present``, ``part_slot``, ``write_handshake``
+   * - ECO A
+     - run r10's ECO A, ``make signoff-eco-a``, ``--record``
+     - 28 of 30
+     - 19 of 20
+     - ``lane_present``, ``part_slot``, ``write_handshake``
+   * - B
+     - run r10's revision B, ``make signoff-rev-b``, ``--record``
+     - 28 of 30
+     - 19 of 20
+     - ``lane_present``, ``part_slot``, ``write_handshake``
    * - ECO B on revision A (retired)
      - release 1.0, one ``make signoff`` from a clean clone of e72ea40
      - 27 of 30
      - 19 of 20
      - ``write_data_q``, ``lane_present``, ``part_slot``
 
-Revision A thus caught 27 to 28 of 30, ECO A 27 of 30 and revision B 27 to 28 of 30,
+Revision A thus caught 27 to 28 of 30, ECO A and revision B 27 to 28 of 30,
 with 19 or 20 of 20 in control. The third revision A row is the working
 tree's last sign-off of revision A before the release 1.1 clone, run without
 ``--record`` or ``--release``. Its RTL, bench, constraints and design file

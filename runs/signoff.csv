@@ -1,46 +1,46 @@
 name,figure,value
 aldabra_usx,bench_cycles_per_sample,9
 aldabra_usx,bench_latency_cycles,20
-aldabra_usx,cell_area_um2,1.10383e+06
+aldabra_usx,cell_area_um2,1.10652e+06
 aldabra_usx,core_area_um2,2.67718e+06
 aldabra_usx,die_area_um2,2.72839e+06
 aldabra_usx,excepted_endpoints,8
 aldabra_usx,exceptions,6
-aldabra_usx,hold_slack_ns,0.04001
+aldabra_usx,hold_slack_ns,0.050616
 aldabra_usx,max_delays_ns,3
 aldabra_usx,period_ns,7.2338
-aldabra_usx,power_mw,84.8822
-aldabra_usx,setup_slack_ns,0.003781
-aldabra_usx,synth_cells,66082
+aldabra_usx,power_mw,83.713
+aldabra_usx,setup_slack_ns,0.043267
+aldabra_usx,synth_cells,66085
 aldabra_usx,timed_endpoints,41236
-aldabra_usx,wire_length_um,3.86252e+06
+aldabra_usx,wire_length_um,3.88104e+06
 aldabra_usx-eco_a,bench_cycles_per_sample,9
 aldabra_usx-eco_a,bench_latency_cycles,20
-aldabra_usx-eco_a,cell_area_um2,1.10383e+06
+aldabra_usx-eco_a,cell_area_um2,1.10652e+06
 aldabra_usx-eco_a,core_area_um2,2.67718e+06
 aldabra_usx-eco_a,die_area_um2,2.72839e+06
 aldabra_usx-eco_a,excepted_endpoints,8
 aldabra_usx-eco_a,exceptions,6
-aldabra_usx-eco_a,hold_slack_ns,0.040212
+aldabra_usx-eco_a,hold_slack_ns,0.050616
 aldabra_usx-eco_a,max_delays_ns,3
 aldabra_usx-eco_a,period_ns,7.2338
-aldabra_usx-eco_a,power_mw,84.9601
-aldabra_usx-eco_a,setup_slack_ns,0.003905
-aldabra_usx-eco_a,synth_cells,66246
+aldabra_usx-eco_a,power_mw,83.7837
+aldabra_usx-eco_a,setup_slack_ns,0.043184
+aldabra_usx-eco_a,synth_cells,66251
 aldabra_usx-eco_a,timed_endpoints,41236
-aldabra_usx-eco_a,wire_length_um,3.88409e+06
+aldabra_usx-eco_a,wire_length_um,3.89934e+06
 aldabra_usx-rev_b,bench_cycles_per_sample,9
 aldabra_usx-rev_b,bench_latency_cycles,20
-aldabra_usx-rev_b,cell_area_um2,1.10591e+06
+aldabra_usx-rev_b,cell_area_um2,1.10858e+06
 aldabra_usx-rev_b,core_area_um2,2.67718e+06
 aldabra_usx-rev_b,die_area_um2,2.72839e+06
 aldabra_usx-rev_b,excepted_endpoints,8
 aldabra_usx-rev_b,exceptions,6
-aldabra_usx-rev_b,hold_slack_ns,0.033347
+aldabra_usx-rev_b,hold_slack_ns,0.044567
 aldabra_usx-rev_b,max_delays_ns,3
 aldabra_usx-rev_b,period_ns,7.2338
-aldabra_usx-rev_b,power_mw,85.0169
-aldabra_usx-rev_b,setup_slack_ns,0.025764
-aldabra_usx-rev_b,synth_cells,66244
+aldabra_usx-rev_b,power_mw,83.8306
+aldabra_usx-rev_b,setup_slack_ns,0.020235
+aldabra_usx-rev_b,synth_cells,66147
 aldabra_usx-rev_b,timed_endpoints,41268
-aldabra_usx-rev_b,wire_length_um,3.94645e+06
+aldabra_usx-rev_b,wire_length_um,3.95946e+06

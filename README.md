@@ -7,96 +7,99 @@ Msps) by squelch factors, keeps the last 256 of each in an SRAM, and sums
 delayed, gain-weighted copies into four sectors under a route table programmed
 over AXI4-Lite. A 160-bit downlink bus crosses it through two pipeline stages.
 
-<img src="runs/r08_routed.png" width="240" alt="Routed aldabra_usx, revision A (run r08)">
+<img src="runs/r10_routed.png" width="240" alt="Routed aldabra_usx, revision A (run r10)">
 
-*Revision A as routed in run r08, Metal2 to Metal5.*
+*Revision A as routed in run r10, Metal2 to Metal5.*
 
 ## Targets and results
 
-The figures are revision A's, on run r08's layout (RTL 13550bd, flow 5deadc8)
-signed off from a clean checkout at 37757df (`SIGNOFF PASS aldabra_usx: 31
-passed`, every own check passed). Releases 1.1 and 1.2 rebuilt the same layout
-and gave the same figures, apart from the rows that name them. They are of the
-RTL before the AXI handshake and commit-response mend (fe443a2). The mended RTL
-is laid out again in run r09 and is not signed off yet (*Closed and open*).
+The figures are revision A's, on run r10's layout of the RTL with the AXI
+handshake and commit-response mend (RTL fe443a2, flow 61bd3e1), signed off in
+the working tree at 145435f by `make signoff-a SIGNOFF_FLAGS=--record`, one of
+the three targets that `make signoff` runs (`SIGNOFF PASS aldabra_usx: 30
+passed`, the record check not applicable under `--record`; every own check
+passed). Release 1.2's figures, of the RTL before the mend, are in its record.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Setup, `func`, slow corner | no violation | WNS +0.004 ns, TNS 0 | r08, 37757df |
-| Setup, `shift`; hold, `func` and `shift` | no violation | met, hold WNS +0.040 ns (fast) | r08, 37757df |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at every switching port | met | r08, 37757df |
-| Clock pin slew, port register skew | sign-off's limits | met (65 ps typical clock pin slew) | r08, 37757df |
-| Global route overflow, router violations | none | 0, 0 | r08, 37757df |
-| DRC, LVS | clean | DRC clean (extra rules included, no density check), LVS clean | r08, 37757df |
-| Equivalence, RTL comparison, crossings, structure | pass | pass | r08, 37757df |
-| Gate-level simulation | every run from every start | pass, synthesized and final netlists | r08, 37757df |
-| Power, workload run, typical corner | reported | 85.0 mW (37757df), 84.9 mW (release 1.1, new reset sequence) | r08 |
-| Static IR drop | 3% per rail | 0.19% VDD and VSS, fed at the assumed TopMetal2 straps | r08, 37757df |
-| Latency, input to sector output | 22 cycles plus 9 x delay | 20 cycles plus 9 x delay | testbench, r08 sign-off |
-| Throughput | 9 cycles per sample | 9.0 | testbench workload run, r08 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (release 1.2); 28 of 30 in release 1.1; 27 of 30, 19 of 20 in the release 1.0 runs | r08 sign-off |
-| RTL coverage by the bench | 90% of lines and branches | 100% of lines, 99.5% of branches | r08 sign-off |
-| Synthesized cells (sign-off's size check) | at most 1.5 x 66,000 | 66,082, 62,295 without buffers and ties | r08, 13550bd |
-| Die area, frozen outline | 2,701,000 to 2,742,000 um2 | 2,728,393 um2 (1351.68 x 2018.52 um) | r08, 37757df |
-| Utilization | 46% at floorplan | 46.4% at floorplan, 56.0% routed | r08, 37757df |
-| Outline | east and west edges 1.5 x north and south | core 1336.32 x 2003.40 um | r08, 37757df |
-| Placed instances | about 33,000 | missed: 75,203 routed, without fill (75,219 in run r09), because the kit has no full-adder cell and the squelch loop's comparators and threshold registers were outside the estimate, at `LANES = 2` | r08, 37757df; r09, 824f334 |
-| SRAM clock lead, slow corner | 0.25 to 0.55 ns | 0.374 to 0.449 ns (releases 1.1 and 1.2; run r08's record gives 0.373 for the same layout) | `make measure-clocks`, r08 |
-| `clk` to `axi_aclk` insertion offset | within 0.15 ns | +0.008 ns slow, +0.064 ns fast | `make measure-clocks`, r08 |
-| ECO A margins, slow corner | 0.5 ns on the clear path, 2 ns at E18 | 3.598 ns, 3.566 ns | `make measure-clocks`, r08 |
-| Scan shift through every chain | 8 chains flushed | pass, 6,751 flops, final netlist | `make scan-sim-final`, r08 |
-| TopMetal2 spacing (TM2.bR) | no violation | nothing drawn on TopMetal2 | `make check-topmetal2`, r08 |
-| Liberty views against flat timing, every port, mode and corner | at most 1 ps optimistic | +0.4 ps at most; pessimism at most 0.022 ns (`func`) and 0.048 ns (`shift`), slow corner | `make views-compare`, release 1.2 |
-| Antenna data in the abstract | every signal pin | 845 of 845, read by a chip-level antenna check | `make views-compare`, release 1.2; `make test-antenna-top` |
+| Setup, `func`, slow corner | no violation | WNS +0.043 ns, TNS 0 | r10, 145435f |
+| Setup, `shift`; hold, `func` and `shift` | no violation | met, hold WNS +0.051 ns (fast) | r10, 145435f |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits, SRAM outputs at their load tables' 64 fF, a buffer at every switching port | met (worst SRAM output 41.2 fF, typical) | r10, 145435f |
+| Clock pin slew, port register skew | 150 ps at the typical corner; sign-off's skew limits | met (60.8 ps typical clock pin slew) | r10, 145435f |
+| Global route overflow, router violations | none | 0, 0 | r10, 145435f |
+| DRC, LVS | clean | DRC clean (extra rules included, no density check), LVS clean | r10, 145435f |
+| Equivalence, RTL comparison, crossings, structure | pass | pass | r10, 145435f |
+| Gate-level simulation | every run from every start | pass, synthesized and final netlists | r10, 145435f |
+| Power, workload run, typical corner | reported | 83.7 mW | r10, 145435f |
+| Static IR drop | 3% per rail | 0.20% VDD, 0.22% VSS, fed at the assumed TopMetal2 straps | r10, 145435f |
+| Latency, input to sector output | 22 cycles plus 9 x delay | 20 cycles plus 9 x delay | testbench, r10 sign-off |
+| Throughput | 9 cycles per sample | 9.0 | testbench workload run, r10 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r10 sign-off |
+| RTL coverage by the bench | 90% of lines and branches | 100% of lines, 99.5% of branches | r10 sign-off |
+| Synthesized cells (sign-off's size check) | at most 1.5 x 66,000 | 66,085, 62,282 without buffers and ties | r10, fe443a2 |
+| Die area, frozen outline | 2,701,000 to 2,742,000 um2 | 2,728,393 um2 (1351.68 x 2018.52 um) | r10, 145435f |
+| Utilization | 46% at floorplan | 46.4% at floorplan, 56.1% routed | r10, 145435f |
+| Outline | east and west edges 1.5 x north and south | core 1336.32 x 2003.40 um | r10, 145435f |
+| Placed instances | about 33,000 | missed: 75,216 routed, without fill (75,203 in run r08), because the kit has no full-adder cell and the squelch loop's comparators and threshold registers were outside the estimate, at `LANES = 2` | r10, 145435f |
+| SRAM clock lead, slow corner | 0.25 to 0.55 ns | 0.304 to 0.479 ns | `make measure-clocks`, r10 |
+| `clk` to `axi_aclk` insertion offset | within 0.15 ns | -0.095 ns slow, +0.021 ns fast | `make measure-clocks`, r10 |
+| ECO A margins, slow corner | 0.5 ns on the clear path, 2 ns at E18 | 3.957 ns, 3.871 ns | `make measure-clocks`, r10 |
+| Scan shift through every chain | 8 chains flushed | pass, 6,751 flops, final netlist | `make scan-sim-final`, r10 |
+| TopMetal2 spacing (TM2.bR) | no violation | nothing drawn on TopMetal2 | `make check-topmetal2`, r10 |
+| Liberty views against flat timing, every port, mode and corner | at most 1 ps optimistic | +0.2 ps at most; pessimism at most 0.033 ns (`func`) and 0.047 ns (`shift`), slow corner | `make views-compare`, r10 |
+| Antenna data in the abstract | every signal pin | 845 of 845, read by a chip-level antenna check | `make views-compare`, r10; `make test-antenna-top` |
 
 ## Revisions
 
-| Revision | Change | Release 1.2 sign-off | Added, removed, resized, moved against A | Nets routed again | Setup slow, hold fast | Worst changed path | Mutants caught | Views against flat timing |
+| Revision | Change | Sign-off, working tree at 145435f | Added, removed, resized, moved against A | Nets routed again | Setup slow, hold fast | Worst changed path | Mutants caught | Views against flat timing |
 |---|---|---|---|---|---|---|---|---|
-| A | base design, RTL 13550bd, layout of run r08 | `SIGNOFF PASS aldabra_usx: 31 passed`, own checks pass | | | +0.0038 ns, +0.0400 ns | | 27 of 30 and 20 of 20 in release 1.2; 27 to 28 of 30 and 19 to 20 of 20 over all runs | `views/aldabra_usx`, optimism +0.4 ps at most, pessimism 0.022 ns (`func`) and 0.048 ns (`shift`) at slow |
-| ECO A | sector outputs rounded half to even, metal-only from 56 spares beside the summers | `SIGNOFF PASS aldabra_usx-eco_a: 32 passed`, own checks pass | 0, 0, 0, 0 | 251 | +0.0039 ns, +0.0402 ns | +2.960 ns setup (E18), +2.973 ns (clear) | 27 of 30 and 20 of 20 in release 1.2; 27 of 30 and 19 to 20 of 20 in every run | `views/aldabra_usx_eco_a`, as A |
-| B | ECO A, then the fast return of a strong input and `FASTRET_STATUS` | `SIGNOFF PASS aldabra_usx-rev_b: 32 passed`, own checks pass | 246, 76, 49, 28 (0.037% of 75,203, bound 701), the same in ECO B's own step against ECO A | 1,059 (811 in ECO B's step) | +0.0258 ns, +0.0333 ns | +0.259 ns setup (read data), +0.292 ns hold | 27 of 30 and 20 of 20 in release 1.2; 27 to 28 of 30 and 20 of 20 over all runs | `views/aldabra_usx_rev_b`, as A within 0.1 ps |
+| A | base design, RTL fe443a2, layout of run r10 | `SIGNOFF PASS aldabra_usx: 30 passed`, own checks pass | | | +0.0433 ns, +0.0506 ns | | 28 of 30, 19 of 20 | `views/aldabra_usx`, optimism +0.2 ps at most, pessimism 0.033 ns (`func`) and 0.047 ns (`shift`) at slow |
+| ECO A | sector outputs rounded half to even, metal-only from 56 spares beside the summers | `SIGNOFF PASS aldabra_usx-eco_a: 31 passed`, own checks pass | 0, 0, 0, 0 | 252 | +0.0432 ns, +0.0506 ns | +2.575 ns setup (E18), +3.566 ns (clear) | 28 of 30, 19 of 20 | `views/aldabra_usx_eco_a`, as A within 0.1 ps |
+| B | ECO A, then the fast return of a strong input and `FASTRET_STATUS` | `SIGNOFF PASS aldabra_usx-rev_b: 31 passed`, ECO B's step and own checks pass | 244, 77, 36, 17 (17 moved of 75,216, bound 701), the same in ECO B's own step against ECO A | 1,028 (783 in ECO B's step) | +0.0202 ns, +0.0446 ns | +0.075 ns setup (read data), +0.280 ns hold | 28 of 30, 19 of 20 | `views/aldabra_usx_rev_b`, as A within 0.4 ps |
 
 Each views folder holds the abstract with the antenna data of every signal pin,
 the pin list, the SDC of each mode and late and early Liberty views of `func`
 and `shift` at three corners, fitted to flat timing of that revision's layout.
-ECO A can go out alone as a metal revision. Release 1.2 signed off all three
-in one `make signoff SIGNOFF_FLAGS=--release` from a clean clone of bb6ff2c,
-with layouts equal to release 1.1's (record *Release 1.2, sign-off from a clean
-checkout*). The survivors of each run are named under the weaknesses; which
-are drawn varies (record *Bench from random starts and the surviving
-mutants*). Earlier releases have records of their own.
+ECO A can go out alone as a metal revision. The three sign-off runs are the
+targets that `make signoff` runs (`make signoff-a`, `signoff-eco-a`,
+`signoff-rev-b`, with `SIGNOFF_FLAGS=--record`), started one after another
+as each layout was ready, on layouts built from flow commit 61bd3e1 (record
+*r10, the SRAM output load and the clock pin slew*). No release has been run
+from a clean checkout on this RTL; release 1.2 signed off the RTL before the
+mend (record *Release 1.2, sign-off from a clean checkout*). The survivors of
+each run are named under the weaknesses; which are drawn varies (record
+*Bench from random starts and the surviving mutants*).
 
 ## Closed and open
 
-Release 1.2 signed off all three revisions of the RTL before the mend, with
-every own check, and handed them over as committed views, fitted to flat timing
-in both modes and with antenna data in the abstract. Review rows B1 to B4 are
-covered.
+All three revisions of the RTL with the AXI handshake and commit-response mend
+are signed off, each with every own check, and handed over as committed views,
+fitted to flat timing in both modes and with antenna data in the abstract.
+Review rows B1 to B4 are covered.
 
-The RTL now mends two faults that `axi_aresetn` alone could cause: a write or
-read abandoned before its handshake acted, and a commit acting at the edge of a
-pending commit's copy was answered by that copy and copied again a frame
-later, taking in shadow writes made after its response. The slave passes a request on only at its handshake, and a
-commit waits from the cycle in which the route sequencer sees it. The `resets`
-run tests both, and both tests fail on the RTL before the mend (commit
-336ecda). Open:
+The mend closes two faults that `axi_aresetn` alone could cause: a write or
+read abandoned before its handshake acted, and a commit acting at the edge of
+a pending commit's copy was answered by that copy and copied again a frame
+later, taking in shadow writes made after its response. The slave passes a
+request on only at its handshake, and a commit waits from the cycle in which
+the route sequencer sees it. The `resets` run tests both, and both tests fail
+on the RTL before the mend (commit 336ecda). The route ECO now also holds
+every SRAM output to its load limit and every register clock pin to the
+clock slew limit, which run r09's layout broke while the flow's reports did
+not show it (record *r10, the SRAM output load and the clock pin slew*).
 
-- Sign-off of the mended RTL. Revision A is routed again in run r09, with four
-  faults of the routed-design stages mended on the way (record *r09, revision
-  A again after the AXI handshake mend*). A sign-off run of that layout alone
-  passed 28 checks (setup +0.029 ns, hold +0.051 ns, DRC and LVS clean) and
-  failed three: `rebuilt`, since the committed views are still release
-  1.2's; `electrical`, with one SRAM output at 64.9 fF against 64; and
-  `clocks`, with one register clock pin at 207.8 ps of slew against 150 at
-  the typical corner. ECO A's layout script stopped on it at its own fanout
-  check, at a net of 5 loads and 4 antenna diodes, which OpenSTA counts and
-  sign-off does not. Revision B is not made again yet, so neither ECO layout
-  and no `make signoff` of the mended RTL exists (row
-  `handshake_mend_signoff` in `signoff/pending`).
-- The size target: the block has 75,219 placed instances (run r09) against
+Open:
+
+- A release of the mended RTL from a clean checkout (`make signoff
+  SIGNOFF_FLAGS=--release`, about five hours) has not been run.
+- The size target: the block has 75,216 placed instances (run r10) against
   about 33,000, 2.3 times the size that the chip was planned around (row
-  `placed_instances`, and *Aldabra-USX specification*, *Planned size*).
+  `placed_instances` in `signoff/pending`, and *Aldabra-USX specification*,
+  *Planned size*).
+- The stricter antenna probe fails on run r10's revision A: a gate inside the
+  SRAM of `g_input[1]`, beside its pins `A_ADDR[6]` and `A_ADDR[7]`, reads a
+  ratio of 249.9 against the probe's bound of 220, while sign-off's antenna
+  check passes. The ECO revisions were not probed.
 
 ## Known weaknesses
 
@@ -119,9 +122,9 @@ positions, and the bench never reaches the reset synchronizer's `test_mode`
 bypass. The random-start runs give both resets an edge, so they check the reset
 wiring, not a reset that acts on its level alone.
 
-Slow-corner setup margins are 3.8 ps (A), 3.9 ps (ECO A) and 25.8 ps (B), and
-B's hold margin is 33.3 ps at the fast corner, so any layout change must be
-timed again. The RTL comparison is not a full proof: 480 of about 21,850 compare
+Slow-corner setup margins are 43.3 ps (A), 43.2 ps (ECO A) and 20.2 ps (B),
+and B's hold margin is 44.6 ps at the fast corner, so any layout change must
+be timed again. The RTL comparison is not a full proof: 480 of about 21,850 compare
 points rest on 20,000 random cycles, while each revision's equivalence check
 passed in full.
 
@@ -132,8 +135,10 @@ data in the abstract*). The IR-drop figure rests on the assumed TopMetal2
 straps. The integration notes cover both.
 
 A probe that credits no diode (record *Antenna probe with no diode counted*)
-finds gates behind `dl_in[34]` and `dl_in[57]` at ratios of 202.8 and 201.1
-against 200, and two more inside (three in B), though sign-off's check passes.
+finds, on run r10's revision A, the delay cell behind `dl_in[158]` at a ratio
+of 200.8 against 200 and the SRAM gate named under *Closed and open* at 249.9,
+though sign-off's check passes. On run r08's layouts it found `dl_in[34]` and
+`dl_in[57]` at 202.8 and 201.1.
 The chip now has the gate, diffusion and metal area behind every pin in the
 abstract, and OpenROAD's check at the chip reads the gate and diffusion areas.
 
@@ -141,7 +146,10 @@ The route ECO stage and ECO A's layout script count antenna diodes as loads in
 their fanout checks, as OpenSTA does and sign-off does not. That added seven
 buffers in an earlier ECO B run, and it stopped ECO A on run r09. Until
 commit 0118979 the route ECO did not read fanout violations at all, since
-their report leaves the slack column empty. Three sign-off runs side by side once ran the 47 GB machine out of
+their report leaves the slack column empty. With congestion allowed, the
+incremental global routes of the routed-design stages write a congestion
+report under a one-character control name into the folder that the flow runs
+from (five times so far; deleted, the call not traced). Three sign-off runs side by side once ran the 47 GB machine out of
 memory, so they take turns on a lock.
 
 ## Using the repository
