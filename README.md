@@ -72,10 +72,12 @@ each run are named under the weaknesses; which are drawn varies (record
 
 ## Closed and open
 
-All three revisions of the RTL with the AXI handshake and commit-response mend
-are signed off, each with every own check, and handed over as committed views,
-fitted to flat timing in both modes and with antenna data in the abstract.
-Review rows B1 to B4 are covered.
+Each of the three revisions of the RTL with the AXI handshake and
+commit-response mend gives `SIGNOFF PASS` in the working tree, with every own
+check, and is handed over as committed views, fitted to flat timing in both
+modes and with antenna data in the abstract. Review rows B1 to B4 are covered.
+The design counts as signed off once one `make signoff` from a clean checkout
+passes, which is open below.
 
 The mend closes two faults that `axi_aresetn` alone could cause: a write or
 read abandoned before its handshake acted, and a commit acting at the edge of
@@ -103,54 +105,45 @@ Open:
 
 ## Known weaknesses
 
-Two mutants survive in every recent draw and a third, `u_regs.write_data_q`, in
-some, so counts vary within the bars (record *Bench from random starts and the
-surviving mutants*). No stimulus the interface allows reaches them. An inverted
-lane count in `u_regs.lane_present` passes shadow writes to lane 2, which the
-route sequencer does not build. `u_power_est.part_slot` loads the reset
-`operand_slot` at every edge, and at the first edge after reset every value it
-selects is still zero. `write_data_q` loads `wr_data` at every edge after reset
-and is read only once `write_go`, itself reset, has been set at an edge at which
-`write_data_q` also loaded, so its reset value never reaches a register.
-Since the handshake mend a control mutant that holds the handshake condition
-of `u_axil_slave.wr_data` at 1 survives too: it loads `wr_data` without a
-handshake, but the `clk` domain reads it only after a toggle, and a toggle
-changes only at a handshake, which loads `wr_data` at the same edge.
+Mutant survivors vary by draw within the bars (record *Bench from random
+starts and the surviving mutants*): in run r10, an inverted lane count in
+`u_regs.lane_present` (its shadow writes reach lane 2, which the route
+sequencer does not build), `u_power_est.part_slot` without its reset (every
+value it selects is still zero at the first edge), and in control the
+handshake condition of `u_axil_slave.wr_data` held at 1 (the `clk` domain
+reads `wr_data` only after a toggle, which comes only with a handshake that
+loads it). Earlier draws also left `u_regs.write_data_q`, whose reset value
+never reaches a register. No stimulus the interface allows reaches them.
 
 The `resets` run catches the stuck commit-wait flag at only 3 of 13 boundary
 positions, and the bench never reaches the reset synchronizer's `test_mode`
-bypass. The random-start runs give both resets an edge, so they check the reset
-wiring, not a reset that acts on its level alone.
+bypass. The random-start runs give both resets an edge, so they check the
+reset wiring, not a reset that acts on its level alone. The RTL comparison is
+not a full proof: 480 of about 21,830 compare points rest on 64 random runs of
+20,000 cycles, while each revision's equivalence check passed in full.
 
 Slow-corner setup margins are 43.3 ps (A), 43.2 ps (ECO A) and 20.2 ps (B),
 and B's hold margin is 44.6 ps at the fast corner, so any layout change must
-be timed again. The RTL comparison is not a full proof: 480 of about 21,850 compare
-points rest on 20,000 random cycles, while each revision's equivalence check
-passed in full.
+be timed again. The Liberty views are fitted at 20 fF on each output and one
+transition on every data input at a time, up to 2.5 ns, and assume that the
+chip derates the block's arcs by 5%; the IR-drop figure rests on the assumed
+TopMetal2 straps (integration notes, *Hand-off views* and *Power*).
 
-The Liberty views are fitted at 20 fF on each output and one transition on
-every data input at a time, up to 2.5 ns, and assume that the chip derates the
-block's arcs by 5% (record *Liberty views fitted to flat timing, and antenna
-data in the abstract*). The IR-drop figure rests on the assumed TopMetal2
-straps. The integration notes cover both.
+The probe that credits no diode (record *Antenna probe with no diode
+counted*) also finds the delay cell behind `dl_in[158]` at 200.8 against 200
+on run r10's revision A (`dl_in[34]` and `dl_in[57]` at 202.8 and 201.1 on run
+r08's). The abstract gives the chip the gate, diffusion and metal area behind
+every pin.
 
-A probe that credits no diode (record *Antenna probe with no diode counted*)
-finds, on run r10's revision A, the delay cell behind `dl_in[158]` at a ratio
-of 200.8 against 200 and the SRAM gate named under *Closed and open* at 249.9,
-though sign-off's check passes. On run r08's layouts it found `dl_in[34]` and
-`dl_in[57]` at 202.8 and 201.1.
-The chip now has the gate, diffusion and metal area behind every pin in the
-abstract, and OpenROAD's check at the chip reads the gate and diffusion areas.
-
-The route ECO stage and ECO A's layout script count antenna diodes as loads in
-their fanout checks, as OpenSTA does and sign-off does not. That added seven
-buffers in an earlier ECO B run, and it stopped ECO A on run r09. Until
-commit 0118979 the route ECO did not read fanout violations at all, since
-their report leaves the slack column empty. With congestion allowed, the
-incremental global routes of the routed-design stages write a congestion
-report under a one-character control name into the folder that the flow runs
-from (five times so far; deleted, the call not traced). Three sign-off runs side by side once ran the 47 GB machine out of
-memory, so they take turns on a lock.
+The route ECO and ECO A's layout script count antenna diodes as loads in their
+fanout checks, as OpenSTA does and sign-off does not; that stopped ECO A on
+run r09. With congestion allowed, the incremental global routes of the
+routed-design stages write a congestion report under a one-character control
+name into the folder that the flow runs from (five times so far; deleted, the
+call not traced). Naming `-congestion_report_file` in their wrapper is the
+likely mend; it would build every routed stage again, so it waits for the next
+layout change. Sign-off runs take turns on a lock, since three side by side
+once ran the 47 GB machine out of memory.
 
 ## Using the repository
 
