@@ -324,7 +324,7 @@ Antennas
    run r08's layout the probe found ``dl_in[34]`` and ``dl_in[57]`` at 202.8
    and 201.1. Your wiring to those input pins adds to it: check their nets
    with the chip's antenna deck, or give each input pin a diode of its own at
-   the top. The ECO revisions were not probed on the new layouts.
+   the top. ECO A and revision B give the same gates on their layouts.
 
 Power
 -----

@@ -198,5 +198,7 @@ pins ``A_ADDR[6]`` and ``A_ADDR[7]``; which of the two nets reaches it was not
 traced. The SRAM's LEF gives those pins 0.20085 um2 of gate on Metal2, so the
 flow's antenna repair judges the net by that figure, while the probe judges
 each gate polygon alone. Sign-off's antenna check, which credits the diode or
-driver that a higher metal joins, passed. ECO A and revision B were not
-probed.
+driver that a higher metal joins, passed. The same probe on ECO A's and
+revision B's final GDS (``OWN_GDS`` and ``OWN_DIR`` set to each revision's
+folders) found the same four gate polygons at the same ratios and failed in
+the same way.

@@ -101,7 +101,7 @@ Open:
 - The stricter antenna probe fails on run r10's revision A: a gate inside the
   SRAM of `g_input[1]`, beside its pins `A_ADDR[6]` and `A_ADDR[7]`, reads a
   ratio of 249.9 against the probe's bound of 220, while sign-off's antenna
-  check passes. The ECO revisions were not probed.
+  check passes. ECO A and revision B give the same four gate polygons.
 
 ## Known weaknesses
 
