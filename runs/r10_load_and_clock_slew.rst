@@ -94,7 +94,8 @@ The layout has 75,224 cells before fill and a design area of 1,502,424 um2
 
 With congestion allowed, an incremental global route of the route ECO's first
 round again wrote its 1,712-byte congestion report to a file named by one
-control character in the checkout's root (deleted, not traced).
+control character in the checkout's root, and the ECO A and revision B
+layouts left two more (all deleted, the call not traced).
 
 ECO A and revision B
 --------------------

@@ -139,7 +139,7 @@ The route ECO and ECO A's layout script count antenna diodes as loads in their
 fanout checks, as OpenSTA does and sign-off does not; that stopped ECO A on
 run r09. With congestion allowed, the incremental global routes of the
 routed-design stages write a congestion report under a one-character control
-name into the folder that the flow runs from (five times so far; deleted, the
+name into the folder that the flow runs from (six times so far; deleted, the
 call not traced). Naming `-congestion_report_file` in their wrapper is the
 likely mend; it would build every routed stage again, so it waits for the next
 layout change. Sign-off runs take turns on a lock, since three side by side
