@@ -191,9 +191,39 @@ kept. Every result rebuilds from the commit that a row names.
      - 0
      - 1,504,485 (56.2%)
      - 75,401
+   * - Release 1.3, revision A
+     - 5c8277b
+     - GDS, release sign-off from a clean clone
+     - +0.043
+     - 0.000
+     - +0.051
+     - allowed in incremental routes
+     - 0
+     - 1,502,423 (56.1%)
+     - 75,216
+   * - Release 1.3, ECO A
+     - 5c8277b
+     - GDS, release sign-off from a clean clone
+     - +0.043
+     - 0.000
+     - +0.051
+     - incremental
+     - 0
+     - 1,502,423 (56.1%)
+     - 75,216
+   * - Release 1.3, revision B
+     - 5c8277b
+     - GDS, release sign-off from a clean clone
+     - +0.020
+     - 0.000
+     - +0.045
+     - incremental
+     - 0
+     - 1,504,485 (56.2%)
+     - 75,401
 
 The ECO and revision B rows were routed incrementally on run r08's database, or on r10's
-where the row says so, and their global route overflow was not read. From r04 on, WNS, TNS and hold are sign-off's, on the final layout with
+where the row says so (release 1.3's layouts equal r10's), and their global route overflow was not read. From r04 on, WNS, TNS and hold are sign-off's, on the final layout with
 extracted parasitics, and the area counts the SRAMs. Utilization is that of
 the routed core without filler cells.
 
@@ -222,3 +252,4 @@ Records
 - *Release 1.2, sign-off from a clean checkout*
 - *r09, revision A again after the AXI handshake mend*
 - *r10, the SRAM output load and the clock pin slew*
+- *Release 1.3, sign-off from a clean checkout*
