@@ -181,7 +181,7 @@ Liberty
    abstract lacks antenna data. It gives:
 
    .. list-table:: Views against flat timing, revision A, ``make
-      views-compare`` on run r10's layout (ns, view less flat, positive is
+      views-compare`` in release 1.3 (ns, view less flat, positive is
       optimism)
       :header-rows: 1
 
@@ -235,11 +235,10 @@ Liberty
    The pessimism left is at most 0.033 ns in ``func`` and 0.047 ns in
    ``shift`` at the slow corner, both at the setup check of ``dl_in[57]``
    with a falling input; why that port leads on this layout was not traced.
-   In release 1.2's views, on run r08's layout, it was at most 0.022 ns and
-   0.048 ns. In ``func`` it was largest at ``dl_in`` hold and came from the driving-cell allowance, which is the largest over the
-   five buffers for each pin, from the tables' interpolation and from the 2 ps
-   guard. In ``shift`` it was largest at ``scan_out`` setup. Each ``scan_out``
-   leaves through a gate that ``scan_en`` also drives, and a slow edge on
+   The sources of pessimism that were traced are the driving-cell allowance,
+   which is the largest over the five buffers for each pin, the tables'
+   interpolation and the 2 ps guard, and in ``shift`` the ``scan_out`` paths:
+   each ``scan_out`` leaves through a gate that ``scan_en`` also drives, and a slow edge on
    ``scan_en`` slows that gate's output in flat timing by up to 41 ps at
    2.5 ns. The view has no arc from ``scan_en`` to ``scan_out``, so its
    clock-to-output delays take the worst over every data transition. Outside the tables' range, at data or clock transitions over
@@ -316,13 +315,11 @@ Antennas
    block, and the abstract gives the gate, diffusion and metal area behind
    every pin (see *Abstract* under *Hand-off views*). A stricter count that credits no diode at all (record
    *Antenna probe with no diode counted* in *Aldabra-USX runs*) finds, on
-   run r10's layout of revision A, the delay cell behind ``dl_in[158]`` at a
+   revision A's layout, the delay cell behind ``dl_in[158]`` at a
    ratio of 200.8 against the rule's 200 from the block's wiring alone, and a
    gate inside the SRAM of ``g_input[1]``, 39 um above its pins
    ``A_ADDR[6]`` and ``A_ADDR[7]``, at 249.9 (record *r10, the SRAM output
-   load and the clock pin slew*). Sign-off's antenna check passes both. On
-   run r08's layout the probe found ``dl_in[34]`` and ``dl_in[57]`` at 202.8
-   and 201.1. Your wiring to those input pins adds to it: check their nets
+   load and the clock pin slew*). Sign-off's antenna check passes both. Your wiring to those input pins adds to it: check their nets
    with the chip's antenna deck, or give each input pin a diode of its own at
    the top. ECO A and revision B give the same gates on their layouts.
 
@@ -395,11 +392,9 @@ of its own netlist. The software-visible change of each is described in
 Known misses
 ------------
 
-Revision A is signed off on the layout of run r10, and ECO A and revision B on
-their own layouts made from it, each with no open item, all three of the RTL
-with the AXI handshake and commit-response mend. They were signed off in the
-working tree, one make target each, and not yet in a release from a clean
-checkout. Their setup margins at the slow corner are 43.3 ps (A), 43.2 ps (ECO
+Revision A, ECO A and revision B are signed off, each with no open sign-off
+item and every own check passed, by one ``make signoff`` from a clean checkout
+(release 1.3). Their setup margins at the slow corner are 43.3 ps (A), 43.2 ps (ECO
 A) and 20.2 ps (B), so the internal paths meet timing with little in hand, and
 the Liberty views cannot show them. Revision B's hold margin at the fast corner
 is 44.6 ps, against 50.6 ps in revision A. The views' pessimism is given under
