@@ -124,36 +124,36 @@ $(DB_DIR)/4_3_shift_hold.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/shift_h
 	$(call run_stage,shift_hold)
 
 # Global and detailed routing, then repair on the extracted routes
-$(DB_DIR)/5_1_global_route.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/global_route.tcl $(CTS_ODB))
+$(DB_DIR)/5_1_global_route.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/global_route.tcl flow/scripts/diodes.tcl $(CTS_ODB))
 	$(call run_stage,global_route)
 
 $(DB_DIR)/5_2_detail_route.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/detail_route.tcl \
 		$(DB_DIR)/5_1_global_route.odb)
 	$(call run_stage,detail_route)
 
-$(DB_DIR)/5_3_route_repair.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/route_repair.tcl flow/scripts/incremental_route.tcl \
+$(DB_DIR)/5_3_route_repair.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/route_repair.tcl flow/scripts/incremental_route.tcl flow/scripts/diodes.tcl \
 		$(DB_DIR)/5_2_detail_route.odb)
 	$(call run_stage,route_repair)
 
-$(DB_DIR)/5_4_shift_hold_route.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/shift_hold_route.tcl flow/scripts/incremental_route.tcl \
+$(DB_DIR)/5_4_shift_hold_route.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/shift_hold_route.tcl flow/scripts/incremental_route.tcl flow/scripts/diodes.tcl \
 		flow/scripts/route_eco_extract.tcl \
 		$(DB_DIR)/5_3_route_repair.odb)
 	$(call run_stage,shift_hold_route)
 
 # SRAM clock taps and the axi_aclk delay chain, trimmed on the extracted clock trees
-$(DB_DIR)/5_5_clock_trim.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/clock_trim.tcl flow/scripts/incremental_route.tcl \
+$(DB_DIR)/5_5_clock_trim.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/clock_trim.tcl flow/scripts/incremental_route.tcl flow/scripts/diodes.tcl \
 		$(DB_DIR)/5_4_shift_hold_route.odb)
 	$(call run_stage,clock_trim)
 
 # Last violations, mended by edits on the routed database
-$(DB_DIR)/5_6_route_eco.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/route_eco.tcl flow/scripts/incremental_route.tcl \
+$(DB_DIR)/5_6_route_eco.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/route_eco.tcl flow/scripts/incremental_route.tcl flow/scripts/diodes.tcl \
 		flow/scripts/route_eco_extract.tcl flow/scripts/route_eco_timing.tcl flow/scripts/eco_rules.tcl \
 		$(DB_DIR)/5_5_clock_trim.odb)
 	$(call run_stage,route_eco)
 
 # Shortest delay cells between the reset ports and their synchronizers
 $(DB_DIR)/5_7_reset_delay_trim.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/reset_delay_trim.tcl \
-		flow/scripts/incremental_route.tcl $(DB_DIR)/5_6_route_eco.odb)
+		flow/scripts/incremental_route.tcl flow/scripts/diodes.tcl $(DB_DIR)/5_6_route_eco.odb)
 	$(call run_stage,reset_delay_trim)
 
 # Filler cells and the final views
@@ -161,7 +161,7 @@ $(DB_DIR)/6_1_fill.odb: $(call hashes,$(ROUTE_INPUTS) flow/scripts/fill.tcl $(RO
 	mkdir -p $(LOG_DIR) && FILL_INPUT=$(basename $(notdir $(ROUTE_ODB))) \
 		/usr/bin/time -f "fill: %e s, %M KB" $(OPENROAD) flow/scripts/fill.tcl 2>&1 | tee $(LOG_DIR)/fill.log
 
-$(FINAL_ODB): $(call hashes,$(ROUTE_INPUTS) flow/scripts/final.tcl $(DB_DIR)/6_1_fill.odb)
+$(FINAL_ODB): $(call hashes,$(ROUTE_INPUTS) flow/scripts/final.tcl flow/scripts/diodes.tcl $(DB_DIR)/6_1_fill.odb)
 	$(call run_stage,final)
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB)
@@ -246,22 +246,24 @@ test-xprop:
 test-random-start:
 	python3 scripts/random_start.py --design design.json --tests resets,workload --out $(CI_DIR)/random_start
 
-# Chip-level antenna check of the committed abstract: a long chip wire to dl_in[34] must break
-# the ratio with the abstract's antenna data and pass with a copy stripped of it, on one route
+# Chip-level antenna check of the committed abstract: a long chip wire to dl_in[34] must pass
+# with the abstract's antenna data, which holds the diffusion of the pin's own diode, and break
+# the ratio with a copy stripped of its diffusion figures, on one route
 ANTENNA_TOP_LEF ?= views/$(DESIGN_NAME)/$(DESIGN_NAME).lef
 ANTENNA_TOP_DIR ?= $(CI_DIR)/antenna_top
 ANTENNA_TOP_RUN = openroad -exit -no_init -threads 2 tests/cases/antenna_top/antenna_top.tcl
 
 test-antenna-top:
-	rm -rf $(ANTENNA_TOP_DIR)/with_data $(ANTENNA_TOP_DIR)/without_data
+	rm -rf $(ANTENNA_TOP_DIR)/with_data $(ANTENNA_TOP_DIR)/without_diffusion
 	mkdir -p $(ANTENNA_TOP_DIR)
-	grep -v '^[[:space:]]*ANTENNA' $(ANTENNA_TOP_LEF) >$(ANTENNA_TOP_DIR)/stripped.lef
+	grep -c '^[[:space:]]*ANTENNAGATEAREA' $(ANTENNA_TOP_LEF) >/dev/null
+	grep -v '^[[:space:]]*ANTENNADIFFAREA' $(ANTENNA_TOP_LEF) >$(ANTENNA_TOP_DIR)/stripped.lef
 	status=0; \
-	ANTENNA_LEF=$(ANTENNA_TOP_LEF) ANTENNA_EXPECT=violation ANTENNA_OUT=$(ANTENNA_TOP_DIR)/with_data \
+	ANTENNA_LEF=$(ANTENNA_TOP_LEF) ANTENNA_EXPECT=clean ANTENNA_OUT=$(ANTENNA_TOP_DIR)/with_data \
 		$(ANTENNA_TOP_RUN) 2>&1 | tee $(ANTENNA_TOP_DIR)/with_data.log || status=1; \
-	ANTENNA_LEF=$(ANTENNA_TOP_DIR)/stripped.lef ANTENNA_EXPECT=clean ANTENNA_OUT=$(ANTENNA_TOP_DIR)/without_data \
-		$(ANTENNA_TOP_RUN) 2>&1 | tee $(ANTENNA_TOP_DIR)/without_data.log || status=1; \
-	cmp $(ANTENNA_TOP_DIR)/with_data/antenna_top.def $(ANTENNA_TOP_DIR)/without_data/antenna_top.def || \
+	ANTENNA_LEF=$(ANTENNA_TOP_DIR)/stripped.lef ANTENNA_EXPECT=violation ANTENNA_OUT=$(ANTENNA_TOP_DIR)/without_diffusion \
+		$(ANTENNA_TOP_RUN) 2>&1 | tee $(ANTENNA_TOP_DIR)/without_diffusion.log || status=1; \
+	cmp $(ANTENNA_TOP_DIR)/with_data/antenna_top.def $(ANTENNA_TOP_DIR)/without_diffusion/antenna_top.def || \
 		{ status=1; echo "test-antenna-top: the two runs routed differently"; }; \
 	echo "test-antenna-top: $(ANTENNA_TOP_LEF) ended with status $$status"; \
 	exit $$status
@@ -321,7 +323,7 @@ OWN_DESIGN ?= design.json
 own-checks-layout:
 	status=0; \
 	for check in check-power-sources check-floorplan-final scan-sim-final random-start-final measure-clocks \
-			check-topmetal2; do \
+			check-topmetal2 check-diodes antenna-strict; do \
 		$(MAKE) --no-print-directory $$check || { status=1; echo "own checks: $$check failed on $(OWN_ODB)"; }; \
 	done; \
 	echo "own checks: $(OWN_ODB) ended with status $$status"; \
@@ -365,9 +367,16 @@ check-topmetal2: $(OWN_GDS)
 	mkdir -p $(OWN_DIR)
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(OWN_GDS) 2>&1 | tee $(OWN_DIR)/topmetal2.log
 
-# Stricter antenna probe of the GDS: the kit's deck with no diode counted for any gate. It
-# takes about 13 minutes a GDS and is not one of the own checks; it fails over a ratio of 220.
-.PHONY: antenna-strict
+# Every SRAM input, input port and cell that a port drives has its own diode on its net, and
+# the check fails when one is moved off (seconds)
+check-diodes: $(OWN_ODB)
+	mkdir -p $(OWN_DIR)
+	ODB=$(OWN_ODB) openroad -exit -no_init -threads 1 scripts/check_diodes.tcl 2>&1 | tee $(OWN_DIR)/diodes.log
+
+# Stricter antenna probe of the GDS: the kit's deck in which a diode or driver protects a gate
+# only from the metal that joins them. It takes about 13 minutes a GDS and fails over a ratio
+# of 220.
+.PHONY: antenna-strict check-diodes
 antenna-strict: $(OWN_GDS)
 	mkdir -p $(OWN_DIR)
 	$(PYTHON_EXE) scripts/antenna_strict.py $(OWN_GDS) --out $(OWN_DIR)/antenna_strict 2>&1 | \

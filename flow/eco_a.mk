@@ -49,7 +49,7 @@ ECO_A_GDS = $(ECO_A_FINAL)/$(DESIGN_NAME).gds
 
 eco-a-layout: $(ECO_A_ODB)
 
-$(ECO_A_ODB): $(call hashes,$(ECO_A_START) flow/scripts/eco_a.tcl flow/scripts/spare_free.tcl flow/scripts/incremental_route.tcl \
+$(ECO_A_ODB): $(call hashes,$(ECO_A_START) flow/scripts/eco_a.tcl flow/scripts/spare_free.tcl flow/scripts/incremental_route.tcl flow/scripts/diodes.tcl \
 		$(STAGE_INPUTS) flow/route.mk)
 	mkdir -p $(ECO_A_FINAL) $(ECO_A_DIR)/reports
 	ECO_START=$(ECO_A_START) ECO_OUT=$(ECO_A_FINAL) ECO_REPORTS=$(ECO_A_DIR)/reports \

@@ -56,7 +56,7 @@ rev-b-layout: $(REV_B_ODB)
 REV_B_ROUTED = $(REV_B_DIR)/db/5_5_eco_b.odb
 
 $(REV_B_ROUTED): $(call hashes,$(REV_B_START) flow/scripts/eco_b.tcl flow/scripts/spare_free.tcl \
-		flow/scripts/incremental_route.tcl $(ROUTE_INPUTS))
+		flow/scripts/incremental_route.tcl flow/scripts/diodes.tcl $(ROUTE_INPUTS))
 	mkdir -p $(REV_B_DIR)/logs
 	ECO_B_START=$(REV_B_START) FLOW_DIR=$(REV_B_DIR) ECO_B_THREADS=$(REV_B_THREADS) \
 		/usr/bin/time -f "rev_b eco_b: %e s, %M KB" \
@@ -68,14 +68,14 @@ $(REV_B_ROUTED): $(call hashes,$(REV_B_START) flow/scripts/eco_b.tcl flow/script
 rev_b_stage = mkdir -p $(REV_B_DIR)/logs && FLOW_DIR=$(REV_B_DIR) $(2) /usr/bin/time -f "rev_b $(1): %e s, %M KB" \
 	openroad -exit -no_init -threads $(REV_B_THREADS) flow/scripts/$(1).tcl 2>&1 | tee $(REV_B_DIR)/logs/$(1).log
 
-$(REV_B_DIR)/db/5_6_route_eco.odb: $(call hashes,$(REV_B_ROUTED) flow/scripts/route_eco.tcl flow/scripts/incremental_route.tcl \
+$(REV_B_DIR)/db/5_6_route_eco.odb: $(call hashes,$(REV_B_ROUTED) flow/scripts/route_eco.tcl flow/scripts/incremental_route.tcl flow/scripts/diodes.tcl \
 		flow/scripts/route_eco_extract.tcl flow/scripts/route_eco_timing.tcl flow/scripts/eco_rules.tcl)
 	$(call rev_b_stage,route_eco,ECO_INPUT=5_5_eco_b ECO_OUTPUT=5_6_route_eco)
 
 $(REV_B_DIR)/db/6_1_fill.odb: $(call hashes,$(REV_B_DIR)/db/5_6_route_eco.odb flow/scripts/fill.tcl)
 	$(call rev_b_stage,fill,)
 
-$(REV_B_ODB): $(call hashes,$(REV_B_DIR)/db/6_1_fill.odb flow/scripts/final.tcl)
+$(REV_B_ODB): $(call hashes,$(REV_B_DIR)/db/6_1_fill.odb flow/scripts/final.tcl flow/scripts/diodes.tcl)
 	$(call rev_b_stage,final,)
 
 $(REV_B_DEF): $(REV_B_ODB)

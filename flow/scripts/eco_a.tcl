@@ -3,6 +3,8 @@
 # Skip the thread count that common.tcl sets for the main flow, so that this run never
 # exceeds its own
 set ::clock_tree_built 1
+# A metal-only change: the incremental routes move antenna diodes but add none
+set ::metal_only 1
 rename set_thread_count flow_set_thread_count
 proc set_thread_count {count} {}
 source [file dirname [info script]]/common.tcl
@@ -513,6 +515,7 @@ if {![design_is_routed]} {
     error "eco_a: some nets are not routed"
 }
 check_supplies
+check_diodes
 
 # Check the load limit before any view is written
 report_check_types -max_fanout -violators > $reports/eco_a_fanout.rpt

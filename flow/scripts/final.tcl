@@ -5,6 +5,10 @@ source [file dirname [info script]]/common.tcl
 read_db $results/6_1_fill.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Every SRAM input, input port and cell that a port drives has its own diode beside it
+source [file dirname [info script]]/diodes.tcl
+check_diodes
+
 set final $::env(FLOW_DIR)/final
 file mkdir $final
 set name $::env(DESIGN_NAME)

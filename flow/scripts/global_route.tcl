@@ -48,7 +48,14 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 report_corners "global route, repaired"
 
-# Antenna diodes, then the routes of the nets that they touch
+# A diode of its own beside each SRAM input, input port and cell that a port drives, then
+# the antenna diodes that the routes need
+source [file dirname [info script]]/diodes.tcl
+global_route -start_incremental
+insert_diodes
+global_route -end_incremental -congestion_report_file $reports/congestion_diodes.rpt
+estimate_parasitics -global_routing
+report_corners "global route, diodes added"
 repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin 10
 global_connect
 check_placement -verbose

@@ -4,9 +4,18 @@
 # overflow and stops the stage (GRT-0232). End it with the overflow in place instead, so that
 # the detailed router, which reroutes those nets with every other wire in view, clears it. Its
 # violations are reported and an open net still stops the stage.
+#
+# Before the routes are ended, each antenna diode is moved to the net of the pin that it
+# guards, where the repair moved that pin, and a pin that now needs a diode gets one
+# (Antenna diodes beside the SRAM inputs, diodes.tcl). A metal-only change adds no cell.
+source [file dirname [info script]]/diodes.tcl
 rename global_route global_route_stock
 proc global_route {args} {
     if {"-end_incremental" in $args} {
+        follow_diodes
+        if {![info exists ::metal_only]} {
+            insert_diodes
+        }
         lappend args -allow_congestion
     }
     global_route_stock {*}$args
