@@ -11,13 +11,13 @@ check_diodes
 set block [ord::get_db_block]
 set probe ""
 foreach inst [$block getInsts] {
-    if {[is_diode $inst] && [odb::dbStringProperty_find $inst $::diode_property] ne "NULL"} {
-        set term [diode_target_term $inst]
-        if {[$term getClassName] eq "dbITerm" && [[$term getInst] getMaster] ne "NULL"
-            && [[[$term getInst] getMaster] isBlock]} {
-            set probe $inst
-            break
-        }
+    if {![is_diode $inst]} continue
+    set property [odb::dbStringProperty_find $inst $::diode_property]
+    if {$property eq "NULL" || [string match "port *" [$property getValue]]} continue
+    set term [diode_target_term $inst]
+    if {$term ne "" && $term ne "NULL" && [[[$term getInst] getMaster] isBlock]} {
+        set probe $inst
+        break
     }
 }
 if {$probe eq ""} {
