@@ -160,9 +160,18 @@ Signals are routed on Metal2 to Metal5. Global routing keeps 65% of Metal2,
 50% of Metal3 and 15% of Metal4 and Metal5 free, which leaves room for pin
 access and speeds up detailed routing. Wires longer than 800 um get repeaters
 at global route, because a small gate can drive a detour of a millimetre around
-the SRAM column within the slew limit and still miss setup. Antenna diodes
-(``sg13g2_antennanp``) are inserted at global route and after each detailed
-route that leaves a violation. Only filler cells are used, because decap cells
+the SRAM column within the slew limit and still miss setup. At global route,
+after the last repair, every SRAM input, every input port and every cell that
+an input port drives gets an antenna diode (``sg13g2_antennanp``) of its own,
+in the nearest free sites beside the pin with every other cell held in place.
+An SRAM input drives gates inside the macro whose own wiring takes up to 41% of
+the kit's cumulative ratio of 200 and which OpenROAD's antenna check does not
+see, and a port's gate may meet a chip wire of any length; a diode beside the
+pin is joined to it by short, low metal whatever route the rest of the net
+takes. Each diode names the pin that it guards, and the later stages move it
+with that pin when a repair puts the pin on a new net. Further antenna diodes
+are inserted where OpenROAD's check finds a violation, at global route and
+after each detailed route. Only filler cells are used, because decap cells
 break the Metal1 spacing rule M1.b here.
 
 Timing budgets

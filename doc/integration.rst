@@ -178,7 +178,9 @@ Liberty
    tables' own, at the tables' far corner and under each of the kit's
    buffers, and fails where a port is timed on one side only, where any port
    is more than 1 ps optimistic in the view, or where a signal pin of the
-   abstract lacks antenna data. It gives:
+   abstract lacks antenna data. On release 1.3's layout, which lacks the
+   antenna diodes, it gave the table below; the committed views of run r11
+   had not yet been through it when this was written:
 
    .. list-table:: Views against flat timing, revision A, ``make
       views-compare`` in release 1.3 (ns, view less flat, positive is
@@ -262,17 +264,19 @@ Abstract
    diffusion of the driver and of any antenna diode on the net),
    ``ANTENNAPARTIALMETALAREA`` for each metal layer of the block's own wiring
    of the net, and ``ANTENNAPARTIALCUTAREA`` for each via layer. For example
-   ``dl_in[34]`` has 0.1092 um2 of gate, no diffusion and 21.245 um2 of
-   Metal3, and ``dl_in[57]`` 0.1092 um2 of gate and 20.677 um2 of Metal5.
+   ``dl_in[34]`` has 0.1092 um2 of gate, 4.0308 um2 of diffusion (its two
+   diodes) and 18.396 um2 of Metal3, and ``dl_in[57]`` the same gate and
+   diffusion, 15.383 um2 of Metal3 and 2.909 um2 of Metal5 (run r11).
    OpenROAD's ``check_antennas`` at the chip reads the gate and diffusion
    areas of a macro pin and adds the chip's own wiring, but it leaves out the
    partial metal and cut areas, so it counts less metal than the block holds.
    The metal figures are totals for each layer, with no order of connection,
    so a deck that adds them layer by layer counts more than the block's
    staged count. ``make test`` shows that the chip's check reads the data: a
-   small chip placement with a long Metal3 wire to ``dl_in[34]`` reports the
-   pin's net over the ratio with the committed abstract and nothing with a
-   copy stripped of its antenna lines.
+   small chip placement with a long Metal3 wire to ``dl_in[34]`` reports
+   nothing with the committed abstract, whose diffusion figure holds the
+   pin's own diode, and the pin's net over the ratio with a copy stripped of
+   its diffusion figures.
 
 Pins
 ----
@@ -311,17 +315,18 @@ south edge.
      - Metal3, Metal5
 
 Antennas
-   Of the 504 input pins, 110 have an antenna diode on their net inside the
-   block, and the abstract gives the gate, diffusion and metal area behind
-   every pin (see *Abstract* under *Hand-off views*). A stricter count that credits no diode at all (record
-   *Antenna probe with no diode counted* in *Aldabra-USX runs*) finds, on
-   revision A's layout, the delay cell behind ``dl_in[158]`` at a
-   ratio of 200.8 against the rule's 200 from the block's wiring alone, and a
-   gate inside the SRAM of ``g_input[1]``, 39 um above its pins
-   ``A_ADDR[6]`` and ``A_ADDR[7]``, at 249.9 (record *r10, the SRAM output
-   load and the clock pin slew*). Sign-off's antenna check passes both. Your wiring to those input pins adds to it: check their nets
-   with the chip's antenna deck, or give each input pin a diode of its own at
-   the top. ECO A and revision B give the same gates on their layouts.
+   Each of the 504 input pins has an antenna diode of its own beside it
+   inside the block, and so has each cell that an input pin drives and each
+   SRAM input (*Aldabra-USX floorplan and clocking*, *Routing*). A chip wire
+   of any length to an input pin therefore meets a diode joined to the pin's
+   gates by the block's low metal, and the abstract gives the gate,
+   diffusion and metal area behind every pin (see *Abstract* under
+   *Hand-off views*). The kit's antenna deck run on the GDS with the wiring
+   and gates inside the SRAMs, a diode or driver protecting a gate only from
+   the metal that joins them (``make antenna-strict``, an own check), finds
+   no gate at the kit's ratio of 200 on revision A's and ECO A's layouts of
+   run r11 (record *r11, a diode of its own beside every SRAM input and input
+   port*); revision B's layout of that run was not yet measured.
 
 Power
 -----
@@ -392,12 +397,14 @@ of its own netlist. The software-visible change of each is described in
 Known misses
 ------------
 
-Revision A, ECO A and revision B are signed off, each with no open sign-off
-item and every own check passed, by one ``make signoff`` from a clean checkout
-(release 1.3). Their setup margins at the slow corner are 43.3 ps (A), 43.2 ps (ECO
-A) and 20.2 ps (B), so the internal paths meet timing with little in hand, and
-the Liberty views cannot show them. Revision B's hold margin at the fast corner
-is 44.6 ps, against 50.6 ps in revision A. The views' pessimism is given under
+Revision A of run r11, the layout with an antenna diode beside every SRAM
+input, input port and cell behind a port, passes sign-off and its own checks
+(record *r11, a diode of its own beside every SRAM input and input port*);
+ECO A of that run passes sign-off, revision B is built but not yet signed
+off, and no
+clean-checkout release has signed off these layouts. Revision A's setup margin
+at the slow corner is 4.8 ps, so the internal paths meet timing with little in
+hand, and the Liberty views cannot show them. The views' pessimism is given under
 *Hand-off views*, and the IR-drop figure rests on the TopMetal2 straps assumed
 under *Power*. The revisions are described in *Aldabra-USX specification*,
 section *ECO revisions*.

@@ -538,8 +538,8 @@ An instance is a placed cell of revision A's routed database other than a
 filler cell. The SRAMs, tie cells, antenna diodes and spare cells count. At
 most 1% of them may move, and the sign-off configuration bounds
 ``cells_moved`` at 701, 1% of the 70,179 instances that the planned size
-first gave after detailed placement, which lies below 1% of the 75,216
-instances of revision A's routed layout (run r10). It also freezes the placement, the
+first gave after detailed placement, which lies below 1% of the 77,444
+instances of revision A's routed layout (run r11). It also freezes the placement, the
 base layers (every cell and its place, the SRAMs and fill included), the clock
 tree, the pins, the pin order and the outline.
 

@@ -90,8 +90,8 @@ eco-a-views: $(ECO_A_GDS)
 eco-a-views-update: $(ECO_A_GDS)
 	$(MAKE) --no-print-directory views-update $(ECO_A_VIEWS)
 
-# The own checks on the ECO layout: feed points, floorplan, scan shift, clocks, TopMetal2 and
-# the views against flat timing
+# The own checks on the ECO layout: feed points, floorplan, scan shift, clocks, TopMetal2, the
+# antenna diodes and ratios, and the views against flat timing
 eco-a-own-checks: $(ECO_A_GDS)
 	status=0; \
 	$(MAKE) --no-print-directory own-checks-layout OWN_ODB=$(ECO_A_ODB) OWN_GDS=$(ECO_A_GDS) \

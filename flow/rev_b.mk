@@ -130,8 +130,8 @@ rev-b-pins: rev-b-views
 	@echo "rev-b-pins: the pin list of revision B equals revision A's ($$(($$(wc -l <$(PINS_A)) - 1)) pins)"
 
 # The own checks on revision B: feed points, floorplan with the SRAM places, scan shift,
-# clock measurements, TopMetal2, the changed-path slack, the pin list and the views against
-# flat timing
+# clock measurements, TopMetal2, the antenna diodes and ratios, the changed-path slack, the
+# pin list and the views against flat timing
 rev-b-own-checks: $(REV_B_GDS)
 	status=0; \
 	$(MAKE) --no-print-directory own-checks-layout OWN_ODB=$(REV_B_ODB) OWN_GDS=$(REV_B_GDS) \

@@ -221,9 +221,29 @@ kept. Every result rebuilds from the commit that a row names.
      - 0
      - 1,504,485 (56.2%)
      - 75,401
+   * - r11, a diode of its own beside every SRAM input and input port
+     - fb3e1a1 (check-diodes 0305b5c)
+     - GDS, sign-off run of revision A
+     - +0.005
+     - 0.000
+     - +0.051
+     - allowed in incremental routes
+     - 0
+     - 1,514,560 (56.6%)
+     - 77,444
+   * - ECO A on r11
+     - fb3e1a1 (check-diodes 0305b5c)
+     - GDS, sign-off
+     - +0.005
+     - 0.000
+     - +0.052
+     - incremental
+     - 0
+     - 1,514,560 (56.6%)
+     - 77,444
 
 The ECO and revision B rows were routed incrementally on run r08's database, or on r10's
-where the row says so (release 1.3's layouts equal r10's), and their global route overflow was not read. From r04 on, WNS, TNS and hold are sign-off's, on the final layout with
+or r11's where the row says so (release 1.3's layouts equal r10's), and their global route overflow was not read. From r04 on, WNS, TNS and hold are sign-off's, on the final layout with
 extracted parasitics, and the area counts the SRAMs. Utilization is that of
 the routed core without filler cells.
 
@@ -253,3 +273,4 @@ Records
 - *r09, revision A again after the AXI handshake mend*
 - *r10, the SRAM output load and the clock pin slew*
 - *Release 1.3, sign-off from a clean checkout*
+- *r11, a diode of its own beside every SRAM input and input port*
