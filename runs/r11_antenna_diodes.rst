@@ -138,8 +138,16 @@ measurements (SRAM lead 0.312 to 0.457 ns, ``clk`` to ``axi_aclk`` offset
 -0.073 ns slow and +0.037 ns fast, ECO A margins at least 3.904 ns on the
 clear path and 3.855 ns at E18), TopMetal2 and the antenna diodes.
 The own checks of the layout ended with status 0, the antenna measure among
-them giving the same lines as above. The views against flat timing, the last
-own check, were still running when this record was written.
+them giving the same lines as above (deck 1,102 s). The views against flat
+timing passed::
+
+    func   slow      46480   +0.0010     0.0365     0.0346  ul_in_data[31] setup fall at 1.3:1.9
+    shift  slow      47040   +0.0010     0.0466     0.0466  ul_in_data[31] setup fall at 1.3:1.9
+    check_lef_antenna: 845 signal pins of 1 macro(s) carry gate, diffusion and metal areas, 504 with gate area (largest 1.8538 um2), 845 with diffusion area (largest 20.1540 um2)
+    signoff-a: command and own checks ended with status 0
+
+The largest optimism, +1.0 ps at ``ul_in_data[31]``, sits at the bound of
+1 ps that the check allows (0.2 ps in release 1.3); its cause was not traced.
 
 ECO A's layout script took 37 minutes (18:11 to 18:48) with the sign-off run
 of revision A beside it. It moved no diode, added none, gave one spare

@@ -47,14 +47,14 @@ on these layouts yet.
 | ECO A margins, slow corner | 0.5 ns on the clear path, 2 ns at E18 | 3.904 ns, 3.855 ns (worst sector) | `make measure-clocks`, r11 |
 | Scan shift through every chain | 8 chains flushed | pass, 6,751 flops, final netlist | `make scan-sim-final`, r11 |
 | TopMetal2 spacing (TM2.bR) | no violation | nothing drawn on TopMetal2 | `make check-topmetal2`, r11 |
-| Liberty views against flat timing, every port, mode and corner | at most 1 ps optimistic | +0.2 ps at most; pessimism at most 0.033 ns (`func`) and 0.047 ns (`shift`), slow corner | `make views-compare`, release 1.3 |
-| Antenna data in the abstract | every signal pin | 845 of 845, read by a chip-level antenna check | `make views-compare`, release 1.3; `make test-antenna-top` |
+| Liberty views against flat timing, every port, mode and corner | at most 1 ps optimistic | +1.0 ps at most; pessimism at most 0.037 ns (`func`) and 0.047 ns (`shift`), slow corner | `make views-compare`, r11 |
+| Antenna data in the abstract | every signal pin | 845 of 845, each input pin with its diodes' diffusion, read by a chip-level antenna check | `make views-compare`, r11; `make test-antenna-top` |
 
 ## Revisions
 
 | Revision | Change | Sign-off | Added, removed, resized, moved against A | Nets routed again | Setup slow, hold fast | Worst changed path | Mutants caught | Views against flat timing |
 |---|---|---|---|---|---|---|---|---|
-| A | base design, RTL fe443a2, layout of run r11 | `SIGNOFF PASS aldabra_usx: 30 passed` (r11, `--record`); own checks of the layout pass, the antenna measure included; the views against flat timing not finished in the run | | | +0.0048 ns, +0.0515 ns | | 27 of 30, 19 of 20 | `views/aldabra_usx` (r11) |
+| A | base design, RTL fe443a2, layout of run r11 | `SIGNOFF PASS aldabra_usx: 30 passed` (r11, `--record`); every own check passes, the antenna measure included | | | +0.0048 ns, +0.0515 ns | | 27 of 30, 19 of 20 | `views/aldabra_usx` (r11), optimism +1.0 ps at most, pessimism 0.037 ns (`func`) and 0.047 ns (`shift`) at slow |
 | ECO A | sector outputs rounded half to even, metal-only from 56 spares beside the summers | `SIGNOFF PASS aldabra_usx-eco_a: 31 passed` (r11, `--record`); antenna measure passes, the other own checks not finished in the run | 0, 0, 0, 0 (frozen: 0 changes) | 195 touched by the script | +0.0048 ns, +0.0516 ns | +3.855 ns setup (E18), +3.904 ns (clear), revision A's measure | 27 of 30, 19 of 20 | `views/aldabra_usx_eco_a` (r11) |
 | B | ECO A, then the fast return of a strong input and `FASTRET_STATUS` | not signed off: layout of run r11 built to GDS (setup +0.007 ns, hold +0.043 ns in the flow's extraction), views and sign-off not finished | | | | | | `views/aldabra_usx_rev_b` (release 1.3's layout, not yet rebuilt) |
 
@@ -75,8 +75,8 @@ wiring and gates inside the SRAMs, a diode or driver protecting a gate only
 from the metal that joins them (`make antenna-strict`, now an own check),
 finds no gate over the kit's ratio of 200 on revision A's and ECO A's layouts
 of run r11 (revision B's layout not yet measured). Revision A and ECO A of run
-r11 pass sign-off, and revision A the own checks of its layout (*r11, a
-diode of its own beside every SRAM input and input port*).
+r11 pass sign-off, and revision A every own check (*r11, a diode of its own
+beside every SRAM input and input port*).
 Review rows B1 to B4 are covered. A write or read that `axi_aresetn` cuts off
 before its handshake does not act, and a commit is answered only by the route
 table copy that serves it; the `resets` run tests both. The route ECO holds
