@@ -325,9 +325,9 @@ Antennas
    *Hand-off views*). The kit's antenna deck run on the GDS with the wiring
    and gates inside the SRAMs, a diode or driver protecting a gate only from
    the metal that joins them (``make antenna-strict``, an own check), finds
-   no gate at the kit's ratio of 200 on revision A's and ECO A's layouts of
-   run r11 (record *r11, a diode of its own beside every SRAM input and input
-   port*); revision B's layout of that run was not yet measured.
+   no gate at the kit's ratio of 200 on the layouts of revision A, ECO A and
+   revision B of run r11 (record *r11, a diode of its own beside every SRAM
+   input and input port*).
 
 Power
 -----

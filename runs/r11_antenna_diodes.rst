@@ -89,8 +89,8 @@ Revision A (deck 1,344 s) and ECO A (deck 1,387 s), each run with
 No gate of either layout reaches the kit's ratio of 200, so the report holds
 no item and the worst ratio reads 0.0; the gate behind ``A_ADDR[6]`` and the
 delay cell behind ``dl_in[158]`` that run r10 showed are gone with the rest.
-Revision B's GDS was ready at 19:39, and its measure was still running when
-this record was written; it is not read here.
+Revision B's GDS (deck 1,122 s) gave the same two lines: no gate polygon at
+the rule.
 
 ``make check-diodes`` passed on the final databases of revision A, ECO A and
 revision B, and in the same runs reported the bad input as it must::

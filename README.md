@@ -56,7 +56,7 @@ on these layouts yet.
 |---|---|---|---|---|---|---|---|---|
 | A | base design, RTL fe443a2, layout of run r11 | `SIGNOFF PASS aldabra_usx: 30 passed` (r11, `--record`); every own check passes, the antenna measure included | | | +0.0048 ns, +0.0515 ns | | 27 of 30, 19 of 20 | `views/aldabra_usx` (r11), optimism +1.0 ps at most, pessimism 0.037 ns (`func`) and 0.047 ns (`shift`) at slow |
 | ECO A | sector outputs rounded half to even, metal-only from 56 spares beside the summers | `SIGNOFF PASS aldabra_usx-eco_a: 31 passed` (r11, `--record`); antenna measure passes, the other own checks not finished in the run | 0, 0, 0, 0 (frozen: 0 changes) | 195 touched by the script | +0.0048 ns, +0.0516 ns | +3.855 ns setup (E18), +3.904 ns (clear), revision A's measure | 27 of 30, 19 of 20 | `views/aldabra_usx_eco_a` (r11) |
-| B | ECO A, then the fast return of a strong input and `FASTRET_STATUS` | not signed off: layout of run r11 built to GDS (setup +0.007 ns, hold +0.043 ns in the flow's extraction), views and sign-off not finished | | | | | | `views/aldabra_usx_rev_b` (release 1.3's layout, not yet rebuilt) |
+| B | ECO A, then the fast return of a strong input and `FASTRET_STATUS` | not signed off: layout of run r11 built to GDS (setup +0.007 ns, hold +0.043 ns in the flow's extraction), antenna measure passes; views and sign-off not finished | | | | | | `views/aldabra_usx_rev_b` (release 1.3's layout, not yet rebuilt) |
 
 Each views folder holds the abstract with the antenna data of every signal pin,
 the pin list, the SDC of each mode and late and early Liberty views of `func`
@@ -73,8 +73,8 @@ Every SRAM input, input port and cell behind an input port has an antenna
 diode of its own beside it. The kit's antenna deck run on the GDS with the
 wiring and gates inside the SRAMs, a diode or driver protecting a gate only
 from the metal that joins them (`make antenna-strict`, now an own check),
-finds no gate over the kit's ratio of 200 on revision A's and ECO A's layouts
-of run r11 (revision B's layout not yet measured). Revision A and ECO A of run
+finds no gate over the kit's ratio of 200 on the layouts of revision A, ECO A
+and revision B of run r11. Revision A and ECO A of run
 r11 pass sign-off, and revision A every own check (*r11, a diode of its own
 beside every SRAM input and input port*).
 Review rows B1 to B4 are covered. A write or read that `axi_aresetn` cuts off
