@@ -179,9 +179,13 @@ Liberty
    buffers, and fails where a port is timed on one side only, where any port
    is more than 1 ps optimistic in the view, or where a signal pin of the
    abstract lacks antenna data. On release 1.3's layout, which lacks the
-   antenna diodes, it gave the table below; on run r11's revision A it
-   passed with at most +1.0 ps of optimism and 0.0365 ns (``func``) and
-   0.0466 ns (``shift``) of pessimism at the slow corner:
+   antenna diodes, it gave the table below. On run r11's revision A it
+   passed with at most +0.999 ps of optimism and 0.0365 ns (``func``) and
+   0.0466 ns (``shift``) of pessimism at the slow corner. On that run's ECO A
+   and revision B it failed, at +1.007 ps and +1.006 ps, for the setup of a
+   falling ``ul_in_data`` bit at 1.3 ns of input transition against 1.9 ns
+   on the clock, so those views can be up to 0.007 ps more optimistic than
+   the bound allows:
 
    .. list-table:: Views against flat timing, revision A, ``make
       views-compare`` in release 1.3 (ns, view less flat, positive is
@@ -398,11 +402,12 @@ of its own netlist. The software-visible change of each is described in
 Known misses
 ------------
 
-Revision A of run r11, the layout with an antenna diode beside every SRAM
-input, input port and cell behind a port, passes sign-off and every own check (record *r11, a diode of its own beside every SRAM input
-and input port*); ECO A of that run passes sign-off, revision B is built but not yet signed
-off, and no
-clean-checkout release has signed off these layouts. Revision A's setup margin
+All three revisions of run r11, the layouts with an antenna diode beside every
+SRAM input, input port and cell behind a port, pass sign-off (record *r11, a
+diode of its own beside every SRAM input and input port*). Revision A passes
+every own check. ECO A and revision B pass every own check except the views
+against flat timing, which are up to 1.007 ps optimistic against the bound of
+1 ps, and no clean-checkout release has signed off these layouts. Revision A's setup margin
 at the slow corner is 4.8 ps, so the internal paths meet timing with little in
 hand, and the Liberty views cannot show them. The views' pessimism is given under
 *Hand-off views*, and the IR-drop figure rests on the TopMetal2 straps assumed

@@ -241,6 +241,16 @@ kept. Every result rebuilds from the commit that a row names.
      - 0
      - 1,514,560 (56.6%)
      - 77,444
+   * - Revision B on r11
+     - fb3e1a1 (check-diodes 0305b5c)
+     - GDS, sign-off
+     - +0.007
+     - 0.000
+     - +0.043
+     - incremental
+     - 0
+     - 1,516,852 (56.7%)
+     - 77,656
 
 The ECO and revision B rows were routed incrementally on run r08's database, or on r10's
 or r11's where the row says so (release 1.3's layouts equal r10's), and their global route overflow was not read. From r04 on, WNS, TNS and hold are sign-off's, on the final layout with

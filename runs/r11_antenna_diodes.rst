@@ -161,13 +161,88 @@ pin guarded. Its views were built and copied into ``views/``, and then
     mutants : 27 of 30 caught; 19 of 20 caught
 
 Its recorded setup, hold (+0.051632 ns), power (83.8009 mW), cell area, wire
-length and endpoint counts replace release 1.3's in ``runs/signoff.csv``. Its
-own checks, run after the sign-off run, had not finished when this record was
-written, apart from the antenna measure above.
+length and endpoint counts replace release 1.3's in ``runs/signoff.csv``.
 
 Revision B's layout (ECO B's script, the route ECO, fill and final stages)
-reached GDS at 19:39, with setup +0.007 ns and hold +0.043 ns in the flow's
-own extraction and every pin guarded. Its views, sign-off run and own checks
-had not finished when this record was written, so revision B is not signed
-off in this record; its committed views and recorded figures are still those
-of release 1.3's layout.
+reached GDS with setup +0.007 ns and hold +0.043 ns in the flow's own
+extraction and every pin guarded. Its views were copied into ``views/``, and
+then ``make signoff-rev-b SIGNOFF_FLAGS=--record`` ran, which built the views
+again from the same layout (equal to the copies, byte for byte)::
+
+    SIGNOFF PASS aldabra_usx-rev_b: 31 passed; not applicable: levels, faults, record
+    slack setup/func/slow_1p08V_125C : 0.007209 ns (at least 0), u_power_est/cross_i[32]$_DFF_PN0_/Q to u_power_est/input_power[124]$_DFFE_PN0P_/D
+    mutants : 27 of 30 caught; 19 of 20 caught
+
+Against revision A, the frozen check found no change to the clock tree, pins,
+pin order or outline, with 248 cells added, 77 removed, 43 resized and 20
+moved, and 1,104 nets routed again. ECO B's own step against ECO A's database
+gave the same cell counts and 851 nets routed again. The
+changed paths kept at least 0.253 ns of setup (squelch state) and 0.281 ns of
+hold (``FASTRET_STATUS``, fast corner), and the pin list equals revision A's.
+Revision B's recorded setup, hold (+0.042816 ns), power (83.8485 mW), cell
+area, excepted endpoints (8 to 24, as in revision A), timed endpoints (41,276)
+and wire length (3.99151e+06 um) replace release 1.3's in
+``runs/signoff.csv``.
+
+Own checks of ECO A and revision B
+----------------------------------
+
+``make eco-a-own-checks`` and the own checks inside ``make signoff-rev-b``
+ran on the final databases of this run. On both layouts the feed points, the
+floorplan, scan shift through 8 chains of 6,751 flops, 80 random-start runs of
+the final netlist, the clock measurements, TopMetal2, the antenna diodes and
+the antenna measure passed (deck 1,208 s on ECO A's GDS, 912 s on revision
+B's). The views against flat timing failed on both, by a few thousandths of a
+picosecond over the bound of 1 ps, at the slow corner with 1.3 ns on the data
+input and 1.9 ns on the clock. ECO A::
+
+    func   slow      46480   +0.0010     0.0365     0.0346  ul_in_data[66] setup fall at 1.3:1.9
+    shift  slow      47040   +0.0010     0.0466     0.0466  ul_in_data[66] setup fall at 1.3:1.9
+    compare: ul_in_data[66] setup fall in func at slow (1.3:1.9) is 1.0 ps optimistic
+    compare: ul_in_data[31] setup fall in func at slow (1.3:1.9) is 1.0 ps optimistic
+    compare: ul_in_data[66] setup fall in shift at slow (1.3:1.9) is 1.0 ps optimistic
+    compare: FAIL 3 problems, 0 not printed
+
+Revision B::
+
+    func   slow      46480   +0.0010     0.0366     0.0347  ul_in_data[66] setup fall at 1.3:1.9
+    shift  slow      47040   +0.0010     0.0466     0.0466  ul_in_data[31] setup fall at 1.3:1.9
+    compare: ul_in_data[66] setup fall in func at slow (1.3:1.9) is 1.0 ps optimistic
+    compare: ul_in_data[31] setup fall in func at slow (1.3:1.9) is 1.0 ps optimistic
+    compare: ul_in_data[31] setup fall in shift at slow (1.3:1.9) is 1.0 ps optimistic
+    compare: FAIL 3 problems, 0 not printed
+
+Every other mode and corner stayed within the bound (at most +0.0003 ns at
+the typical corner and -0.0005 ns at the fast one).
+
+Read from the compare's slack tables, the worst figures are:
+
+.. list-table:: Largest optimism of the views, slow corner, setup of a falling
+   data input at 1.3 ns against a 1.9 ns clock transition (ps)
+   :header-rows: 1
+
+   * - Revision
+     - ``func``
+     - ``shift``
+     - Result
+   * - A
+     - 0.997 (``ul_in_data[31]``)
+     - 0.999 (``ul_in_data[31]``)
+     - pass
+   * - ECO A
+     - 1.003 (``ul_in_data[66]``)
+     - 1.007 (``ul_in_data[66]``)
+     - fail
+   * - B
+     - 1.006 (``ul_in_data[66]``)
+     - 1.003 (``ul_in_data[31]``)
+     - fail
+
+Every optimistic entry of the three revisions, about 570 in each mode, sits at
+that one condition, and 11 or 12 of them exceed 0.5 ps. The condition lies a
+third of the way between the table transitions of 1.1 and 1.7 ns on the data
+side and a quarter of the way between 1.7 and 2.5 ns on the clock side, away
+from the points at which the fit holds each table at least 2 ps pessimistic
+(the table transitions and the points halfway between them). Release 1.3's
+views gave 0.2 ps at most there. The miss stays listed, so ``make signoff`` on
+this layout ends with status 1 from ECO A's and revision B's own checks.

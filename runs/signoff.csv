@@ -31,16 +31,16 @@ aldabra_usx-eco_a,timed_endpoints,41244
 aldabra_usx-eco_a,wire_length_um,3.93102e+06
 aldabra_usx-rev_b,bench_cycles_per_sample,9
 aldabra_usx-rev_b,bench_latency_cycles,20
-aldabra_usx-rev_b,cell_area_um2,1.10858e+06
+aldabra_usx-rev_b,cell_area_um2,1.12094e+06
 aldabra_usx-rev_b,core_area_um2,2.67718e+06
 aldabra_usx-rev_b,die_area_um2,2.72839e+06
-aldabra_usx-rev_b,excepted_endpoints,8
+aldabra_usx-rev_b,excepted_endpoints,24
 aldabra_usx-rev_b,exceptions,6
-aldabra_usx-rev_b,hold_slack_ns,0.044567
+aldabra_usx-rev_b,hold_slack_ns,0.042816
 aldabra_usx-rev_b,max_delays_ns,3
 aldabra_usx-rev_b,period_ns,7.2338
-aldabra_usx-rev_b,power_mw,83.8306
-aldabra_usx-rev_b,setup_slack_ns,0.020235
+aldabra_usx-rev_b,power_mw,83.8485
+aldabra_usx-rev_b,setup_slack_ns,0.007209
 aldabra_usx-rev_b,synth_cells,66147
-aldabra_usx-rev_b,timed_endpoints,41268
-aldabra_usx-rev_b,wire_length_um,3.95946e+06
+aldabra_usx-rev_b,timed_endpoints,41276
+aldabra_usx-rev_b,wire_length_um,3.99151e+06

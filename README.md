@@ -18,8 +18,9 @@ fe443a2), which gives every SRAM input, input port and cell behind a port an
 antenna diode of its own, built from synthesis in the working tree with an
 empty build folder, then `make signoff-a SIGNOFF_FLAGS=--record` (record *r11,
 a diode of its own beside every SRAM input and input port*). Revision A gave
-`SIGNOFF PASS aldabra_usx: 30 passed`. No clean-checkout release has been run
-on these layouts yet.
+`SIGNOFF PASS aldabra_usx: 30 passed`, and ECO A and revision B, built from it,
+passed sign-off too. No clean-checkout release has been run on these layouts
+yet.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -47,16 +48,16 @@ on these layouts yet.
 | ECO A margins, slow corner | 0.5 ns on the clear path, 2 ns at E18 | 3.904 ns, 3.855 ns (worst sector) | `make measure-clocks`, r11 |
 | Scan shift through every chain | 8 chains flushed | pass, 6,751 flops, final netlist | `make scan-sim-final`, r11 |
 | TopMetal2 spacing (TM2.bR) | no violation | nothing drawn on TopMetal2 | `make check-topmetal2`, r11 |
-| Liberty views against flat timing, every port, mode and corner | at most 1 ps optimistic | +1.0 ps at most; pessimism at most 0.037 ns (`func`) and 0.047 ns (`shift`), slow corner | `make views-compare`, r11 |
+| Liberty views against flat timing, every port, mode and corner | at most 1 ps optimistic | +0.999 ps at most; pessimism at most 0.037 ns (`func`) and 0.047 ns (`shift`), slow corner. Missed on ECO A (+1.007 ps) and revision B (+1.006 ps) | `make views-compare`, r11 |
 | Antenna data in the abstract | every signal pin | 845 of 845, each input pin with its diodes' diffusion, read by a chip-level antenna check | `make views-compare`, r11; `make test-antenna-top` |
 
 ## Revisions
 
 | Revision | Change | Sign-off | Added, removed, resized, moved against A | Nets routed again | Setup slow, hold fast | Worst changed path | Mutants caught | Views against flat timing |
 |---|---|---|---|---|---|---|---|---|
-| A | base design, RTL fe443a2, layout of run r11 | `SIGNOFF PASS aldabra_usx: 30 passed` (r11, `--record`); every own check passes, the antenna measure included | | | +0.0048 ns, +0.0515 ns | | 27 of 30, 19 of 20 | `views/aldabra_usx` (r11), optimism +1.0 ps at most, pessimism 0.037 ns (`func`) and 0.047 ns (`shift`) at slow |
-| ECO A | sector outputs rounded half to even, metal-only from 56 spares beside the summers | `SIGNOFF PASS aldabra_usx-eco_a: 31 passed` (r11, `--record`); antenna measure passes, the other own checks not finished in the run | 0, 0, 0, 0 (frozen: 0 changes) | 195 touched by the script | +0.0048 ns, +0.0516 ns | +3.855 ns setup (E18), +3.904 ns (clear), revision A's measure | 27 of 30, 19 of 20 | `views/aldabra_usx_eco_a` (r11) |
-| B | ECO A, then the fast return of a strong input and `FASTRET_STATUS` | not signed off: layout of run r11 built to GDS (setup +0.007 ns, hold +0.043 ns in the flow's extraction), antenna measure passes; views and sign-off not finished | | | | | | `views/aldabra_usx_rev_b` (release 1.3's layout, not yet rebuilt) |
+| A | base design, RTL fe443a2, layout of run r11 | `SIGNOFF PASS aldabra_usx: 30 passed` (r11, `--record`); every own check passes, the antenna measure included | | | +0.0048 ns, +0.0515 ns | | 27 of 30, 19 of 20 | `views/aldabra_usx` (r11), optimism +0.999 ps at most, pessimism 0.037 ns (`func`) and 0.047 ns (`shift`) at slow |
+| ECO A | sector outputs rounded half to even, metal-only from 56 spares beside the summers | `SIGNOFF PASS aldabra_usx-eco_a: 31 passed` (r11, `--record`); every own check passes except the views against flat timing | 0, 0, 0, 0 (frozen: 0 changes) | 195 touched by the script | +0.0048 ns, +0.0516 ns | +3.855 ns setup (E18), +3.904 ns (clear), revision A's measure | 27 of 30, 19 of 20 | `views/aldabra_usx_eco_a` (r11), optimism +1.007 ps at most, over the bound of 1 ps |
+| B | ECO A, then the fast return of a strong input and `FASTRET_STATUS` | `SIGNOFF PASS aldabra_usx-rev_b: 31 passed` (r11, `--record`); ECO B's step and every own check pass except the views against flat timing | 248, 77, 43, 20, the same in ECO B's own step against ECO A | 1,104 (851 in ECO B's step) | +0.0072 ns, +0.0428 ns | +0.253 ns setup (squelch state), +0.281 ns hold | 27 of 30, 19 of 20 | `views/aldabra_usx_rev_b` (r11), optimism +1.006 ps at most, over the bound of 1 ps |
 
 Each views folder holds the abstract with the antenna data of every signal pin,
 the pin list, the SDC of each mode and late and early Liberty views of `func`
@@ -74,9 +75,9 @@ diode of its own beside it. The kit's antenna deck run on the GDS with the
 wiring and gates inside the SRAMs, a diode or driver protecting a gate only
 from the metal that joins them (`make antenna-strict`, now an own check),
 finds no gate over the kit's ratio of 200 on the layouts of revision A, ECO A
-and revision B of run r11. Revision A and ECO A of run
-r11 pass sign-off, and revision A every own check (*r11, a diode of its own
-beside every SRAM input and input port*).
+and revision B of run r11. All three revisions of run r11 pass sign-off with
+their figures recorded, and revision A passes every own check (*r11, a diode
+of its own beside every SRAM input and input port*).
 Review rows B1 to B4 are covered. A write or read that `axi_aresetn` cuts off
 before its handshake does not act, and a commit is answered only by the route
 table copy that serves it; the `resets` run tests both. The route ECO holds
@@ -85,14 +86,14 @@ slew limit (*Aldabra-USX build and sign-off*, *Revision A*).
 
 Open:
 
+- The Liberty views of ECO A and revision B miss their own check against
+  flat timing: they are up to 1.007 ps and 1.006 ps optimistic against the
+  bound of 1 ps, at the slow corner, for the setup of a falling `ul_in_data`
+  bit at 1.3 ns of input transition against 1.9 ns on the clock. Revision A's
+  views reach 0.999 ps at the same condition. Every other own check passes on
+  both, so `make signoff` ends with status 1 on these two checks alone.
 - No clean-checkout release has signed off the layouts of run r11: the last,
   release 1.3, signed off the layouts of run r10, which lack the diodes.
-- Revision B on the layouts of run r11 is not signed off: its views and
-  sign-off run did not finish in the run, and ECO A's own checks other than
-  the antenna measure did not finish either. Revision B's committed views and
-  recorded figures are still release 1.3's, so `make signoff` from this
-  checkout is expected to fail revision B's `rebuilt` and `record` checks
-  until it is recorded again.
 - The size target: the block has 77,444 placed instances against about
   33,000, 2.3 times the size that the chip was planned around (row
   `placed_instances` in `signoff/pending`, and *Aldabra-USX specification*,
@@ -126,13 +127,16 @@ own beside every SRAM input and input port*). The diodes of the ports and of
 the cells behind them stand up to 82 um and 58.8 um from their pins, where
 the input cells crowd the pin edges. The Liberty views are fitted at 20 fF on
 each output and one transition on every data input at a time, up to 2.5 ns,
-and assume that the chip derates the block's arcs by 5%; the IR-drop figure
+and assume that the chip derates the block's arcs by 5%. The fit holds each
+table at least 2 ps pessimistic only at its own transitions and halfway
+between them, so elsewhere a view can come within a picosecond of flat timing
+or pass it, as at 1.3 ns against 1.9 ns on ECO A and revision B. The IR-drop figure
 rests on the assumed TopMetal2 straps (integration notes, *Hand-off views*
 and *Power*).
 
 The route ECO and ECO A's layout script count antenna diodes as loads in their
-fanout checks, as OpenSTA does and sign-off does not; that stopped ECO A on
-run r09. With congestion allowed, the incremental global routes of the
+fanout checks, as OpenSTA does and sign-off does not, so they can stop on a
+net that sign-off passes. With congestion allowed, the incremental global routes of the
 routed-design stages write a congestion report under a one-character control
 name into the folder that the flow runs from (they are no result, and the call
 was not traced). Naming `-congestion_report_file` in their wrapper is the
