@@ -146,8 +146,11 @@ timing passed::
     check_lef_antenna: 845 signal pins of 1 macro(s) carry gate, diffusion and metal areas, 504 with gate area (largest 1.8538 um2), 845 with diffusion area (largest 20.1540 um2)
     signoff-a: command and own checks ended with status 0
 
-The largest optimism, +1.0 ps at ``ul_in_data[31]``, sits at the bound of
-1 ps that the check allows (0.2 ps in release 1.3); its cause was not traced.
+The largest optimism, 0.997 ps (``func``) and 0.999 ps (``shift``) at
+``ul_in_data[31]``, sits just under the bound of 1 ps that the check allows
+(0.2 ps in release 1.3). Why the diodes' layout moved it was not traced; ECO
+A and revision B exceed the bound at the same condition (section *Own checks of
+ECO A and revision B*).
 
 ECO A's layout script took 37 minutes (18:11 to 18:48) with the sign-off run
 of revision A beside it. It moved no diode, added none, gave one spare
